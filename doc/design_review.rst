@@ -146,3 +146,39 @@ their outcomes:
      - low
      - Kept: the correlator's multiply-accumulate uses the free cycle after each error. The rule is stated for the equalizer and asserted in simulation.
      - Assertion in the correlator, live in every bench run.
+
+Third review
+------------
+
+A third reading of the plan and the requirements worked four cases. All four
+held against the plan; their outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A core reset alone while the equalizer still owes eight errors: nothing drains them, because their deadline counts output strobes, which stop in reset. After release they pair with new samples 0 to 7, every later lag reads eight too small and stays within the limit, and every update uses the wrong references.
+     - high
+     - Already a rule for the equalizer (Interface specification, Rules for the equalizer): its error path shares the core reset and no error that answers a pre-reset output may arrive after ``rst_n`` rises. The rule now says that the equalizer discards what it owes while ``rst_n`` is low.
+     - Bench run ``resets``: a fourth core reset falls alone with errors answering seven symbols late, so the equalizer model drops nine errors of a lane; outputs and coefficients are then checked against the model.
+   * - T2
+     - The top's drop budget has no load figure for the lanes. A lane's timing view carries no power, so an analysis that counted 2 mW per macro would count 16 mW for eight lanes, not their real load.
+     - medium
+     - Already handled by the sign-off analysis, which loads each lane instance with the lane's own run on the workload (8 mW of SRAM included). The specification (Power) now states it.
+     - Top sign-off run: its power figure against eight times the lane's (run table).
+   * - T3
+     - The sign of ``err_data`` was not defined. With decision minus input, the update moves every coefficient the wrong way until it saturates, while the bench, whose equalizer model follows the project's choice, still passes.
+     - high
+     - Defined as the equalizer's input minus its decision, in the interface's port table and the number formats; the equalizer's owner confirms it at integration.
+     - Model check: errors of the opposite sign raise the residual from 357 to 981 where the specified sign lowers it from 287 to 17.
+   * - T4
+     - A covered cluster was rated by the segment's coefficient energy plus its residual energy. They add as amplitudes, so a half-converged segment rated its cluster at half its energy, a weaker uncovered cluster could take the segment, and the two clusters could trade it on every sweep while neither converged.
+     - medium
+     - A covered cluster's energy is measured with the segment's coefficients, scaled by 43/64, added to the averages tap by tap, and the rating is the larger of that and the halved coefficient energy, which is steady once the segment has converged (Specification, Correlator and Allocator). The lane's correlator and allocator changed with it.
+     - Model checks: a half-converged cluster reads its full energy and keeps its segment against a weaker one (fails under the old rule); the bench checks every energy and rating against the model.

@@ -76,7 +76,7 @@ Top-level ports
      - 64
      - clk
      - notch
-     - lane l in bits 8l+7 to 8l, decision error
+     - lane l in bits 8l+7 to 8l, decision error (see Rules for the equalizer)
    * - ``out_valid``
      - out
      - 8
@@ -159,8 +159,16 @@ Symbol traffic
 Rules for the equalizer
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The equalizer next door must keep three rules, because the lane pairs errors
-with samples by counting:
+The decision error is a two's complement number: the equalizer's input minus
+its decision, in units of 16 ``out_sample`` LSBs. Echo that the lane leaves in
+``out_sample`` therefore returns with its own sign, and the update of the
+specification (coefficient plus sign(e) times the reference symbol) removes
+it. An error of the opposite sign drives every coefficient away from the
+echo until it saturates. The equalizer must deliver this polarity, and its
+owner confirms it at integration.
+
+The equalizer next door must also keep three rules, because the lane pairs
+errors with samples by counting:
 
 - Errors come in output order, one for each output sample, no later than the
   output strobe eight symbols after their sample's own at the pins.
@@ -170,7 +178,10 @@ with samples by counting:
 - The equalizer's error path shares the core reset. No error that answers an
   output sent before a core reset may reach ``err_valid`` after ``rst_n``
   rises, since the lane counts from zero after a reset and would pair it with a
-  new sample.
+  new sample. The equalizer therefore discards every error that it still owes
+  (up to eight a lane) while ``rst_n`` is low. Waiting for them to drain is no
+  substitute, because their deadline counts output strobes, and the strobes
+  stop during the reset.
 
 A strobe is a cycle with ``ref_valid[p]`` high. It carries the four reference
 symbols of port p and, for each lane of the port, the receive sample with

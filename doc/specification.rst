@@ -82,7 +82,7 @@ Number formats
      -
    * - Decision error e
      - 8-bit two's complement
-     - one LSB is taken as 16 output LSBs when energies are compared
+     - equalizer input minus decision, one LSB taken as 16 output LSBs
    * - Coefficient c
      - 18-bit two's complement
      - the multipliers use c12 = c >>> 6 (bits 17 to 6)
@@ -100,7 +100,7 @@ Number formats
      - 2^K products e times x, at most 4096 each, K at most 12
    * - Cluster energy
      - 28-bit unsigned
-     - sum of 8 squares of 14-bit averages
+     - sum of 8 squares of magnitudes of at most 4096
    * - Coefficient energy
      - 26-bit unsigned
      - sum of 8 squares of c12
@@ -335,10 +335,10 @@ Each window passes through three states:
 2. Integrate: the next 2^K applied errors add e times x[q][m - D - k] to
    accumulator k, k = 0 to 15. K is the field INTEG_LOG2 as visible in the
    lane cycle of the 56th fill strobe.
-3. Energy: with a[k] = acc[k] >>> K, the lower cluster (offset D) has energy
-   sum of a[k]^2 for k = 0 to 7 and the upper cluster (offset D + 8) the sum
-   for k = 8 to 15. Window 28 reports only its upper cluster, offset 480, since
-   window 27 reported offset 472.
+3. Energy: the averages are a[k] = acc[k] >>> K. The lower cluster (offset D)
+   takes k = 0 to 7 and the upper cluster (offset D + 8) takes k = 8 to 15, so
+   tap j of a cluster has the average a[j] or a[8 + j]. Window 28 reports only
+   its upper cluster, offset 480, since window 27 reported offset 472.
 
 After a reset the first window (q = 0, w = 0) starts in the lane's first
 cycle out of reset, so a strobe in that cycle is not counted. The next window
@@ -347,10 +347,25 @@ fill overlaps the energy step. For a last integrated error
 in lane cycle u, the lower cluster is reported in cycle u + 12 and the upper
 one in u + 13.
 
-A reported cluster (q, d) is covered when a segment stands on it in the
-cycle of the report.
-Its energy becomes the residual of every segment on it. An uncovered cluster
-enters the ranked table, eight entries sorted by falling energy: the new entry
+A reported cluster (q, d) is covered when a segment stands on it in lane cycle
+u + 1, where u is the lane cycle of the window's last integrated error. The
+energy of a cluster adds the coefficients of its segment to the averages tap by
+tap, because a segment's estimate and the residual that it leaves add as
+amplitudes. With s the lowest-index segment that stands on the cluster in
+cycle u + 1 and c12[s][j] its coefficients visible in that cycle (they include
+the update of error u and no later one):
+
+.. code-block:: text
+
+   b[j]   = a[j or 8 + j] + ((43 * c12[s][j]) >>> 6)     covered cluster
+   b[j]   = a[j or 8 + j]                                 uncovered cluster
+   energy = sum over j = 0..7 of min(|b[j]|, 4096)^2
+
+The factor 43/64 brings a coefficient to the units of an average, as derived
+under Allocator. An average is at most 4096 in magnitude, so the limit acts on
+covered clusters only. A covered cluster's energy becomes the residual of every
+segment that stood on it in cycle u + 1. An uncovered cluster enters the ranked
+table, eight entries sorted by falling energy: the new entry
 goes ahead of the first entry with a smaller energy, or into the first empty
 entry, and the last entry falls out. An entry is not inserted when the table
 is full and its energy is not larger than that of the last entry, so among
@@ -361,20 +376,31 @@ Allocator
 
 A cluster that a segment already covers shows little residual once the segment
 has converged, so the residual alone would move working segments away and back
-on every sweep. A covered cluster is therefore rated by its segment's
-coefficient energy, scaled to the correlator's units, plus its residual. With
-an error LSB of 16 output LSBs and symbols of variance about 341, a correlator
-average equals about 0.67 times the coefficient c12 of the same tap, so the
-coefficient energy is halved:
+on every sweep. A covered cluster's energy is therefore measured with the
+segment's coefficients added in, as given under Correlator. With an error LSB
+of 16 output LSBs and symbols of variance about 341, an average equals about
+341/512 times the c12 of the same tap that the segment lacks, so the scaled
+coefficients and the averages add up to the cluster's full amplitude at any
+stage of convergence. Adding the coefficient energy to the residual energy
+instead would rate a half-converged cluster at half its energy, and segments
+that take longer than a sweep to converge could then move back and forth
+between two clusters.
+
+The measured energy carries the noise of one window, while the coefficient
+energy of a converged segment is steady. A segment is therefore rated by the
+larger of the two:
 
 .. code-block:: text
 
-   rating[s] = (ce[s] >> 1) + residual[s]
+   rating[s] = max(ce[s] >> 1, residual[s])
 
-The ratings are taken from the coefficient energies visible in lane cycle
-u_e + 2, where u_e is the lane cycle of the sweep's last integrated error, so
-they include that error's update and no later one. The residuals are those of
-the whole sweep.
+Halving ce[s] brings it to the correlator's units, about 11% above the energy
+that a window of the converged cluster reads. A segment that received no
+residual in the sweep (residual[s] = 0) is rated by its coefficient energy
+alone. The coefficient energies are those visible in lane cycle u_e + 2, where
+u_e is the lane cycle of the sweep's last integrated error, so they include
+that error's update and no later one. The residuals are those of the whole
+sweep.
 
 In automatic mode (MANUAL = 0) the allocator then walks the ranked table from
 the strongest entry. For each valid entry, let s be the segment with the
@@ -547,6 +573,13 @@ Power
 
 Each macro counts 2 mW. The 3% static drop is shared: 1% inside a lane, from
 its M5 pins, and 2% at the top, from the bumps to the lane pins.
+
+Nearly all the current of the top's grid feeds the lanes. The top's analysis
+therefore loads each lane instance with the power of the lane's own sign-off
+run on the workload, which includes 8 mW for its four SRAMs. The lane's
+Liberty view carries no power, so a top analysis that counted only the 2 mW
+of a macro would leave out most of the load. The top's power figure is
+therefore at least eight times the lane's.
 
 Size
 ----

@@ -124,18 +124,64 @@ def correlator_windows():
     check("window 28 starts at 472", WINDOWS[28][2] == 472 and WINDOWS[-1] == (3, 28, 472))
 
 
+def averages_of(energy):
+    return [3] * (energy // 9) + [1] * (energy % 9) + [0] * (8 - energy // 9 - energy % 9)
+
+
 def ranked_table():
     lane = new_lane()
     for idx, energy in enumerate([5, 9, 9, 1, 7, 9, 3, 2, 8]):
-        lane._report(1, 10 + idx, energy)
+        lane._report(1, 10 + idx, averages_of(energy))
     order = [(idx, energy) for _, idx, energy in lane.table]
     check("equal energies keep the earlier cluster first",
           order[:4] == [(11, 9), (12, 9), (15, 9), (18, 8)])
-    lane._report(1, 40, 2)
+    lane._report(1, 40, averages_of(2))
     check("a full table takes no entry that is not larger than its last", len(lane.table) == 8
           and all(idx != 40 for _, idx, _ in lane.table))
-    lane._report(0, 0, 100)
+    lane._report(0, 0, [10] + [0] * 7)
     check("a covered cluster sets the residual", lane.residual[0] == 100)
+
+
+def covered_energy():
+    lane = new_lane()
+    lane.coef[0] = [64 << 6] * 8
+    lane._report(0, 0, [-10] * 8)
+    check("a covered cluster adds 43/64 of each coefficient to its average", lane.residual[0] == 8 * 33 ** 2)
+    lane.coef[0] = [-(64 << 6) - 1] * 8
+    lane._report(0, 0, [0] * 8)
+    check("the scaled coefficient rounds towards minus infinity", lane.residual[0] == 8 * 44 ** 2)
+    lane.coef[0] = [131071] * 8
+    lane._report(0, 0, [4096] * 8)
+    check("a tap counts at most 4096", lane.residual[0] == 8 * 4096 ** 2)
+    lane.place[3] = (0, 0)
+    lane.coef[3] = [0] * 8
+    lane.coef[0] = [100 << 6] * 8
+    lane._report(0, 0, [0] * 8)
+    check("the lowest-index segment gives the coefficients and both take the energy",
+          lane.residual[0] == lane.residual[3] == 8 * 67 ** 2)
+
+
+def half_converged():
+    # a cluster of average 60 a tap, its segment halfway: the scaled coefficients give 30 and
+    # the residual averages the other 30
+    lane = new_lane(0x820)
+    lane.hysteresis = 1000
+    lane.coef[4] = [(30 * 64 // 43 + 1) << 6] * 8
+    lane._report(lane.place[4][0], lane.place[4][1], [30] * 8)
+    check("a half-converged cluster reads its full energy", lane.residual[4] == 8 * 60 ** 2)
+    for s in range(SEGMENTS):
+        if s != 4:
+            lane.residual[s] = 8 * 80 ** 2
+    lane.table = [(0, 38, 8 * 50 ** 2)]
+    ratings = [max(lane.ce(s) >> 1, lane.residual[s]) for s in range(SEGMENTS)]
+    lane._sweep_end(ratings)
+    check("a weaker uncovered cluster does not take a half-converged segment", lane.last_moves == [])
+    lane.coef[2] = [100 << 6] * 8
+    lane.residual[2] = 8 * 60 ** 2
+    lane.table = []
+    lane._sweep_end([max(lane.ce(s) >> 1, lane.residual[s]) for s in range(SEGMENTS)])
+    check("a converged segment whose window reads low keeps its coefficient energy",
+          lane.rating[2] == 8 * 100 ** 2 >> 1)
 
 
 def registers():
@@ -155,20 +201,20 @@ def registers():
 
 # behaviour on a channel
 
-def run_channel(lane, channel, symbols, delay=3):
+def run_channel(lane, channel, symbols, delay=3, polarity=1):
     t = 0
     outputs = []
     for k in range(symbols):
         refs = channel.next_refs(0)
         rx = channel.rx(0)
         err = len(outputs) > delay
-        value = error_value(outputs[len(outputs) - delay - 1]) if err else 0
+        value = polarity * error_value(outputs[len(outputs) - delay - 1]) if err else 0
         outputs.append(lane.step(t, True, refs, rx, True, err, value))
         t += GAPS[k % 4]
     return outputs
 
 
-def residual_falls():
+def manual_residual(polarity):
     rng = random.Random(11)
     places = [(0, 0), (1, 0), (2, 0), (3, 0), (0, 20), (2, 45)]
     channel = Channel.make(rng, [places] + [[]] * 7)
@@ -176,11 +222,21 @@ def residual_falls():
     lane.strict = False
     for s, (q, idx) in enumerate(places):
         lane.write(0x10 + s, q | idx << 8)
-    outputs = run_channel(lane, channel, 8000)
-    first = statistics.pstdev(outputs[:1000])
-    last = statistics.pstdev(outputs[-1000:])
+    outputs = run_channel(lane, channel, 8000, polarity=polarity)
+    return statistics.pstdev(outputs[:1000]), statistics.pstdev(outputs[-1000:])
+
+
+def residual_falls():
+    first, last = manual_residual(1)
     print("manual placement: residual %.0f at the start, %.0f after 8000 symbols" % (first, last))
     check("the residual falls by 10 dB with manual placement", last * last * 10 < first * first)
+
+
+def error_polarity():
+    # an equalizer that returns decision minus input drives every coefficient the wrong way
+    first, last = manual_residual(-1)
+    print("errors of the opposite sign: residual %.0f at the start, %.0f after 8000 symbols" % (first, last))
+    check("errors of the opposite sign do not cancel", last > first)
 
 
 def automatic_mode():
@@ -209,7 +265,8 @@ def automatic_mode():
 
 
 for test in (estimate_lead, straddling_move, pairing, update_rule, correlator_windows, ranked_table,
-             registers, residual_falls, automatic_mode):
+             covered_energy, half_converged,
+             registers, residual_falls, error_polarity, automatic_mode):
     test()
 print("check_model: %d passed, %d failed" % (passed, failed))
 sys.exit(1 if failed else 0)

@@ -223,7 +223,8 @@ class Case:
         self.err_cycles = [deque(maxlen=4) for _ in range(LANES)]
         self.forced = [deque() for _ in range(LANES)]
         self.policy = NoErrors()
-        self.stats = {"lag": {}, "phase": {}, "strobes": 0, "errors": 0, "reads": 0, "cycles": 0}
+        self.stats = {"lag": {}, "phase": {}, "strobes": 0, "errors": 0, "reads": 0, "cycles": 0,
+                      "discarded": []}
         self.scratch_choices = None
         self.background = []
         self.emit(OP_HEAD, 0)
@@ -454,6 +455,7 @@ class Case:
             self.stats["phase"][phase] = self.stats["phase"].get(phase, 0) + 1
 
     def _flush(self):
+        self.stats["discarded"].append(max(len(self.fifo[lane]) for lane in range(LANES)))
         for lane in range(LANES):
             self.fifo[lane].clear()
             self.outputs[lane] = []
@@ -997,7 +999,7 @@ def resets(segments):
     for lane in range(LANES):
         case.write(lane_addr(lane, 0x01), 1000 + lane)
 
-    def reset_segment(symbols, fall_at, low, first_offset, extra_errors):
+    def reset_segment(symbols, fall_at, low, first_offset, extra_errors, policy=None):
         start = case.last + 1
         ports = [steady(start, symbols), steady(start + 1, symbols, 2)]
         fall = ports[0][fall_at] + 1
@@ -1008,7 +1010,7 @@ def resets(segments):
             events.setdefault(rise + 1, []).append(("err", 0, 50, False))
             events.setdefault(rise + 2, []).append(("err", 4, -50, False))
             events.setdefault(rise - 3, []).append(("err", 1, 20, False))
-        case.traffic(ports, PinDelay(rng, [(1, 9)] * LANES), events)
+        case.traffic(ports, policy or PinDelay(rng, [(1, 9)] * LANES), events)
         return rise
 
     rise = reset_segment(1500, 1200, 20, 2, True)
@@ -1031,6 +1033,14 @@ def resets(segments):
     setup_lanes(case, control(manual=0, step=2, integ=4), places)
     reset_segment(800, 500, 8, 2, False)
     case.write(0x001, 0x13572468)
+
+    # errors answer seven symbols late, so the equalizer holds eight or nine when the core
+    # reset falls alone, and drops them
+    setup_lanes(case, control(manual=1, step=3, integ=4), places)
+    reset_segment(900, 600, 4, 2, False, LagPolicy(rng, [7] * LANES))
+    assert case.stats["discarded"][-1] >= 8, case.stats["discarded"]
+    for lane in range(LANES):
+        read_coefficients(case, lane, (lane + 1) % segments, (0, 7))
 
     start = case.last + 1
     count = 4000
@@ -1055,7 +1065,8 @@ def resets(segments):
     for lane in (0, 7):
         case.read(lane_addr(lane, 0x02))
         case.read(lane_addr(lane, 0x04))
-    case.report = ["three core resets and seven register-port resets in traffic"]
+    case.report = ["four core resets and seven register-port resets in traffic",
+                   "errors outstanding at each core reset, discarded: %s" % case.stats["discarded"]]
     return case
 
 

@@ -248,27 +248,27 @@ class Lane:
             return
         shift = self.corr_k
         averages = [a >> shift for a in self.acc]
-        lower = sum(a * a for a in averages[:8])
-        upper = sum(a * a for a in averages[8:])
         if w < CORR_WINDOWS - 1:
-            self._report(q, (start - 32) // 8, lower)
-            self._report(q, (start - 32) // 8 + 1, upper)
+            self._report(q, (start - 32) // 8, averages[:8])
+            self._report(q, (start - 32) // 8 + 1, averages[8:])
         else:
-            self._report(q, OFFSET_INDEX_MAX, upper)
+            self._report(q, OFFSET_INDEX_MAX, averages[8:])
         last = self.window == len(WINDOWS) - 1
         self.window = (self.window + 1) % len(WINDOWS)
         self._start_window(t + 1)
         if last:
-            ratings = [(self.ce(s) >> 1) + self.residual[s] for s in range(self.segments)]
+            ratings = [max(self.ce(s) >> 1, self.residual[s]) for s in range(self.segments)]
             self._schedule(t + ALLOC_DELAY, ("sweep_end", ratings))
 
-    def _report(self, q, idx, energy):
-        covered = False
-        for s in range(self.segments):
-            if self.place[s] == (q, idx):
-                self.residual[s] = energy
-                covered = True
-        if covered:
+    def _report(self, q, idx, averages):
+        covering = [s for s in range(self.segments) if self.place[s] == (q, idx)]
+        if covering:
+            row = self.coef[covering[0]]
+            averages = [a + ((43 * (c >> 6)) >> 6) for a, c in zip(averages, row)]
+        energy = sum(min(abs(a), 4096) ** 2 for a in averages)
+        for s in covering:
+            self.residual[s] = energy
+        if covering:
             return
         table = self.table
         if len(table) == 8 and energy <= table[-1][2]:

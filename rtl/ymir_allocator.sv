@@ -57,7 +57,7 @@ module ymir_allocator
 
   assign sweep_apply = tick == TICK_BITS'(APPLY_TICK);
 
-  // ratings: residual plus half the coefficient energy
+  // ratings: the larger of the residual and half the coefficient energy
   logic [ENERGY_BITS-1:0] work [SEGMENTS];
   logic [ENERGY_BITS-1:0] snapshot [SEGMENTS];
   logic [ENERGY_BITS-1:0] rating_q [SEGMENTS];
@@ -215,8 +215,8 @@ module ymir_allocator
         work[s] <= '0;
       end else if (residual_load[s]) begin
         work[s] <= residual_energy;
-      end else if (total) begin
-        work[s] <= work[s] + snapshot[s];
+      end else if (total && snapshot[s] > work[s]) begin
+        work[s] <= snapshot[s];
       end
     end
   end

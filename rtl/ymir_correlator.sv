@@ -3,34 +3,35 @@ module ymir_correlator
 #(
   localparam int RANKS = 8
 ) (
-  input  logic                               clk,
-  input  logic                               rst_n,
-  input  logic                               scan_en,
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    scan_en,
 
-  input  logic                               strobe,
-  input  logic                               err_apply,
-  input  logic [3:0]                         err_lag,
-  input  logic signed [ERROR_BITS-1:0]       err_value,
-  input  logic [CORR_WINDOW*SYMBOL_BITS-1:0] corr_window,
-  input  logic [3:0]                         integ_log2,
-  input  logic [SEGMENTS*2-1:0]              seg_ref,
-  input  logic [SEGMENTS*6-1:0]              seg_idx,
-  input  logic                               sweep_apply,
+  input  logic                                    strobe,
+  input  logic                                    err_apply,
+  input  logic [3:0]                              err_lag,
+  input  logic signed [ERROR_BITS-1:0]            err_value,
+  input  logic [CORR_WINDOW*SYMBOL_BITS-1:0]      corr_window,
+  input  logic [3:0]                              integ_log2,
+  input  logic [SEGMENTS*2-1:0]                   seg_ref,
+  input  logic [SEGMENTS*6-1:0]                   seg_idx,
+  input  logic [SEGMENTS*TAPS*COEF_USED_BITS-1:0] coef_used,
+  input  logic                                    sweep_apply,
 
-  output logic [1:0]                         corr_ref,
-  output logic [5:0]                         corr_start,
-  output logic [1:0]                         corr_status_ref,
-  output logic [4:0]                         corr_status_window,
-  output logic [1:0]                         corr_status_state,
+  output logic [1:0]                              corr_ref,
+  output logic [5:0]                              corr_start,
+  output logic [1:0]                              corr_status_ref,
+  output logic [4:0]                              corr_status_window,
+  output logic [1:0]                              corr_status_state,
 
-  output logic                               sweep_end,
-  output logic [SEGMENTS-1:0]                residual_load,
-  output logic [ENERGY_BITS-1:0]             residual_energy,
+  output logic                                    sweep_end,
+  output logic [SEGMENTS-1:0]                     residual_load,
+  output logic [ENERGY_BITS-1:0]                  residual_energy,
 
-  output logic [RANKS-1:0]                   rank_valid,
-  output logic [RANKS*2-1:0]                 rank_ref,
-  output logic [RANKS*6-1:0]                 rank_idx,
-  output logic [RANKS*ENERGY_BITS-1:0]       rank_energy
+  output logic [RANKS-1:0]                        rank_valid,
+  output logic [RANKS*2-1:0]                      rank_ref,
+  output logic [RANKS*6-1:0]                      rank_idx,
+  output logic [RANKS*ENERGY_BITS-1:0]            rank_energy
 );
 
   localparam int DELAYS = 16;
@@ -42,6 +43,10 @@ module ymir_correlator
   localparam int AVERAGE_BITS = 14;
   localparam int MAGNITUDE_BITS = 13;
   localparam int SQUARE_BITS = 25;
+  localparam int MAGNITUDE_LIMIT = 4096;
+  localparam int COEF_SCALE = 43;
+  localparam int COEF_SCALE_SHIFT = 6;
+  localparam int SCALED_BITS = COEF_USED_BITS + COEF_SCALE_SHIFT;
 
   // energy step phases after the last integrated error, the upper cluster one behind
   localparam int CLUSTERS = 2;
@@ -231,9 +236,54 @@ module ymir_correlator
     end
   end
 
-  // averages, squares and sums
+  // coverage of each cluster and the coefficients of its lowest segment, taken in phase 1
+  logic                             capture;
+  logic [5:0]                       cluster_idx [CLUSTERS];
+  logic [SEGMENTS-1:0]              on_cluster [CLUSTERS];
+  logic signed [COEF_USED_BITS-1:0] first_coef [CLUSTERS][CLUSTER];
+  logic [SEGMENTS-1:0]              covered [CLUSTERS];
+  logic signed [COEF_USED_BITS-1:0] snapshot [CLUSTERS][CLUSTER];
+
+  assign capture = energy_phase == 4'd1;
+
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      cluster_idx[c] = report_window == 5'(LAST_WINDOW) ? 6'(OFFSET_INDEX_MAX) : {report_window, 1'(c)};
+      for (int s = 0; s < SEGMENTS; s++) begin
+        on_cluster[c][s] = seg_ref[2*s +: 2] == report_ref && seg_idx[6*s +: 6] == cluster_idx[c];
+      end
+      for (int j = 0; j < CLUSTER; j++) begin
+        first_coef[c][j] = '0;
+        for (int s = SEGMENTS - 1; s >= 0; s--) begin
+          if (on_cluster[c][s]) begin
+            first_coef[c][j] = coef_used[(s*TAPS+j)*COEF_USED_BITS +: COEF_USED_BITS];
+          end
+        end
+      end
+    end
+  end
+
+  // the snapshot shifts out with its cluster's accumulators
+  always_ff @(posedge corr_clk) begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (capture) begin
+        covered[c] <= on_cluster[c];
+      end
+      for (int j = 0; j < CLUSTER; j++) begin
+        if (capture) begin
+          snapshot[c][j] <= first_coef[c][j];
+        end else if (shifting[c] && j < CLUSTER - 1) begin
+          snapshot[c][j] <= snapshot[c][j < CLUSTER - 1 ? j + 1 : j];
+        end
+      end
+    end
+  end
+
+  // averages with the scaled coefficient of the same tap, squares and sums
   logic signed [AVERAGE_BITS-1:0] average [CLUSTERS];
-  logic [MAGNITUDE_BITS-1:0]      average_magnitude [CLUSTERS];
+  logic signed [SCALED_BITS-1:0]  scaled_coef [CLUSTERS];
+  logic signed [AVERAGE_BITS-1:0] tap_level [CLUSTERS];
+  logic [MAGNITUDE_BITS-1:0]      level_magnitude [CLUSTERS];
   logic [SQUARE_BITS-1:0]         square [CLUSTERS];
   logic [ENERGY_BITS-1:0]         energy [CLUSTERS];
 
@@ -244,16 +294,23 @@ module ymir_correlator
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
       average[c] = AVERAGE_BITS'(accumulator[CLUSTER*c] >>> average_shift);
+      scaled_coef[c] = SCALED_BITS'(snapshot[c][0]) * SCALED_BITS'(COEF_SCALE);
+      tap_level[c] = average[c] + AVERAGE_BITS'(scaled_coef[c] >>> COEF_SCALE_SHIFT);
     end
   end
 
   always_ff @(posedge corr_clk) begin
     for (int c = 0; c < CLUSTERS; c++) begin
       if (shifting[c]) begin
-        average_magnitude[c] <= magnitude(average[c]);
+        level_magnitude[c] <= magnitude(tap_level[c]);
       end
+      // the limit is applied at the square to keep it off the shift stage's path
       if (squaring[c]) begin
-        square[c] <= SQUARE_BITS'(average_magnitude[c] * average_magnitude[c]);
+        if (level_magnitude[c] > MAGNITUDE_BITS'(MAGNITUDE_LIMIT)) begin
+          square[c] <= SQUARE_BITS'(MAGNITUDE_LIMIT * MAGNITUDE_LIMIT);
+        end else begin
+          square[c] <= SQUARE_BITS'(level_magnitude[c] * level_magnitude[c]);
+        end
       end
       if (summing[c]) begin
         if (energy_phase == 4'(SUM_FIRST + c)) begin
@@ -270,26 +327,19 @@ module ymir_correlator
   logic                   report_upper;
   logic [5:0]             report_idx;
   logic [ENERGY_BITS-1:0] report_energy;
-  logic [SEGMENTS-1:0]    covered;
 
   assign report_upper = energy_phase == 4'(LAST_PHASE);
   assign report = report_upper || (energy_phase == 4'(REPORT_PHASE) && report_window != 5'(LAST_WINDOW));
   assign report_idx = report_window == 5'(LAST_WINDOW) ? 6'(OFFSET_INDEX_MAX) : {report_window, report_upper};
   assign report_energy = energy[report_upper];
 
-  always_comb begin
-    for (int s = 0; s < SEGMENTS; s++) begin
-      covered[s] = seg_ref[2*s +: 2] == report_ref && seg_idx[6*s +: 6] == report_idx;
-    end
-  end
-
-  assign residual_load = report ? covered : '0;
+  assign residual_load = report ? covered[report_upper] : '0;
   assign residual_energy = report_energy;
 
   ymir_rank_table u_rank_table (
     .clk(corr_clk),
     .rst_n(rst_n),
-    .insert(report && covered == '0),
+    .insert(report && covered[report_upper] == '0),
     .insert_ref(report_ref),
     .insert_idx(report_idx),
     .insert_energy(report_energy),

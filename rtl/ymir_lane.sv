@@ -292,6 +292,7 @@ module ymir_lane
     .integ_log2(integ_log2),
     .seg_ref(seg_ref),
     .seg_idx(seg_idx),
+    .coef_used(coef_used),
     .sweep_apply(sweep_apply),
     .corr_ref(corr_ref),
     .corr_start(corr_start),
