@@ -1,16 +1,17 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+RTL := rtl/ymir_pkg.sv $(filter-out rtl/ymir_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_MODELS := $(sort $(wildcard rtl/sim/*.sv))
+BENCH := tb/ymir_ec_tb.sv
+SIGNOFF_JOBS ?= 14
+
+# the includes' rules take the lists above as prerequisites
 include tools/tools.mk
 include flow/lane.mk
 include flow/top.mk
 include tools/equiv.mk
 include tools/sim.mk
-
-RTL := rtl/ymir_pkg.sv $(filter-out rtl/ymir_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SIM_MODELS := $(sort $(wildcard rtl/sim/*.sv))
-BENCH := tb/ymir_ec_tb.sv
-SIGNOFF_JOBS ?= 14
 
 .PHONY: all sim cases check-floorplan check-floorplan-fault early equiv ci ci-lane ci-top signoff signoff-lane signoff-top clean
 
@@ -72,7 +73,8 @@ ci:
 
 # every level from the RTL to GDS, the sign-off command at each level, then the project's own checks
 signoff: signoff-lane signoff-top
-	$(MAKE) check-floorplan check-floorplan-fault xcheck xcheck-fault equiv equiv-fault
+	$(MAKE) check-floorplan check-floorplan-fault xcheck xcheck-fault equiv equiv-fault \
+		scan-shift scan-shift-fault
 
 signoff-lane:
 	$(MAKE) lane-route lane-gds lane-abstract
