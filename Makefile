@@ -10,6 +10,7 @@ SIGNOFF_JOBS ?= 14
 include tools/tools.mk
 include flow/lane.mk
 include flow/top.mk
+include tools/timing.mk
 include tools/equiv.mk
 include tools/sim.mk
 
@@ -74,7 +75,7 @@ ci:
 # every level from the RTL to GDS, the sign-off command at each level, then the project's own checks
 signoff: signoff-lane signoff-top
 	$(MAKE) check-floorplan check-floorplan-fault xcheck xcheck-fault equiv equiv-fault \
-		scan-shift scan-shift-fault
+		scan-shift scan-shift-fault flat-timing flat-timing-fault
 
 signoff-lane:
 	$(MAKE) lane-route lane-gds lane-abstract
