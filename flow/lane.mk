@@ -37,6 +37,7 @@ FORCE:
 LANE_THREADS := 8
 lane-synth lane-floorplan lane-place lane-timing lane-cts lane-grt lane-route lane-gds lane-abstract \
 	lane-image: PNR_THREADS := $(LANE_THREADS)
+$(LANE_BUILD)/%: PNR_THREADS := $(LANE_THREADS)
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change,
 # so a stage runs again on new content, never on a new date alone.
