@@ -14,7 +14,7 @@ include tools/timing.mk
 include tools/equiv.mk
 include tools/sim.mk
 
-.PHONY: all sim cases check-floorplan check-floorplan-fault early equiv ci ci-lane ci-top signoff signoff-lane signoff-top clean
+.PHONY: all sim cases pin-order check-floorplan check-floorplan-fault early equiv ci ci-lane ci-top signoff signoff-lane signoff-top clean
 
 all: lane-place top-place
 
@@ -84,6 +84,11 @@ signoff-lane:
 signoff-top: signoff-lane
 	$(MAKE) top-route top-gds
 	signoff run signoff/ymir_ec.toml -j $(SIGNOFF_JOBS) --out build/signoff/ymir_ec
+
+# pin order of both levels for integration, from the routed layouts
+pin-order: lane-abstract top-route
+	python3 scripts/pin_order.py --lane-lef $(LANE_ABSTRACT)/ymir_lane.lef --top-def $(TOP_BUILD)/6_final.def \
+		--revision "commit $$(git rev-parse --short HEAD)" --out doc/pin_order.rst
 
 clean:
 	rm -rf build/*
