@@ -62,3 +62,66 @@ flat-timing-fault: $(FLAT_BUILD)/flat_func_slow.txt $(FLAT_BUILD)/own_func_slow.
 	grep '^FAIL  setup func slow' $(FLAT_FAULT)/summary.txt \
 		|| { cat $(FLAT_FAULT)/summary.txt; echo "the flat check failed, but not on setup"; exit 1; }
 	tail -1 $(FLAT_FAULT)/summary.txt
+
+# worst transition on every clock net of each routed level at SS, with the clock arrivals
+CLOCK_BUILD ?= $(TOP_ROOT)/build/targets/clock_slew
+CLOCK_SCRIPT := $(TOP_FLOW_DIR)/scripts/clock_slew.tcl
+CLOCK_CHECK := $(TOP_ROOT)/scripts/check_clock_slew.py
+CLOCK_SLEW_LIMIT := 80
+CLOCK_SCRIPTS := $(CLOCK_SCRIPT) $(foreach level,lane top,$(foreach part,libs rc,$(TOP_FLOW_DIR)/scripts/$(level)_$(part).tcl))
+CLOCK_LANE_INPUTS := $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.spef $(LANE_SDC) $(LANE_PORTS_SDC)
+CLOCK_TOP_INPUTS := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_SDC) \
+	$(TOP_ROOT)/constraints/ymir_ec.ports.sdc $(LANE_ABSTRACT)/ymir_lane_slow.lib
+
+# $(call clock_session,LEVEL,FOLDER OF 6_final.odb,SDC,SPEF,REPORT)
+clock_session = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_LEVEL=$(1) LAYOUT_CORNER=slow \
+	LAYOUT_ODB=$(abspath $(2))/6_final.odb LAYOUT_SDC=$(abspath $(3)) LAYOUT_SPEF=$(abspath $(4)) \
+	$(if $(filter top,$(1)),TOP_LANE_LIBS=$(abspath $(LANE_ABSTRACT))) $(pnr_script) $(CLOCK_SCRIPT) > $(5).new 2>&1 \
+	|| { tail -20 $(5).new; echo "clock session failed, log in $(5).new"; exit 1; }; mv $(5).new $(5)
+
+$(CLOCK_BUILD)/lane.txt: $(CLOCK_LANE_INPUTS) $(CLOCK_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call clock_session,lane,$(LANE_BUILD),$(LANE_SDC),$(LANE_BUILD)/6_final.spef,$@)
+
+$(CLOCK_BUILD)/top.txt: $(CLOCK_TOP_INPUTS) $(CLOCK_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call clock_session,top,$(TOP_BUILD),$(TOP_SDC),$(TOP_BUILD)/6_final.spef,$@)
+
+$(CLOCK_BUILD)/lane.txt $(CLOCK_BUILD)/top.txt clock-slew-fault: PNR_THREADS := 4
+
+.PHONY: clock-slew clock-slew-fault
+
+clock-slew: $(CLOCK_BUILD)/lane.txt $(CLOCK_BUILD)/top.txt $(CLOCK_CHECK)
+	python3 $(CLOCK_CHECK) check --lane $(CLOCK_BUILD)/lane.txt --top $(CLOCK_BUILD)/top.txt \
+		--limit $(CLOCK_SLEW_LIMIT) --lanes $(FLAT_LANES) > $(CLOCK_BUILD)/summary.txt 2>&1; \
+		status=$$?; cat $(CLOCK_BUILD)/summary.txt; exit $$status
+
+# At each level the net behind the slowest clock gate gets 100 times its wire capacitance in a
+# copy of the SPEF, and the check must then fail on that net. A trace that stopped at the gates
+# would pass.
+CLOCK_FAULT := $(CLOCK_BUILD)/fault
+CLOCK_FAULT_SCALE := 100
+
+# $(call clock_plant,LEVEL,FOLDER OF 6_final.spef)
+clock_plant = python3 $(CLOCK_CHECK) plant $(CLOCK_BUILD)/$(1).txt $(2)/6_final.spef $(CLOCK_FAULT)/$(1).spef \
+	--scale $(CLOCK_FAULT_SCALE) > $(CLOCK_FAULT)/$(1).planted || { cat $(CLOCK_FAULT)/$(1).planted; exit 1; }; \
+	cat $(CLOCK_FAULT)/$(1).planted; \
+	! cmp -s $(2)/6_final.spef $(CLOCK_FAULT)/$(1).spef || { echo "fault not planted in the $(1)"; exit 1; }
+
+# $(call clock_failed_on,LEVEL) finds the planted net among the failures
+clock_failed_on = net=$$(sed -n 's/^planted: net \([^,]*\),.*/\1/p' $(CLOCK_FAULT)/$(1).planted); \
+	grep '^FAIL  $(1) ' $(CLOCK_FAULT)/summary.txt | grep -F " net $$net: " \
+	|| { cat $(CLOCK_FAULT)/summary.txt; echo "the clock check failed, but not on $$net of the $(1)"; exit 1; }
+
+clock-slew-fault: $(CLOCK_BUILD)/lane.txt $(CLOCK_BUILD)/top.txt $(CLOCK_CHECK) $(CLOCK_SCRIPTS)
+	rm -rf $(CLOCK_FAULT) && mkdir -p $(CLOCK_FAULT)
+	$(call clock_plant,lane,$(LANE_BUILD))
+	$(call clock_plant,top,$(TOP_BUILD))
+	$(call clock_session,lane,$(LANE_BUILD),$(LANE_SDC),$(CLOCK_FAULT)/lane.spef,$(CLOCK_FAULT)/lane.txt)
+	$(call clock_session,top,$(TOP_BUILD),$(TOP_SDC),$(CLOCK_FAULT)/top.spef,$(CLOCK_FAULT)/top.txt)
+	! python3 $(CLOCK_CHECK) check --lane $(CLOCK_FAULT)/lane.txt --top $(CLOCK_FAULT)/top.txt \
+		--limit $(CLOCK_SLEW_LIMIT) --lanes $(FLAT_LANES) > $(CLOCK_FAULT)/summary.txt 2>&1 \
+		|| { cat $(CLOCK_FAULT)/summary.txt; echo "the clock check passed slow nets behind the clock gates"; exit 1; }
+	$(call clock_failed_on,lane)
+	$(call clock_failed_on,top)
+	tail -1 $(CLOCK_FAULT)/summary.txt
