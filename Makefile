@@ -14,7 +14,7 @@ include tools/timing.mk
 include tools/equiv.mk
 include tools/sim.mk
 
-.PHONY: all sim cases pin-order check-floorplan check-floorplan-fault early equiv ci ci-lane ci-top signoff signoff-lane signoff-top clean
+.PHONY: all sim cases pin-order vt-share vt-share-fault check-floorplan check-floorplan-fault early equiv ci ci-lane ci-top signoff signoff-lane signoff-top clean
 
 all: lane-place top-place
 
@@ -75,7 +75,8 @@ ci:
 # every level from the RTL to GDS, the sign-off command at each level, then the project's own checks
 signoff: signoff-lane signoff-top
 	$(MAKE) check-floorplan check-floorplan-fault xcheck xcheck-fault equiv equiv-fault \
-		scan-shift scan-shift-fault flat-timing flat-timing-fault
+		scan-shift scan-shift-fault flat-timing flat-timing-fault clock-slew clock-slew-fault \
+		vt-share vt-share-fault
 
 signoff-lane:
 	$(MAKE) lane-route lane-gds lane-abstract
@@ -84,6 +85,28 @@ signoff-lane:
 signoff-top: signoff-lane
 	$(MAKE) top-route top-gds
 	signoff run signoff/ymir_ec.toml -j $(SIGNOFF_JOBS) --out build/signoff/ymir_ec
+
+# SLVT share of the routed netlists, each level and the whole chip
+VT_BUILD ?= build/targets/vt_share
+VT_SCRIPT := scripts/vt_share.py
+VT_LIMIT := 35
+
+vt-share: $(VT_SCRIPT) $(LANE_BUILD)/6_final.v $(TOP_BUILD)/6_final.v
+	@mkdir -p $(VT_BUILD)
+	python3 $(VT_SCRIPT) $(TOP_BUILD)/6_final.v --block ymir_lane=$(LANE_BUILD)/6_final.v --limit $(VT_LIMIT) \
+		> $(VT_BUILD)/summary.txt 2>&1; status=$$?; cat $(VT_BUILD)/summary.txt; exit $$status
+
+# A copy of the lane's netlist with one cell too many renamed to SLVT must fail on the lane, with
+# exit 1 and not the exit 2 of a netlist that could not be read.
+vt-share-fault: $(VT_SCRIPT) $(LANE_BUILD)/6_final.v $(TOP_BUILD)/6_final.v
+	rm -rf $(VT_BUILD)/fault && mkdir -p $(VT_BUILD)/fault
+	python3 $(VT_SCRIPT) $(LANE_BUILD)/6_final.v --limit $(VT_LIMIT) --plant $(VT_BUILD)/fault/6_final.v
+	! cmp -s $(LANE_BUILD)/6_final.v $(VT_BUILD)/fault/6_final.v || { echo "fault not planted"; exit 1; }
+	python3 $(VT_SCRIPT) $(TOP_BUILD)/6_final.v --block ymir_lane=$(VT_BUILD)/fault/6_final.v --limit $(VT_LIMIT) \
+		> $(VT_BUILD)/fault/summary.txt 2>&1; status=$$?; cat $(VT_BUILD)/fault/summary.txt; \
+		[ $$status -eq 1 ] || { echo "the SLVT check gave exit $$status on a lane just above the limit"; exit 1; }
+	grep -E '^ymir_lane \(6_final\.v\) .* FAIL$$' $(VT_BUILD)/fault/summary.txt > /dev/null \
+		|| { echo "the SLVT check failed, but not on the lane"; exit 1; }
 
 # pin order of both levels for integration, from the routed layouts
 pin-order: lane-abstract top-route
