@@ -544,7 +544,10 @@ utilization, so a lane is about 100 um square. The first synthesis sets the
 size. It gave 27,786 cells, 5,645 of them flops, and with the four macros
 5,014 um2, or 5,425 um2 with every flop counted as its scan flop. At 52%
 starting utilization with the scan flops counted the core is 102.0 by 102.3 um,
-and with 1.08 um around it a lane is 104.2 by 104.5 um. The macros stand in a
+and with 1.08 um around it a lane is 104.2 by 104.5 um. The covered-cluster
+measurement of the correlator (section Correlator) added 1,039 cells and 207
+flops, and the core follows every new netlist, so the lane is now 106.1 by
+106.1 um around a core of 103.9 by 104.0 um. The macros stand in a
 row 2.16 um above the core's south edge, over a corridor without rows that
 carries the routes beneath them, mirrored in pairs so that each pair's pins
 face a shared channel. The crossbar lies just north of

@@ -1,6 +1,84 @@
 Lane sign-off
 =============
 
+The whole sign-off of ``ymir_lane`` ran again on the routed lane of commit
+0d9924c, after the correlator began to measure covered clusters with their
+coefficients, with ``signoff run signoff/ymir_lane.toml -j 10 --record``. Its
+verdict was SIGNOFF PASS. The lane grew by 1,151 synthesized cells and 4% of
+cell area, so that run wrote the record of sign-off figures again, and its
+record check compared nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 3eb74a2
+     - Commit 0d9924c
+   * - Setup slack, SS
+     - +39.2 ps
+     - +40.4 ps
+   * - Hold slack, FF
+     - +7.2 ps
+     - +5.1 ps
+   * - Synthesized cells
+     - 27,782
+     - 28,933
+   * - Cell area
+     - 5,067 um2
+     - 5,268 um2
+   * - Die
+     - 104.2 by 104.5 um
+     - 106.1 by 106.1 um
+   * - Power
+     - 35.36 mW
+     - 35.44 mW
+
+Two mutants of the draw survive, as before: the history write enable with its
+strobe stuck at 1, and the correlator's gate clock inverted (see the README's
+known weaknesses).
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 22 s
+   PASS  grid         7 of 7 items passed, 29 s
+   PASS  macros       7 of 7 items passed, 33 s
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  design       14 of 14 items passed, 42 s
+   PASS  crossings    2 of 2 items passed, 86 s
+   PASS  lvs          7 of 7 items passed, 146 s
+   PASS  equiv        6 of 6 items passed, 159 s
+   PASS  electrical   13 of 13 items passed, 167 s
+   PASS  parasitics   3 of 3 items passed, 169 s
+   PASS  slack        36 of 36 items passed, 170 s
+   PASS  corners      11 of 11 items passed, 170 s
+   PASS  bench        12 of 12 items passed, 255 s
+   PASS  routing      5 of 5 items passed, 389 s
+   PASS  rtl          7 of 7 items passed, 728 s
+   PASS  exceptions   3 of 3 items passed, 752 s
+   PASS  constrained  19 of 19 items passed, 752 s
+   PASS  clocks       10 of 10 items passed, 752 s
+   PASS  sdc          22 of 22 items passed, 752 s
+   PASS  drc          3 of 3 items passed, 828 s
+   PASS  coverage     3 of 3 items passed, 830 s
+   PASS  gatesim      18 of 18 items passed, 964 s
+   PASS  mutants      2 of 2 items passed, 1046 s
+   PASS  power        3 of 3 items passed, 1205 s
+   PASS  ir           2 of 2 items passed, 1267 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_lane_msps=400.04 bench_rx_latency_cycles=4 synth_cells=28933 die_area_um2=11254 core_area_um2=10800 cell_area_um2=5268.1 wire_length_um=2.0544e+05 power_mw=35.44 period_ns=1.111 setup_slack_ns=0.040365 hold_slack_ns=0.005083 timed_endpoints=24000 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS ymir_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Earlier run
+-----------
+
 The whole sign-off of ``ymir_lane`` ran on the routed lane of commit 3eb74a2
 with ``signoff run signoff/ymir_lane.toml -j 6 --record``, which also wrote
 the lane's figures to the record of sign-off figures. Its verdict was SIGNOFF
