@@ -14,7 +14,7 @@ include tools/timing.mk
 include tools/equiv.mk
 include tools/sim.mk
 
-.PHONY: all sim cases pin-order vt-share vt-share-fault check-floorplan check-floorplan-fault early equiv ci ci-lane ci-top signoff signoff-lane signoff-top clean
+.PHONY: all sim cases pin-order handoff vt-share vt-share-fault check-floorplan check-floorplan-fault early equiv ci ci-lane ci-top signoff signoff-lane signoff-top clean
 
 all: lane-place top-place
 
@@ -107,6 +107,22 @@ vt-share-fault: $(VT_SCRIPT) $(LANE_BUILD)/6_final.v $(TOP_BUILD)/6_final.v
 		[ $$status -eq 1 ] || { echo "the SLVT check gave exit $$status on a lane just above the limit"; exit 1; }
 	grep -E '^ymir_lane \(6_final\.v\) .* FAIL$$' $(VT_BUILD)/fault/summary.txt > /dev/null \
 		|| { echo "the SLVT check failed, but not on the lane"; exit 1; }
+
+# views for chip integration, one folder a revision and level, each with its checksums
+HANDOFF := build/handoff
+HANDOFF_DOCS := doc/interface.rst doc/budgets.rst doc/pin_order.rst
+
+# $(call handoff_level,REVISION,LEVEL,BUILD,ABSTRACT,CONSTRAINTS)
+handoff_level = rm -rf $(HANDOFF)/$(1)/$(2) && mkdir -p $(HANDOFF)/$(1)/$(2) && \
+	cp $(3)/6_final.gds $(3)/6_final.v $(3)/6_final.spef $(4)/$(2).lef $(4)/$(2)_slow.lib $(4)/$(2)_fast.lib \
+		$(4)/$(2)_typical.lib $(5) $(HANDOFF)/$(1)/$(2)/ && \
+	(cd $(HANDOFF)/$(1)/$(2) && sha256sum * > SHA256SUMS)
+
+handoff: lane-gds lane-abstract top-gds top-abstract
+	$(call handoff_level,base,ymir_lane,$(LANE_BUILD),$(LANE_ABSTRACT),$(wildcard constraints/ymir_lane.*.sdc))
+	$(call handoff_level,base,ymir_ec,$(TOP_BUILD),$(TOP_BUILD)/abstract,$(wildcard constraints/ymir_ec.*.sdc))
+	cp $(HANDOFF_DOCS) $(HANDOFF)/base/
+	@ls -R $(HANDOFF)
 
 # pin order of both levels for integration, from the routed layouts
 pin-order: lane-abstract top-route

@@ -36,7 +36,7 @@ top_defs = $(foreach stage,$(1),ODB_FILE=$(TOP_BUILD)/$(stage).odb DEF_FILE=$(TO
 top_layout = $(call layout,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_INPUTS) $(1))
 
 .PHONY: top-synth top-early-lane top-floorplan top-place top-detail-place top-cts top-grt top-route top-gds \
-	top-timing top-image top-clean
+	top-timing top-image top-abstract top-clean
 top-synth: $(TOP_BUILD)/synth/ymir_ec.v
 top-early-lane: $(TOP_LANE_EARLY)/ymir_lane.lef
 top-floorplan: $(TOP_BUILD)/2_floorplan.def
@@ -47,6 +47,7 @@ top-grt: $(TOP_BUILD)/5_1_grt.def $(TOP_BUILD)/reports/grt_timing.txt
 top-route: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/reports/final_timing.txt
 top-gds: $(TOP_BUILD)/6_final.gds
 top-image: $(TOP_BUILD)/top.png
+top-abstract: $(TOP_BUILD)/abstract/ymir_ec.lef
 
 # Early lane views from the placed lane, one session a corner. The port drivers are left
 # out of the constraints, since the model would count them into every arc.
@@ -155,3 +156,21 @@ $(TOP_BUILD)/top.png: $(TOP_BUILD)/6_final.def $(TOP_FLOW_DIR)/scripts/top_image
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# Views of the routed top for the chip: its LEF and one Liberty a corner, each corner in a
+# session of its own, from the functional constraints without the ports' driving cell.
+TOP_ABSTRACT := $(TOP_BUILD)/abstract
+TOP_CORNERS := slow fast typical
+
+$(TOP_ABSTRACT)/ymir_ec.lef: $(TOP_BUILD)/6_final.def $(TOP_FLOW_DIR)/scripts/top_abstract.tcl \
+		$(TOP_ROOT)/constraints/ymir_ec.func.sdc $(TOP_ROOT)/constraints/ymir_ec.ports.sdc
+	rm -rf $(TOP_ABSTRACT)
+	mkdir -p $(TOP_ABSTRACT)
+	cp $(TOP_ROOT)/constraints/ymir_ec.func.sdc $(TOP_ABSTRACT)/
+	sed '/set_driving_cell/d' $(TOP_ROOT)/constraints/ymir_ec.ports.sdc > $(TOP_ABSTRACT)/ymir_ec.ports.sdc
+	$(foreach corner,$(TOP_CORNERS),PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_CORNER=$(corner) \
+		TOP_LANE_LIBS=$(abspath $(TOP_LANE_LIBS)) LAYOUT_ODB=$(TOP_BUILD)/6_final.odb \
+		LAYOUT_SPEF=$(TOP_BUILD)/6_final.spef LAYOUT_SDC=$(abspath $(TOP_ABSTRACT))/ymir_ec.func.sdc \
+		LAYOUT_LIB=$(TOP_ABSTRACT)/ymir_ec_$(corner).lib $(if $(filter slow,$(corner)),LAYOUT_LEF=$@.new) \
+		$(pnr_script) $(TOP_FLOW_DIR)/scripts/top_abstract.tcl > $(TOP_BUILD)/logs/abstract_$(corner).log &&) true
+	mv $@.new $@
