@@ -1,4 +1,19 @@
 name,figure,value
+ymir_ec,bench_lane_msps,400.04
+ymir_ec,bench_rx_latency_cycles,4
+ymir_ec,cell_area_um2,802.527
+ymir_ec,core_area_um2,163305
+ymir_ec,die_area_um2,163560
+ymir_ec,excepted_endpoints,714
+ymir_ec,exceptions,14
+ymir_ec,hold_slack_ns,0.019003
+ymir_ec,max_delays_ns,1.111
+ymir_ec,period_ns,1.111
+ymir_ec,power_mw,285.569
+ymir_ec,setup_slack_ns,0.058442
+ymir_ec,synth_cells,1443
+ymir_ec,timed_endpoints,3872
+ymir_ec,wire_length_um,181581
 ymir_lane,bench_lane_msps,400.04
 ymir_lane,bench_rx_latency_cycles,4
 ymir_lane,cell_area_um2,5268.12
