@@ -11,39 +11,46 @@ around eight copies of the hardened lane `ymir_lane`, each with four
 
 ![ymir_ec, the L-shaped top with its eight routed lanes](doc/images/ymir_ec.png)
 
-**Status: not signed off.** The lane `ymir_lane` passes its whole sign-off
-(SIGNOFF PASS, record `runs/ymir_lane_signoff.rst`). The top `ymir_ec` is
-routed to a merged GDS and its last whole sign-off passed every check but the
-record of its figures, which needs a run of its own that has not been made
-(`runs/ymir_ec_signoff.rst`). Every open item stands in `signoff/pending`
-with its figure. The
-hold and transition ECO has not been started. The RTL is frozen at commit
-1513a80; a later RTL change needs a reason from a report, a review or a failing
-test, stated in its commit. The outlines at freeze are in `runs/outlines.rst`.
+**Status: base revision signed off at the lane, top run in progress; ECO not
+signed off.** On the layout of commit 0d9924c the lane `ymir_lane` passes its
+whole sign-off (SIGNOFF PASS, `runs/ymir_lane_signoff.rst`). The top
+`ymir_ec` passed every check of its whole run but the record, which failed
+only on its stale pending row, now removed (`runs/ymir_ec_signoff.rst`). The
+project's own checks (scan shift through every chain, four-state power-up
+run, flat timing across both levels, clock-net transition, SLVT share,
+floorplan and scan targets) pass on the same layout. Every open item stands
+in `signoff/pending` with its figure. The RTL was frozen at commit 1513a80 and
+changed once since, in 0d9924c, for the third review's case T4 (covered
+clusters measured by amplitude); the outlines before and after are in
+`runs/outlines.rst`.
 
 ## Targets
 
-Figures at SS, 0.63 V, 100 C unless noted. The last column names the record in
-`runs/` or the commit behind the figure.
+Figures at SS, 0.63 V, 100 C unless noted, from the layout of commit 0d9924c
+unless the last column says otherwise. "Lane run" and "top run" are the whole
+sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
+`runs/ymir_ec_signoff.rst`); "own checks" are the project's scripts run by
+`make signoff` on the same layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane throughput | 400 Msamples/s per lane, no stalls | 400.04 on the slowest lane | bench `workload`, lane sign-off |
-| rx to out latency | at most 6 cycles | 4 | bench `workload`, lane sign-off |
-| Error to coefficient latency | at most 5 cycles | 3 (by construction; bench `lags` checks the updates) | specification, commit 1513a80 |
-| Core clock | 900 MHz | lane setup +39.2 ps at SS; top +119 ps | lane sign-off; top sign-off |
-| Hold, 5 ps uncertainty | met at SS and FF | lane +7.2 ps at FF; top +8.0 ps | lane sign-off; top sign-off |
-| Max transition | 150 ps data, 80 ps clock | lane: electrical check passed, worst data net 90 ps; clock pins 36 ps at TT | lane sign-off |
-| SLVT share | at most 35% of cells | 6.2% of lane cells at synthesis | Lane flow through placement (commit 04a6724) |
-| Partition | rectangle, 52% starting utilization, M5 | 104.2 x 104.5 um, 52.1%, M2 to M5 | Lane layout from placement to sign-off |
-| Top | L-shaped, channels at most 12 um, M7 | polygon die, 10 um channels, 8 to 12 um strips | Top-level floorplan on the L-shaped die |
-| Static IR drop | 1% in a lane, 2% at the top, 2 mW a macro | lane 0.52%; top 1.54% VDD, 1.31% VSS | lane sign-off; top sign-off |
-| Lane cells | 28,000 (estimate) | 27,782 at synthesis, SEGMENTS = 5 | Lane sizing from the first synthesis |
-| Top cells | 10,000 (estimate) | 1,438 of its own at synthesis, 6,712 after routing; 223,659 in all | Top level through routing; top sign-off |
-| DRC, LVS | clean | 0 DRC markers beyond the stock blocks', LVS passed, at both levels | lane sign-off; top sign-off |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | lane sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | lane draw 28 of 30, 20 of 20; top draw 29 of 30, 19 of 20 | commits 160aee2, 56ae020 |
-| ECO (10 ps hold, 100 ps transition) | within 3% of instances, 8% hold-buffer area | not run; the lane keeps 330 buffers of room | Lane layout from placement to sign-off |
+| Lane throughput | 400 Msamples/s per lane, no stalls | 400.04 on the slowest lane | bench `workload`, lane run |
+| rx to out latency | at most 6 cycles | 4 | bench `workload`, lane run |
+| Error to coefficient latency | at most 5 cycles | 3 (by construction; bench `lags` checks the updates) | specification |
+| Core clock | 900 MHz | lane setup +40.4 ps at SS; top +58.4 ps; flat across both levels +32.0 ps | lane run; top run; own checks |
+| Hold, 5 ps uncertainty | met at SS and FF | lane +5.1 ps at FF; top +19.0 ps; flat +5.8 ps | lane run; top run; own checks |
+| Max transition | 150 ps data, 80 ps clock | electrical checks passed at both levels; worst clock net 76.5 ps in the lane (SRAM clock buffer), 71.1 ps at the top | lane run; top run; own checks |
+| SLVT share | at most 35% of cells | lane 8.39%, top 10.20%, chip 8.43% of routed cells | own checks |
+| Partition | rectangle, 52% starting utilization, M5 | 106.1 x 106.1 um, 52.2%, M2 to M5 | own checks (floorplan) |
+| Top | L-shaped, channels at most 12 um, M7 | polygon die 464.2 x 352.3 um, 10 um channels, 8 to 12 um strips | Top-level floorplan on the L-shaped die |
+| Static IR drop | 1% in a lane, 2% at the top, 2 mW a macro | lane 0.53%; top 1.55% with each lane at its own run's 35.44 mW | lane run; top run |
+| Lane cells | 28,000 (estimate) | 28,933 at synthesis, SEGMENTS = 5 | lane run |
+| Top cells | 10,000 (estimate) | 1,443 of its own at synthesis, 7,274 placed; 232,872 in all | top run |
+| DRC, LVS | clean | 0 DRC markers beyond the stock blocks', LVS passed, at both levels | lane run; top run |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | top run |
+| Mutants | 85% of 30, 70% of 20 in control | lane draw 28 of 30, 20 of 20; top draw 29 of 30, 19 of 20 | lane run; top run |
+| Scan | every chain shifts | lane 2 chains of 2,924 and 2,923 flops, top 17 chains | own checks |
+| ECO (10 ps hold, 100 ps transition) | within 3% of instances, 8% hold-buffer area | in progress | `runs/eco.rst` |
 
 ## Known weaknesses
 
@@ -62,6 +69,26 @@ Figures at SS, 0.63 V, 100 C unless noted. The last column names the record in
   coefficient energy under a move, the 29-bit hysteresis sum, two read-backs).
 - The lane's equivalence proof is one way (registers free), with only
   ``scan_en`` held; the top is not proved by the equivalence checker.
+- A covered cluster is now rated by the larger of its measured energy and
+  its halved coefficient energy (specification, Allocator). The measured
+  energy carries the noise of one correlator window, so HYSTERESIS must cover
+  the noise of two windows where it covered one before. The back-and-forth
+  of the old rule is shown at the rule level by model checks; closed-loop
+  model runs of up to ten sweeps at K = 6 to 9 converged within a sweep and
+  did not reproduce it, and at K = 4 and 5 every rule moved segments on noise.
+- The lane's SRAM clock nets reach 76.5 ps at SS, 3.5 ps under the clock-net
+  limit.
+- The scan shift run has no cell delays, so it proves the chains' connections
+  and polarities, not their shift timing, which the sign-off runs time in the
+  shift mode.
+- The flat timing run keeps the port budgets' reference at the top's own
+  registers by hiding the lane flops while the constraints are read; if the
+  constraints' helper stopped using the registers' list, the reference would
+  move, and the run only notes a mismatch.
+- The top's Liberty views leave out path exceptions given with -through or
+  -to, so they may be tighter than the top. The hand-off constraints source
+  the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) for their port
+  budgets, which a chip team must replace with its own.
 
 ## Layout of the repository
 
@@ -90,7 +117,13 @@ equivalence of the placed lane with its RTL, the four-state run from
 power-up (each of these three also on a bad input, where it must fail), and
 the early sign-off of both levels. It closes with a count of passed and failed
 steps. `make signoff` builds both levels to GDS and runs the whole sign-off of
-each and the project's own checks. `make` builds the lane and
+each and the project's own checks: the floorplan and scan targets, the
+four-state power-up run, the equivalence of the placed lane, the scan shift
+through every chain, flat timing across both levels, clock-net transition
+and the SLVT share, each also on a bad input where it must fail. `make handoff`
+gathers the views for chip integration (GDS, LEF, Liberty at three corners,
+netlist, SPEF and constraints of each level) and `make pin-order` writes
+`doc/pin_order.rst`. `make` builds the lane and
 top through placement, `make sim` runs the bench, and `make cases`
 regenerates the vectors from the model.
 
