@@ -108,3 +108,25 @@ means the run did not reach the stage that gives the figure.
      - 0
      - 849
      - Top sign-off
+   * - Lane sign-off after the covered-cluster change
+     - 0d9924c
+     - ``ymir_lane``
+     - SIGNOFF PASS, record written
+     - 0 (+40.4 worst)
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 5,268
+     - Lane sign-off
+   * - Top sign-off after the covered-cluster change
+     - 0d9924c
+     - ``ymir_ec``
+     - every check passed, record written; record failed only on its stale pending row, now removed
+     - 0 (+58.4 worst)
+     - 0
+     - +19.0
+     - 0
+     - 0
+     - 803
+     - Top sign-off

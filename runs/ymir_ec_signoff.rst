@@ -1,6 +1,58 @@
 Top sign-off
 ============
 
+After the correlator began to measure covered clusters with their
+coefficients (commit 0d9924c), both levels were laid out again and the top's
+whole sign-off ran with ``signoff run signoff/ymir_ec.toml -j 12 --record``
+beside the lane's passing run of the same layout. Every check passed but the
+record, which wrote the top's figures and failed only on the pending row that
+still said they were missing, now removed. Each lane counted with its own
+run's 35.44 mW, so the top's 285.57 mW is eight lanes and 2 mW of its own.
+The DRC deck took 2,243 s of the run's 40 minutes.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 20 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  structure    6 of 6 items passed, 29 s
+   PASS  parasitics   3 of 3 items passed, 32 s
+   PASS  slack        42 of 42 items passed, 32 s
+   PASS  electrical   13 of 13 items passed, 33 s
+   PASS  corners      11 of 11 items passed, 35 s
+   PASS  equiv        6 of 6 items passed, 35 s
+   PASS  design       14 of 14 items passed, 38 s
+   PASS  crossings    10 of 10 items passed, 41 s
+   PASS  rtl          6 of 6 items passed, 60 s
+   PASS  constrained  19 of 19 items passed, 61 s
+   PASS  clocks       16 of 16 items passed, 61 s
+   PASS  exceptions   3 of 3 items passed, 62 s
+   PASS  sdc          23 of 23 items passed, 63 s
+   PASS  grid         7 of 7 items passed, 97 s
+   PASS  macros       7 of 7 items passed, 104 s
+   PASS  coverage     3 of 3 items passed, 106 s
+   PASS  bench        13 of 13 items passed, 112 s
+   PASS  gatesim      18 of 18 items passed, 123 s
+   PASS  power        4 of 4 items passed, 127 s
+   PASS  routing      5 of 5 items passed, 418 s
+   PASS  ir           2 of 2 items passed, 466 s
+   PASS  mutants      2 of 2 items passed, 676 s
+   PASS  lvs          7 of 7 items passed, 682 s
+   PASS  drc          3 of 3 items passed, 2243 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row ymir_ec:record: remove the row
+   figures: bench_lane_msps=400.04 bench_rx_latency_cycles=4 synth_cells=1443 die_area_um2=1.6356e+05 core_area_um2=1.633e+05 cell_area_um2=802.53 wire_length_um=1.8158e+05 power_mw=285.57 period_ns=1.111 setup_slack_ns=0.058442 hold_slack_ns=0.019003 timed_endpoints=3872 exceptions=14 excepted_endpoints=714 max_delays_ns=1.111
+   SIGNOFF FAIL ymir_ec (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Earlier runs
+------------
+
 The whole sign-off of ``ymir_ec`` ran three times on the routed top, each
 with the lane's passing run beside it (``signoff run signoff/ymir_ec.toml
 -j 8``).

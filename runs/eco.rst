@@ -1,0 +1,143 @@
+Hold and transition ECO
+=======================
+
+The extended-temperature SKU of Ymir-EC is timed with 10 ps of hold
+uncertainty, and its data nets are held to 100 ps of transition. Clock nets
+stay at 80 ps. Both revisions are made as an ECO on copies of the routed lane
+and top of the RTL at commit 0d9924c, whose clock trees, macros, pins and
+outlines stay as they are. ``make lane-eco top-eco`` writes them to
+``build/ymir_lane_eco`` and ``build/ymir_ec_eco``, and each is judged by its
+own sign-off configuration, ``signoff/ymir_lane_eco.toml`` and
+``signoff/ymir_ec_eco.toml``, whose ``[frozen]`` table compares it with the
+copy of the base in ``base/``.
+
+The stage
+---------
+
+Each level runs the same steps on its copy of the base:
+
+#. The base DEF is extracted by OpenROAD, as sign-off extracts it.
+#. Fill is removed, and data nets are repaired to 95 ps. Data nets still
+   within 5% of the limit get twice the wire spacing.
+#. Hold is repaired at the slow and fast corners to 5 ps, at the ends under
+   5 ps only.
+#. Only new and resized cells are legalized, and only nets whose pins changed
+   or whose spacing changed lose their wires and are routed again.
+#. Fill goes back, the result is extracted again and checked in both modes.
+   If a data net is still within 5% of its limit, the stage runs again on its
+   own result, for up to three rounds.
+
+The lane then gets its LEF and one Liberty view per corner, each corner in a
+session of its own, from the revision's constraints without the port drivers.
+The top is repaired against these views, its GDS takes the revised lane's, and
+it gets views of its own for the chip in the same way. Both LEFs equal the
+base's.
+Sizing is held to cells no larger than the one in place, so no start cell
+moves. ``make eco-budget-fault`` and ``make eco-check-fault`` show that the
+budget count and the timing check fail on a bad input.
+
+Results
+-------
+
+The lane needed 17 hold cells (``HB1xp67``) and no change for transition. The
+top needed no hold repair. Its transition repair resized one buffer, added
+one, and gave 15 long nets twice the spacing, in two rounds. Figures before
+the change are the router's timer on sign-off's extraction of the base, and
+those after it are sign-off's own (``--only`` runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane, base
+     - Lane, ECO
+     - Top, base
+     - Top, ECO
+   * - Hold WNS at FF, 10 ps uncertainty
+     - +0.1 ps
+     - +5.0 ps
+     - +14.4 ps
+     - +14.4 ps
+   * - Setup WNS at SS
+     - +39.6 ps
+     - +40.4 ps
+     - +58.2 ps
+     - +58.5 ps
+   * - Worst data-net transition at SS
+     - 90.2 ps
+     - 89.7 ps
+     - 123.8 ps (12 pins over)
+     - 94.9 ps
+   * - Cells added, resized, moved
+     -
+     - 17, 0, 0
+     -
+     - 1, 1, 0
+   * - Changed instances
+     -
+     - 0.04% of 39,291
+     -
+     - 0.01% of 16,262
+   * - Hold buffers
+     - 733 (1.01% of cell area)
+     - 750 (1.03%)
+     - 925 (9.67%)
+     - 925 (9.67%)
+
+The top's own hold buffers are 9.7% of its own 802 um2 of cells, as in the
+base. With the eight lanes counted in, the hold buffers are 511 um2 of
+42,843 um2 (1.19%), and the budget check takes that figure.
+
+.. code-block:: text
+
+   [INFO FLW-0990] base, fast corner: worst setup slack 322.4, worst hold slack 0.1
+   [INFO FLW-0992] 17 cells added, 0 resized, 0 moved, 0 removed
+   [INFO FLW-0991] base: worst data-net transition 123.8 at load_slew1951/A, 12 pins over their limit
+   [INFO FLW-0998] 13 nets within the margin of their transition limit take double spacing
+   [INFO FLW-0991] ymir_ec.layout: worst data-net transition 95.0 at rebuffer3608/A, 0 pins over their limit
+   figures: setup_slack_ns=0.040361 hold_slack_ns=0.005032 eco_changed_pct=0.04537
+   figures: setup_slack_ns=0.058453 hold_slack_ns=0.014406 eco_changed_pct=0.027491
+
+On 8 threads, ``make lane-eco`` took 117 s and ``make top-eco`` 81 s, the GDS,
+views and timing reports included.
+
+Causes and fixes
+----------------
+
+The first version took the router's own extraction, as the base flow does.
+At the top it read every data net under 90 ps, while sign-off read 12 pins
+over 100 ps, the worst at 124 ps (``load_slew1951/A``, 85 ps in the router's
+extraction). These nets run 111 um over a lane between two neighbours, and
+sign-off's extractor puts their 25 fF of coupling at the far end of one
+1,350 ohm segment. Both sides of the ECO are now extracted by OpenROAD,
+whose SPEF equals sign-off's.
+
+The repair left 11 of the 12 pins over the limit, because no buffer can stand
+over a lane. A double-width rule is not kept on ASAP7, where the router tapers
+every wide wire (DRT-9973). Double spacing takes the coupling off, and the
+worst net fell from 124 to 56 ps. Routing those nets moved a neighbour into a
+jogged route, which rose from 46 to 112 ps, so the repair runs in rounds, and
+the second round settled it.
+
+On the layouts of the RTL before 0d9924c, a hold margin of 2 ps left 1.8 ps
+at sign-off. The margin is now the base layout's own 5 ps, which costs the
+lane 17 buffers.
+
+Open points
+-----------
+
+- No whole sign-off run was made. The lane's ``--only`` run passed placement,
+  frozen, equiv, electrical, slack, routing, clocks, sdc and goals. The top's
+  passed all but goals, which errs on the bench figures that only a whole run
+  measures.
+- The locked limits give every clock its hold uncertainty ahead of any entry
+  in the configurations, so the 10 ps bar lives in the revision's constraints
+  alone. The 100 ps transition limit is likewise set there.
+- The record check has no row for either revision in the record of sign-off
+  figures, and the top's level check needs a whole PASS of the lane's
+  revision first.
+- Flat timing across both revisions was not run.
+- The fallback for a route that stops on DRT-1231 was never reached.
+- Where a level needs no change at all, its DEF differs from the base only in
+  its header, which is all that keeps sign-off's frozen check from refusing an
+  unchanged layout.
