@@ -10,6 +10,8 @@ SIGNOFF_JOBS ?= 14
 include tools/tools.mk
 include flow/lane.mk
 include flow/top.mk
+include tools/eco.mk
+include flow/eco.mk
 include tools/timing.mk
 include tools/equiv.mk
 include tools/sim.mk
@@ -74,9 +76,10 @@ ci:
 
 # every level from the RTL to GDS, the sign-off command at each level, then the project's own checks
 signoff: signoff-lane signoff-top
+	$(MAKE) signoff-top-eco
 	$(MAKE) check-floorplan check-floorplan-fault xcheck xcheck-fault equiv equiv-fault \
 		scan-shift scan-shift-fault flat-timing flat-timing-fault clock-slew clock-slew-fault \
-		vt-share vt-share-fault
+		vt-share vt-share-fault eco-budget-fault eco-check-fault
 
 signoff-lane:
 	$(MAKE) lane-route lane-gds lane-abstract
@@ -122,6 +125,12 @@ handoff: lane-gds lane-abstract top-gds top-abstract
 	$(call handoff_level,base,ymir_lane,$(LANE_BUILD),$(LANE_ABSTRACT),$(wildcard constraints/ymir_lane.*.sdc))
 	$(call handoff_level,base,ymir_ec,$(TOP_BUILD),$(TOP_BUILD)/abstract,$(wildcard constraints/ymir_ec.*.sdc))
 	cp $(HANDOFF_DOCS) $(HANDOFF)/base/
+	$(MAKE) lane-eco top-eco
+	$(call handoff_level,eco,ymir_lane,$(LANE_ECO_BUILD),$(LANE_ECO_ABSTRACT),$(wildcard constraints/ymir_lane.*.sdc))
+	$(call handoff_level,eco,ymir_ec,$(TOP_ECO_BUILD),$(TOP_ECO_BUILD)/abstract,$(wildcard constraints/ymir_ec.*.sdc))
+	$(foreach level,ymir_lane ymir_ec,mkdir -p $(HANDOFF)/eco/$(level)/eco && \
+		cp constraints/eco/$(level).func.sdc constraints/eco/$(level).shift.sdc $(HANDOFF)/eco/$(level)/eco/ &&) true
+	cp $(HANDOFF_DOCS) runs/eco.rst $(HANDOFF)/eco/
 	@ls -R $(HANDOFF)
 
 # pin order of both levels for integration, from the routed layouts
