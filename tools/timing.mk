@@ -1,3 +1,10 @@
+# the levels and constraints that are timed flat; the ECO's revisions set their own
+FLAT_TOP_DIR ?= $(TOP_BUILD)
+FLAT_LANE_DIR ?= $(LANE_BUILD)
+FLAT_LANE_ABSTRACT ?= $(LANE_ABSTRACT)
+FLAT_SDC_DIR ?= $(TOP_ROOT)/constraints
+FLAT_LANE_REPORT ?= $(FLAT_LANE_DIR)/reports/final_timing_func_fast.txt
+
 FLAT_BUILD ?= $(TOP_ROOT)/build/flat_timing
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
@@ -5,35 +12,34 @@ FLAT_LANES := 8
 FLAT_SCRIPT := $(TOP_FLOW_DIR)/scripts/flat_timing.tcl
 FLAT_CHECK := $(TOP_ROOT)/scripts/check_flat_timing.py
 FLAT_INPUTS := $(FLAT_SCRIPT) $(TOP_FLOW_DIR)/scripts/top_libs.tcl $(TOP_ROOT)/constraints/ymir_ec.ports.sdc \
-	$(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef
+	$(FLAT_TOP_DIR)/6_final.v $(FLAT_TOP_DIR)/6_final.spef
 
 # one session for each mode and corner
 # $(call flat_session,MODE,CORNER,LANE INPUTS,REPORT)
 flat_session = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_CORNER=$(2) \
-	LAYOUT_SDC=$(abspath $(TOP_ROOT)/constraints/ymir_ec.$(1).sdc) \
-	FLAT_TOP_NETLIST=$(abspath $(TOP_BUILD)/6_final.v) FLAT_TOP_SPEF=$(abspath $(TOP_BUILD)/6_final.spef) $(3) \
+	LAYOUT_SDC=$(abspath $(FLAT_SDC_DIR)/ymir_ec.$(1).sdc) \
+	FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_DIR)/6_final.v) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_DIR)/6_final.spef) $(3) \
 	$(pnr_script) $(FLAT_SCRIPT) > $(4).new 2>&1 \
 	|| { tail -20 $(4).new; echo "timing session failed, log in $(4).new"; exit 1; }; mv $(4).new $(4)
 
-flat_lanes = FLAT_LANE_NETLIST=$(abspath $(LANE_BUILD)/6_final.v) FLAT_LANE_SPEF=$(abspath $(1))
+flat_lanes = FLAT_LANE_NETLIST=$(abspath $(FLAT_LANE_DIR)/6_final.v) FLAT_LANE_SPEF=$(abspath $(1))
 
 # both levels flat, and the top over the lanes' abstracts as sign-off times it
 define flat_timing
-$(FLAT_BUILD)/flat_$(1)_$(2).txt: $(FLAT_INPUTS) $(TOP_ROOT)/constraints/ymir_ec.$(1).sdc \
-		$(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.spef
+$(FLAT_BUILD)/flat_$(1)_$(2).txt: $(FLAT_INPUTS) $(FLAT_SDC_DIR)/ymir_ec.$(1).sdc \
+		$(FLAT_LANE_DIR)/6_final.v $(FLAT_LANE_DIR)/6_final.spef
 	@mkdir -p $$(@D)
-	$$(call flat_session,$(1),$(2),$$(call flat_lanes,$(LANE_BUILD)/6_final.spef),$$@)
+	$$(call flat_session,$(1),$(2),$$(call flat_lanes,$(FLAT_LANE_DIR)/6_final.spef),$$@)
 
-$(FLAT_BUILD)/own_$(1)_$(2).txt: $(FLAT_INPUTS) $(TOP_ROOT)/constraints/ymir_ec.$(1).sdc \
-		$(LANE_ABSTRACT)/ymir_lane_$(2).lib
+$(FLAT_BUILD)/own_$(1)_$(2).txt: $(FLAT_INPUTS) $(FLAT_SDC_DIR)/ymir_ec.$(1).sdc \
+		$(FLAT_LANE_ABSTRACT)/ymir_lane_$(2).lib
 	@mkdir -p $$(@D)
-	$$(call flat_session,$(1),$(2),TOP_LANE_LIBS=$$(abspath $(LANE_ABSTRACT)),$$@)
+	$$(call flat_session,$(1),$(2),TOP_LANE_LIBS=$$(abspath $(FLAT_LANE_ABSTRACT)),$$@)
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing,$(mode),$(corner)))))
 
 FLAT_REPORTS := $(foreach run,flat own,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	$(FLAT_BUILD)/$(run)_$(mode)_$(corner).txt)))
-FLAT_LANE_REPORT := $(LANE_BUILD)/reports/final_timing_func_fast.txt
 
 # Each session runs in 4 threads, so that make -j2 stays within 8.
 $(FLAT_REPORTS) flat-timing-fault: PNR_THREADS := 4
@@ -52,9 +58,9 @@ FLAT_FAULT_SCALE := 100
 
 flat-timing-fault: $(FLAT_BUILD)/flat_func_slow.txt $(FLAT_BUILD)/own_func_slow.txt $(FLAT_CHECK)
 	rm -rf $(FLAT_FAULT) && mkdir -p $(FLAT_FAULT)
-	python3 $(FLAT_CHECK) plant $(LANE_BUILD)/6_final.spef $(FLAT_FAULT)/ymir_lane.spef \
+	python3 $(FLAT_CHECK) plant $(FLAT_LANE_DIR)/6_final.spef $(FLAT_FAULT)/ymir_lane.spef \
 		--report $(FLAT_BUILD)/flat_func_slow.txt --scale $(FLAT_FAULT_SCALE)
-	! cmp -s $(LANE_BUILD)/6_final.spef $(FLAT_FAULT)/ymir_lane.spef || { echo "fault not planted"; exit 1; }
+	! cmp -s $(FLAT_LANE_DIR)/6_final.spef $(FLAT_FAULT)/ymir_lane.spef || { echo "fault not planted"; exit 1; }
 	$(call flat_session,func,slow,$(call flat_lanes,$(FLAT_FAULT)/ymir_lane.spef),$(FLAT_FAULT)/flat_func_slow.txt)
 	! python3 $(FLAT_CHECK) check --flat $(FLAT_FAULT) --own $(FLAT_BUILD) --modes func --corners slow \
 		--lanes $(FLAT_LANES) --lane-report $(FLAT_LANE_REPORT) > $(FLAT_FAULT)/summary.txt 2>&1 \
@@ -125,3 +131,10 @@ clock-slew-fault: $(CLOCK_BUILD)/lane.txt $(CLOCK_BUILD)/top.txt $(CLOCK_CHECK) 
 	$(call clock_failed_on,lane)
 	$(call clock_failed_on,top)
 	tail -1 $(CLOCK_FAULT)/summary.txt
+
+# the same flat run on the ECO's revisions, with their own constraints
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(TOP_ROOT)/build/flat_timing_eco \
+		FLAT_TOP_DIR=$(TOP_ECO_BUILD) FLAT_LANE_DIR=$(LANE_ECO_BUILD) FLAT_LANE_ABSTRACT=$(LANE_ECO_ABSTRACT) \
+		FLAT_SDC_DIR=$(TOP_ROOT)/constraints/eco FLAT_LANE_REPORT=$(LANE_ECO_BUILD)/reports/eco_timing_func_fast.txt
