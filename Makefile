@@ -79,7 +79,7 @@ signoff: signoff-lane signoff-top
 	$(MAKE) signoff-top-eco
 	$(MAKE) check-floorplan check-floorplan-fault xcheck xcheck-fault equiv equiv-fault \
 		scan-shift scan-shift-fault flat-timing flat-timing-fault clock-slew clock-slew-fault \
-		vt-share vt-share-fault eco-budget-fault eco-check-fault
+		vt-share vt-share-fault eco-budget-fault eco-check-fault flat-timing-eco
 
 signoff-lane:
 	$(MAKE) lane-route lane-gds lane-abstract
