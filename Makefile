@@ -113,7 +113,7 @@ vt-share-fault: $(VT_SCRIPT) $(LANE_BUILD)/6_final.v $(TOP_BUILD)/6_final.v
 
 # views for chip integration, one folder a revision and level, each with its checksums
 HANDOFF := build/handoff
-HANDOFF_DOCS := doc/interface.rst doc/budgets.rst doc/pin_order.rst
+HANDOFF_DOCS := doc/interface.rst doc/budgets.rst doc/pin_order.rst doc/integration.rst
 
 # $(call handoff_level,REVISION,LEVEL,BUILD,ABSTRACT,CONSTRAINTS)
 handoff_level = rm -rf $(HANDOFF)/$(1)/$(2) && mkdir -p $(HANDOFF)/$(1)/$(2) && \
