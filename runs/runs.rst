@@ -130,3 +130,14 @@ means the run did not reach the stage that gives the figure.
      - 0
      - 803
      - Top sign-off
+   * - Top sign-off, record compared
+     - 0d9924c
+     - ``ymir_ec``
+     - SIGNOFF PASS
+     - 0 (+58.4 worst)
+     - 0
+     - +19.0
+     - 0
+     - 0
+     - 803
+     - Top sign-off

@@ -1,6 +1,54 @@
 Top sign-off
 ============
 
+The top's whole sign-off on the layout of commit 0d9924c, run again after
+the record of its figures (``signoff run signoff/ymir_ec.toml -j 12``), gave
+SIGNOFF PASS: every check passed, and the record check found all 17 figures
+within 2% of the recorded ones. With the lane's SIGNOFF PASS on the same
+layout, the base revision is signed off at both levels.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 13 s
+   PASS  size         2 of 2 items passed, 18 s
+   PASS  structure    6 of 6 items passed, 19 s
+   PASS  parasitics   3 of 3 items passed, 19 s
+   PASS  electrical   13 of 13 items passed, 19 s
+   PASS  slack        42 of 42 items passed, 19 s
+   PASS  corners      11 of 11 items passed, 19 s
+   PASS  equiv        6 of 6 items passed, 20 s
+   PASS  design       14 of 14 items passed, 22 s
+   PASS  rtl          6 of 6 items passed, 22 s
+   PASS  crossings    10 of 10 items passed, 26 s
+   PASS  clocks       16 of 16 items passed, 38 s
+   PASS  constrained  19 of 19 items passed, 39 s
+   PASS  exceptions   3 of 3 items passed, 39 s
+   PASS  sdc          23 of 23 items passed, 40 s
+   PASS  bench        13 of 13 items passed, 70 s
+   PASS  grid         7 of 7 items passed, 71 s
+   PASS  gatesim      18 of 18 items passed, 75 s
+   PASS  coverage     3 of 3 items passed, 76 s
+   PASS  macros       7 of 7 items passed, 77 s
+   PASS  power        4 of 4 items passed, 80 s
+   PASS  routing      5 of 5 items passed, 254 s
+   PASS  ir           2 of 2 items passed, 271 s
+   PASS  lvs          7 of 7 items passed, 474 s
+   PASS  mutants      2 of 2 items passed, 479 s
+   PASS  drc          3 of 3 items passed, 1674 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_lane_msps=400.04 bench_rx_latency_cycles=4 synth_cells=1443 die_area_um2=1.6356e+05 core_area_um2=1.633e+05 cell_area_um2=802.53 wire_length_um=1.8158e+05 power_mw=285.57 period_ns=1.111 setup_slack_ns=0.058442 hold_slack_ns=0.019003 timed_endpoints=3872 exceptions=14 excepted_endpoints=714 max_delays_ns=1.111
+   SIGNOFF PASS ymir_ec: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Record run
+----------
+
 After the correlator began to measure covered clusters with their
 coefficients (commit 0d9924c), both levels were laid out again and the top's
 whole sign-off ran with ``signoff run signoff/ymir_ec.toml -j 12 --record``

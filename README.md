@@ -11,15 +11,15 @@ around eight copies of the hardened lane `ymir_lane`, each with four
 
 ![ymir_ec, the L-shaped top with its eight routed lanes](doc/images/ymir_ec.png)
 
-**Status: base revision signed off at the lane, top run in progress; ECO not
-signed off.** On the layout of commit 0d9924c the lane `ymir_lane` passes its
-whole sign-off (SIGNOFF PASS, `runs/ymir_lane_signoff.rst`). The top
-`ymir_ec` passed every check of its whole run but the record, which failed
-only on its stale pending row, now removed (`runs/ymir_ec_signoff.rst`). The
-project's own checks (scan shift through every chain, four-state power-up
-run, flat timing across both levels, clock-net transition, SLVT share,
-floorplan and scan targets) pass on the same layout. Every open item stands
-in `signoff/pending` with its figure. The RTL was frozen at commit 1513a80 and
+**Status: base revision signed off; ECO revision in sign-off.** On the
+layout of commit 0d9924c the lane `ymir_lane` and the top `ymir_ec` each give
+SIGNOFF PASS in their whole sign-off runs (`runs/ymir_lane_signoff.rst`,
+`runs/ymir_ec_signoff.rst`), and the project's own checks pass on the same
+layout: scan shift through every chain, the four-state power-up run, flat
+timing across both levels, clock-net transition, SLVT share, and the
+floorplan and scan targets. The hold and transition ECO is a scripted stage
+on copies of both routed levels (`runs/eco.rst`). Every open item stands in
+`signoff/pending` with its figure. The RTL was frozen at commit 1513a80 and
 changed once since, in 0d9924c, for the third review's case T4 (covered
 clusters measured by amplitude); the outlines before and after are in
 `runs/outlines.rst`.
