@@ -28,3 +28,18 @@ ymir_lane,setup_slack_ns,0.040365
 ymir_lane,synth_cells,28933
 ymir_lane,timed_endpoints,24000
 ymir_lane,wire_length_um,205442
+ymir_lane_eco,bench_lane_msps,400.04
+ymir_lane_eco,bench_rx_latency_cycles,4
+ymir_lane_eco,cell_area_um2,5269.11
+ymir_lane_eco,core_area_um2,10800
+ymir_lane_eco,die_area_um2,11253.6
+ymir_lane_eco,eco_changed_pct,0.0453696
+ymir_lane_eco,excepted_endpoints,0
+ymir_lane_eco,exceptions,4
+ymir_lane_eco,hold_slack_ns,0.005032
+ymir_lane_eco,period_ns,1.111
+ymir_lane_eco,power_mw,35.4407
+ymir_lane_eco,setup_slack_ns,0.040361
+ymir_lane_eco,synth_cells,28933
+ymir_lane_eco,timed_endpoints,24000
+ymir_lane_eco,wire_length_um,205449
