@@ -61,12 +61,13 @@ $(EQUIV_BUILD)/lane.passed: $(EQUIV_BUILD)/in/ref.v $(EQUIV_BUILD)/in/ymir_lane.
 	@grep -m1 'Verdict:' $(EQUIV_BUILD)/lane.out | sed 's/.*\] //'
 	@touch $@
 
-# The same check on a copy whose gate before the first output bit's register computes the
-# complementary function. It passes only when the checker finds the difference (exit 1).
+# The same check on a copy whose gate before an output bit's register, the lowest whose gate
+# has a complement, computes the complementary function. It passes only when the checker
+# finds the difference (exit 1).
 $(EQUIV_BUILD)/in/ymir_lane_fault.v: $(EQUIV_BUILD)/place.v $(TOOLS_DIR)/equiv.py
 	@mkdir -p $(@D)
 	python3 $(TOOLS_DIR)/equiv.py netlist $< $@ --top ymir_lane --remove-port scan_out \
-		--fault 'u_cancel.out_sample[0]' --lib $(EQUIV_LIBS)
+		$(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11,--fault 'u_cancel.out_sample[$(bit)]') --lib $(EQUIV_LIBS)
 
 $(EQUIV_BUILD)/fault.refuted: $(EQUIV_BUILD)/in/ref.v $(EQUIV_BUILD)/in/ymir_lane_fault.v \
 		$(EQUIV_BUILD)/synth/ymir_lane.v $(TOOLS_DIR)/equiv.py

@@ -34,26 +34,31 @@ def complement(cell, cells):
     return None
 
 
-def plant_fault(text, register, cells):
+# The first register in the list whose data gate has a complement takes the fault, since a
+# new layout can map a register's gate to a cell without one.
+def plant_fault(text, registers, cells):
     instances = list(INSTANCE.finditer(text))
-    flop = next((match for match in instances if match.group(2).strip().lstrip("\\").startswith(register + "$")
-                 or match.group(2).strip().lstrip("\\") == register), None)
-    if flop is None:
-        sys.exit(f"equiv.py: no register {register}")
-    data = re.search(r"\.D\(([^)]*)\)", flop.group(3))
-    if not data:
-        sys.exit(f"equiv.py: {register} has no D pin")
-    net = data.group(1).strip()
-    driver = next((match for match in instances
-                   if re.search(rf"\.Y\({re.escape(net)}\)", match.group(3))), None)
-    if driver is None:
-        sys.exit(f"equiv.py: no gate drives {net}")
-    cell = driver.group(1)
-    twin = complement(cell, cells)
-    if twin is None:
-        sys.exit(f"equiv.py: no complement of {cell} in the libraries")
-    print(f"fault: {driver.group(2).strip()} before {register} changed from {cell} to {twin}")
-    return text[:driver.start(1)] + twin + text[driver.end(1):]
+    for register in registers:
+        flop = next((match for match in instances if match.group(2).strip().lstrip("\\").startswith(register + "$")
+                     or match.group(2).strip().lstrip("\\") == register), None)
+        if flop is None:
+            sys.exit(f"equiv.py: no register {register}")
+        data = re.search(r"\.D\(([^)]*)\)", flop.group(3))
+        if not data:
+            sys.exit(f"equiv.py: {register} has no D pin")
+        net = data.group(1).strip()
+        driver = next((match for match in instances
+                       if re.search(rf"\.Y\({re.escape(net)}\)", match.group(3))), None)
+        if driver is None:
+            sys.exit(f"equiv.py: no gate drives {net}")
+        cell = driver.group(1)
+        twin = complement(cell, cells)
+        if twin is None:
+            print(f"fault: {cell} before {register} has no complement in the libraries")
+            continue
+        print(f"fault: {driver.group(2).strip()} before {register} changed from {cell} to {twin}")
+        return text[:driver.start(1)] + twin + text[driver.end(1):]
+    sys.exit("equiv.py: no listed register has a data gate with a complement")
 
 
 def strip_netlist(args):
@@ -135,7 +140,8 @@ netlist.add_argument("input")
 netlist.add_argument("output")
 netlist.add_argument("--top", required=True)
 netlist.add_argument("--remove-port", action="append", default=[])
-netlist.add_argument("--fault", help="register whose data input gets a gate of the complementary function")
+netlist.add_argument("--fault", action="append", default=[],
+                     help="register whose data input gets a gate of the complementary function; the first that can")
 netlist.add_argument("--lib", nargs="+", default=[])
 netlist.set_defaults(run=strip_netlist)
 
