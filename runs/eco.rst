@@ -123,20 +123,140 @@ On the layouts of the RTL before 0d9924c, a hold margin of 2 ps left 1.8 ps
 at sign-off. The margin is now the base layout's own 5 ps, which costs the
 lane 17 buffers.
 
+Sign-off of the revisions
+-------------------------
+
+Both revisions passed their whole sign-off runs with ``--record``
+(``signoff run signoff/ymir_lane_eco.toml -j 6 --record``, then
+``signoff/ymir_ec_eco.toml -j 10 --record``), which wrote their figures to the
+record of sign-off figures, so their record checks compared nothing. The
+frozen check found clock trees, placement, pins, pin order and outlines
+unchanged at both levels, and the goal of at most 3% changed instances held.
+The top's level check took the lane revision's pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane revision
+     - Top revision
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Hold, FF, 10 ps uncertainty
+     - +5.0 ps
+     - +14.4 ps
+   * - Setup, SS
+     - +40.4 ps
+     - +58.5 ps
+   * - Cells added, removed, resized, moved
+     - 17, 0, 0, 0
+     - 1, 0, 1, 0
+   * - Nets rerouted
+     - 35
+     - 71
+   * - Changed instances
+     - 0.045%
+     - 0.027%
+   * - Static drop
+     - 0.53%
+     - 1.55%
+
+Flat timing of both revisions together, with their own constraints, found no
+negative slack in either mode at SS or FF (hold +5.1 ps inside a lane, setup
++39.6 ps).
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 25 s
+   PASS  grid         7 of 7 items passed, 28 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  structure    7 of 7 items passed, 60 s
+   PASS  design       14 of 14 items passed, 76 s
+   PASS  frozen       5 of 5 items passed, 114 s
+   PASS  macros       7 of 7 items passed, 127 s
+   PASS  equiv        6 of 6 items passed, 147 s
+   PASS  lvs          7 of 7 items passed, 194 s
+   PASS  electrical   13 of 13 items passed, 209 s
+   PASS  parasitics   3 of 3 items passed, 210 s
+   PASS  slack        36 of 36 items passed, 212 s
+   PASS  corners      11 of 11 items passed, 212 s
+   PASS  crossings    2 of 2 items passed, 218 s
+   PASS  routing      5 of 5 items passed, 480 s
+   PASS  bench        12 of 12 items passed, 544 s
+   PASS  coverage     3 of 3 items passed, 630 s
+   PASS  constrained  19 of 19 items passed, 785 s
+   PASS  exceptions   3 of 3 items passed, 785 s
+   PASS  clocks       10 of 10 items passed, 785 s
+   PASS  sdc          22 of 22 items passed, 785 s
+   PASS  rtl          7 of 7 items passed, 1011 s
+   PASS  drc          3 of 3 items passed, 1345 s
+   PASS  gatesim      18 of 18 items passed, 1361 s
+   PASS  power        3 of 3 items passed, 1459 s
+   PASS  ir           2 of 2 items passed, 1523 s
+   PASS  mutants      2 of 2 items passed, 1537 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_lane_msps=400.04 bench_rx_latency_cycles=4 synth_cells=28933 die_area_um2=11254 core_area_um2=10800 cell_area_um2=5269.1 wire_length_um=2.0545e+05 power_mw=35.441 period_ns=1.111 setup_slack_ns=0.040361 hold_slack_ns=0.005032 timed_endpoints=24000 exceptions=4 excepted_endpoints=0 eco_changed_pct=0.04537
+   SIGNOFF PASS ymir_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  parasitics   3 of 3 items passed, 55 s
+   PASS  electrical   13 of 13 items passed, 55 s
+   PASS  slack        42 of 42 items passed, 56 s
+   PASS  corners      11 of 11 items passed, 56 s
+   PASS  size         2 of 2 items passed, 70 s
+   PASS  structure    6 of 6 items passed, 71 s
+   PASS  equiv        6 of 6 items passed, 76 s
+   PASS  rtl          6 of 6 items passed, 79 s
+   PASS  design       14 of 14 items passed, 80 s
+   PASS  frozen       5 of 5 items passed, 82 s
+   PASS  crossings    10 of 10 items passed, 84 s
+   PASS  clocks       16 of 16 items passed, 86 s
+   PASS  constrained  19 of 19 items passed, 86 s
+   PASS  exceptions   3 of 3 items passed, 86 s
+   PASS  sdc          23 of 23 items passed, 87 s
+   PASS  grid         7 of 7 items passed, 104 s
+   PASS  macros       7 of 7 items passed, 131 s
+   PASS  bench        13 of 13 items passed, 138 s
+   PASS  power        4 of 4 items passed, 150 s
+   PASS  coverage     3 of 3 items passed, 156 s
+   PASS  gatesim      18 of 18 items passed, 160 s
+   PASS  routing      5 of 5 items passed, 384 s
+   PASS  ir           2 of 2 items passed, 406 s
+   PASS  lvs          7 of 7 items passed, 735 s
+   PASS  mutants      2 of 2 items passed, 753 s
+   PASS  drc          3 of 3 items passed, 1985 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_lane_msps=400.04 bench_rx_latency_cycles=4 synth_cells=1443 die_area_um2=1.6356e+05 core_area_um2=1.633e+05 cell_area_um2=802.72 wire_length_um=1.8176e+05 power_mw=285.57 period_ns=1.111 setup_slack_ns=0.058453 hold_slack_ns=0.014406 timed_endpoints=3872 exceptions=14 excepted_endpoints=714 max_delays_ns=1.111 eco_changed_pct=0.027491
+   SIGNOFF PASS ymir_ec_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 Open points
 -----------
 
-- No whole sign-off run was made. The lane's ``--only`` run passed placement,
-  frozen, equiv, electrical, slack, routing, clocks, sdc and goals. The top's
-  passed all but goals, which errs on the bench figures that only a whole run
-  measures.
+- The top's own hold buffers are 9.67% of its own cell area, all from the
+  base closure, where most of them delay the port registers' paths from pins
+  with a zero minimum delay. Over the whole design the hold buffers are 1.19%
+  of the cell area and in each lane 1.03%, which is how the budget check
+  reads the limit. Read per level, the top misses it, and the pending list
+  says so.
 - The locked limits give every clock its hold uncertainty ahead of any entry
   in the configurations, so the 10 ps bar lives in the revision's constraints
-  alone. The 100 ps transition limit is likewise set there.
-- The record check has no row for either revision in the record of sign-off
-  figures, and the top's level check needs a whole PASS of the lane's
-  revision first.
-- Flat timing across both revisions was not run.
+  alone, which the sign-off command times as given. The 100 ps transition
+  limit is likewise set there.
 - The fallback for a route that stops on DRT-1231 was never reached.
 - Where a level needs no change at all, its DEF differs from the base only in
   its header, which is all that keeps sign-off's frozen check from refusing an

@@ -141,3 +141,25 @@ means the run did not reach the stage that gives the figure.
      - 0
      - 803
      - Top sign-off
+   * - Lane ECO revision
+     - 0d9924c
+     - ``ymir_lane``
+     - SIGNOFF PASS, record written; 17 hold cells added
+     - 0 (+40.4 worst)
+     - 0
+     - +5.0 at 10 ps uncertainty
+     - 0
+     - 0
+     - 5,269
+     - Hold and transition ECO
+   * - Top ECO revision
+     - 0d9924c
+     - ``ymir_ec``
+     - SIGNOFF PASS, record written; one buffer added, one resized, 15 nets spaced
+     - 0 (+58.5 worst)
+     - 0
+     - +14.4 at 10 ps uncertainty
+     - 0
+     - 0
+     - 803
+     - Hold and transition ECO
