@@ -129,7 +129,8 @@ handoff: lane-gds lane-abstract top-gds top-abstract
 	$(call handoff_level,eco,ymir_lane,$(LANE_ECO_BUILD),$(LANE_ECO_ABSTRACT),$(wildcard constraints/ymir_lane.*.sdc))
 	$(call handoff_level,eco,ymir_ec,$(TOP_ECO_BUILD),$(TOP_ECO_BUILD)/abstract,$(wildcard constraints/ymir_ec.*.sdc))
 	$(foreach level,ymir_lane ymir_ec,mkdir -p $(HANDOFF)/eco/$(level)/eco && \
-		cp constraints/eco/$(level).func.sdc constraints/eco/$(level).shift.sdc $(HANDOFF)/eco/$(level)/eco/ &&) true
+		cp constraints/eco/$(level).func.sdc constraints/eco/$(level).shift.sdc $(HANDOFF)/eco/$(level)/eco/ && \
+		(cd $(HANDOFF)/eco/$(level) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS) &&) true
 	cp $(HANDOFF_DOCS) runs/eco.rst $(HANDOFF)/eco/
 	@ls -R $(HANDOFF)
 
