@@ -604,7 +604,9 @@ Size
      - eight lanes and the top, 32 macros
 
 The RTL is frozen at commit 1513a80. A later change to it needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. One such change has been made, in
+commit 0d9924c: the covered-cluster measurement of the correlator and the
+rating of the allocator, for the third review's case T4.
 
 ``SEGMENTS`` is set after the first synthesis to the value in 4 to 8 that comes
 nearest 28,000 cells per lane. Throughput does not depend on it. The first
