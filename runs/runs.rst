@@ -163,3 +163,14 @@ means the run did not reach the stage that gives the figure.
      - 0
      - 803
      - Hold and transition ECO
+   * - make signoff, both revisions
+     - feba426
+     - both levels, both revisions
+     - SIGNOFF PASS at every level of both revisions; every own check passed and failed on its planted fault
+     - 0 (+40.4 lane, +58.4 top)
+     - 0
+     - +5.1 lane, +19.0 top; +5.0 and +14.4 at 10 ps in the ECO revision
+     - 0
+     - 0
+     - 5,268 lane, 803 top
+     - Whole sign-off by make

@@ -11,7 +11,9 @@ around eight copies of the hardened lane `ymir_lane`, each with four
 
 ![ymir_ec, the L-shaped top with its eight routed lanes](doc/images/ymir_ec.png)
 
-**Status: both revisions signed off.** On the layout of commit 0d9924c the
+**Status: both revisions signed off.** One `make signoff` run (commit
+feba426, `runs/make_signoff.rst`) gave SIGNOFF PASS at every level of both
+revisions and passed every own check. On the layout of commit 0d9924c the
 lane `ymir_lane` and the top `ymir_ec` each give SIGNOFF PASS in their whole
 sign-off runs (`runs/ymir_lane_signoff.rst`, `runs/ymir_ec_signoff.rst`), and
 so do both levels of the extended-temperature revision, made by the hold and
