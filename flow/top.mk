@@ -107,7 +107,7 @@ $(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/3_place.def $(TOP_SETTINGS) $(call top_hook
 	$(call top_defs,$(TOP_CTS_STAGES))
 
 # global route, with repair on its parasitics
-$(TOP_BUILD)/5_1_grt.def: $(TOP_BUILD)/4_cts.def $(TOP_SETTINGS) $(call top_hooks,common strips_check)
+$(TOP_BUILD)/5_1_grt.def: $(TOP_BUILD)/4_cts.def $(TOP_SETTINGS) $(call top_hooks,common grt_repair strips_check)
 	rm -f $(TOP_BUILD)/5_* $(TOP_BUILD)/6_* $(TOP_BUILD)/*.png
 	$(call top_layout,do-5_1_grt)
 	$(call top_defs,5_1_grt)

@@ -8,11 +8,12 @@ report_clock_latency -include_internal_latency -digits 1
 
 repair_timing_helper -setup -skip_last_gasp
 
-# The hold cells HB*xp67, barred elsewhere, are freed for hold repair, where they take the
-# larger repairs (port paths and scan links) in one cell each.
+# Hold is repaired here only where it fails, with the hold cells HB*xp67 freed for it: they take
+# the larger repairs (port paths and scan links) in one cell each. Hold slacks move by several ps
+# between these estimates and the global routes, so the margin is added there, once.
 set hold_cells [get_lib_cells */HB*xp67_*]
 unset_dont_use $hold_cells
-repair_timing_helper -hold
+repair_timing -hold -hold_margin 0 -verbose
 set_dont_use $hold_cells
 
 detailed_placement

@@ -73,15 +73,17 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_check.tcl
 
 # clock tree, then setup and hold repair behind it
-# Hold is repaired to 20 ps, of which routing takes up to 10, so that about 10 ps are left
-# for a later change.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_strips_open.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_repair.tcl
-export HOLD_SLACK_MARGIN = 20
 
-# global route, then the strips checked
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_strips_check.tcl
+# global route, with the repair in the hook, then the strips checked
+# Hold is repaired to 10 ps on the global routes: 5 ps for the later change's step in
+# uncertainty and 5 ps for the step to extracted wires. What routing takes beyond that is
+# left to the change itself, which repairs only the ends that need it.
+export SKIP_INCREMENTAL_REPAIR = 1
+export HOLD_SLACK_MARGIN = 10
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_repair.tcl
 
 # finish
 export GDS_ALLOW_EMPTY = fake.*
