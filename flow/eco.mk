@@ -225,6 +225,26 @@ eco-budget-fault: $(LANE_ECO_BUILD)/reports/eco_budget.txt
 		$(addprefix --lef ,$(LANE_LEFS)) > $(ECO_WORK)/budget_fault/fault.log 2>&1 \
 		|| { cat $(ECO_WORK)/budget_fault/fault.log; echo "the budget check passed 5% of the cells moved"; exit 1; }
 	grep 'FAIL  changed instances' $(ECO_WORK)/budget_fault/fault.log
+	$(MAKE) --no-print-directory eco-budget-hold-fault
+
+# It must also fail on copies of the top's base and revision in which every 10th repeater bears
+# a hold buffer's name, which puts the top's own cells over the limit, the whole design under it,
+# and changes nothing else.
+.PHONY: eco-budget-hold-fault
+eco-budget-hold-fault: $(TOP_ECO_BUILD)/reports/eco_budget.txt
+	rm -rf $(ECO_WORK)/budget_hold_fault && mkdir -p $(ECO_WORK)/budget_hold_fault
+	awk -v base=$(ECO_WORK)/budget_hold_fault/base.def -v eco=$(ECO_WORK)/budget_hold_fault/eco.def \
+		'FNR == 1 { file++ } /^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+		inside && $$1 == "-" && file == 1 && $$3 ~ /^BUFx/ && $$2 !~ /^(clkbuf|cts|hold)/ && ++repeaters % 10 == 0 { renamed[$$2] = "hold9" repeaters } \
+		inside && $$1 == "-" && ($$2 in renamed) { $$2 = renamed[$$2] } { print > (file == 1 ? base : eco) }' \
+		$(TOP_ECO_BUILD)/base/6_final.def $(TOP_ECO_BUILD)/6_final.def
+	! cmp -s $(TOP_ECO_BUILD)/6_final.def $(ECO_WORK)/budget_hold_fault/eco.def || { echo "fault not planted"; exit 1; }
+	! python3 $(ECO_ROOT)/scripts/eco_budget.py $(ECO_WORK)/budget_hold_fault/base.def $(ECO_WORK)/budget_hold_fault/eco.def \
+		$(addprefix --lef ,$(TOP_ECO_LEFS)) --block ymir_lane=$(LANE_ECO_BUILD)/6_final.def \
+		> $(ECO_WORK)/budget_hold_fault/fault.log 2>&1 \
+		|| { cat $(ECO_WORK)/budget_hold_fault/fault.log; echo "the budget check passed the top's own cells over the limit"; exit 1; }
+	cat $(ECO_WORK)/budget_hold_fault/fault.log
+	grep 'FAIL  hold-buffer area [0-9]' $(ECO_WORK)/budget_hold_fault/fault.log
 
 # The timing check must fail on the lane's revision under a copy of its constraints that
 # holds data nets to 50 ps.

@@ -116,7 +116,8 @@ def main():
         print("eco_budget: the ECO layout has no standard-cell area", file=sys.stderr)
         return 2
 
-    # The limit holds for the design as a whole, so each copy of a block adds its own areas.
+    # The limit holds for each level's own cells, and for the design as a whole, where each copy
+    # of a block adds its own areas.
     total_area, total_hold_area, copies = area, hold_area, {}
     for name, layout in blocks.items():
         copies[name] = sum(master == name for master, _ in eco.values())
@@ -126,6 +127,7 @@ def main():
         total_area += copies[name] * cell_area(layout, layout)
         total_hold_area += copies[name] * cell_area(layout, hold_buffers(layout))
     changed_share = 100 * len(changed) / len(base)
+    own_hold_share = 100 * hold_area / area
     hold_share = 100 * total_hold_area / total_area
 
     print(f"instances        {len(base)} in the base, {len(eco)} in the ECO revision")
@@ -134,14 +136,17 @@ def main():
     print(f"resized          {len(resized)}")
     print(f"moved            {len(moved)}")
     print(f"changed          {len(changed)} ({changed_share:.2f}% of the base's instances)")
-    print(f"hold buffers     {len(hold_names)}, {hold_area:.1f} um2 of {area:.1f} um2 cell area ({100 * hold_area / area:.2f}%)")
+    print(f"hold buffers     {len(hold_names)}, {hold_area:.1f} um2 of {area:.1f} um2 cell area ({own_hold_share:.2f}%)")
     for name, count in copies.items():
         print(f"with blocks      {count} of {name}, {total_hold_area:.1f} um2 of {total_area:.1f} um2 ({hold_share:.2f}%)")
     checks = [
         (changed_share <= args.changed_limit, f"changed instances {changed_share:.2f}% (at most {args.changed_limit:g}%)"),
-        (hold_share < args.hold_limit, f"hold-buffer area {hold_share:.2f}% (under {args.hold_limit:g}%)"),
+        (own_hold_share < args.hold_limit, f"hold-buffer area {own_hold_share:.2f}% (under {args.hold_limit:g}%)"),
         (not macros, "macros in place" + (f" ({len(macros)} moved, such as {macros[0]})" if macros else "")),
     ]
+    if blocks:
+        checks.append((hold_share < args.hold_limit,
+                       f"hold-buffer area with the blocks {hold_share:.2f}% (under {args.hold_limit:g}%)"))
     for ok, text in checks:
         print(("pass  " if ok else "FAIL  ") + text)
     return 0 if all(ok for ok, _ in checks) else 1
