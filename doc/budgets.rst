@@ -239,6 +239,16 @@ need, and leaves it 0.4% of the instances. In the routed lane the hold
 buffers are 794 of 37,482 instances (2.1%) and 56.5 um2 of 5,067 um2 of cell
 area (1.1%), which leaves the change about 330 buffers.
 
+The top is repaired in the same way, with the hold cells ``HB*xp67`` freed at
+both repairs and a margin of 10 ps at global route. The extra 5 ps cover the
+step from the global routes to the extracted wires, which took up to 8 ps on
+the top's long port wires. Most of the top's hold cells delay the paths from
+its input ports, which must cover the 5% derate on a clock path of up to
+495 ps, so hold cells are a much larger part of the top's own small cell area
+than of a lane's. With this margin they are 7.4% of the top's own cell area
+after the change (record Top hold-buffer area), where a margin padded twice
+gave 9.7%.
+
 Slew repair keeps 40% of the 150 ps limit in hand and so aims at 90 ps. After
 extraction no data net is over 100 ps at the slow corner. A limit of 100 ps in
 the layout's constraints did the same at 9% more cell area, because

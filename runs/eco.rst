@@ -4,8 +4,8 @@ Hold and transition ECO
 The extended-temperature SKU of Ymir-EC is timed with 10 ps of hold
 uncertainty, and its data nets are held to 100 ps of transition. Clock nets
 stay at 80 ps. Both revisions are made as an ECO on copies of the routed lane
-and top of the RTL at commit 0d9924c, whose clock trees, macros, pins and
-outlines stay as they are. ``make lane-eco top-eco`` writes them to
+of the RTL at commit 0d9924c and the top laid out at commit ec84ab1, whose
+clock trees, macros, pins and outlines stay as they are. ``make lane-eco top-eco`` writes them to
 ``build/ymir_lane_eco`` and ``build/ymir_ec_eco``, and each is judged by its
 own sign-off configuration, ``signoff/ymir_lane_eco.toml`` and
 ``signoff/ymir_ec_eco.toml``, whose ``[frozen]`` table compares it with the
@@ -40,10 +40,11 @@ Results
 -------
 
 The lane needed 17 hold cells (``HB1xp67``) and no change for transition. The
-top needed no hold repair. Its transition repair resized one buffer, added
-one, and gave 15 long nets twice the spacing, in two rounds. Figures before
-the change are the router's timer on sign-off's extraction of the base, and
-those after it are sign-off's own (``--only`` runs).
+top needed 5 hold cells at the ends that routing had taken under the 10 ps
+margin of its base repair (record Top hold-buffer area). Its transition repair
+resized one buffer and gave 16 long nets twice the spacing, in one round.
+Figures before the change are the router's timer on sign-off's extraction of
+the base, and those after it are sign-off's own.
 
 .. list-table::
    :header-rows: 1
@@ -56,47 +57,49 @@ those after it are sign-off's own (``--only`` runs).
    * - Hold WNS at FF, 10 ps uncertainty
      - +0.1 ps
      - +5.0 ps
-     - +14.4 ps
-     - +14.4 ps
+     - +3.0 ps
+     - +5.3 ps
    * - Setup WNS at SS
      - +39.6 ps
      - +40.4 ps
-     - +58.2 ps
-     - +58.5 ps
+     - +47.0 ps
+     - +47.8 ps
    * - Worst data-net transition at SS
      - 90.2 ps
      - 89.7 ps
-     - 123.8 ps (12 pins over)
-     - 94.9 ps
+     - 118.8 ps (14 pins over)
+     - 93.7 ps
    * - Cells added, resized, moved
      -
      - 17, 0, 0
      -
-     - 1, 1, 0
+     - 5, 1, 0
    * - Changed instances
      -
      - 0.04% of 39,291
      -
-     - 0.01% of 16,262
-   * - Hold buffers
-     - 733 (1.01% of cell area)
+     - 0.04% of 16,194 (sign-off's count 0.08%)
+   * - Hold buffers, share of the level's own cell area
+     - 733 (1.01%)
      - 750 (1.03%)
-     - 925 (9.67%)
-     - 925 (9.67%)
+     - 805 (7.39%)
+     - 810 (7.43%)
 
-The top's own hold buffers are 9.7% of its own 802 um2 of cells, as in the
-base. With the eight lanes counted in, the hold buffers are 511 um2 of
-42,843 um2 (1.19%), and the budget check takes that figure.
+With the eight lanes counted in, the hold buffers are 491.8 um2 of
+42,822.9 um2 (1.15%). The budget check judges both the level's own share and
+the whole design's.
 
 .. code-block:: text
 
    [INFO FLW-0990] base, fast corner: worst setup slack 322.4, worst hold slack 0.1
    [INFO FLW-0992] 17 cells added, 0 resized, 0 moved, 0 removed
-   [INFO FLW-0991] base: worst data-net transition 123.8 at load_slew1951/A, 12 pins over their limit
-   [INFO FLW-0998] 13 nets within the margin of their transition limit take double spacing
-   [INFO FLW-0991] ymir_ec.layout: worst data-net transition 95.0 at rebuffer3608/A, 0 pins over their limit
+   [INFO FLW-0990] base, fast corner: worst setup slack 285.0, worst hold slack 3.0
+   [INFO FLW-0991] base: worst data-net transition 118.8 at rebuffer3608/A, 14 pins over their limit
+   [INFO FLW-0998] 16 nets within the margin of their transition limit take double spacing
+   [INFO FLW-0992] 5 cells added, 1 resized, 0 moved, 0 removed
+   [INFO FLW-0991] ymir_ec.layout: worst data-net transition 93.7 at load_slew2030/A, 0 pins over their limit
    figures: setup_slack_ns=0.040361 hold_slack_ns=0.005032 eco_changed_pct=0.04537
-   figures: setup_slack_ns=0.058453 hold_slack_ns=0.014406 eco_changed_pct=0.027491
+   figures: setup_slack_ns=0.047815 hold_slack_ns=0.005333 eco_changed_pct=0.083206
 
 On 8 threads, ``make lane-eco`` took 117 s and ``make top-eco`` 81 s, the GDS,
 views and timing reports included.
@@ -127,9 +130,10 @@ Sign-off of the revisions
 -------------------------
 
 Both revisions passed their whole sign-off runs with ``--record``
-(``signoff run signoff/ymir_lane_eco.toml -j 6 --record``, then
-``signoff/ymir_ec_eco.toml -j 10 --record``), which wrote their figures to the
-record of sign-off figures, so their record checks compared nothing. The
+(``signoff run signoff/ymir_lane_eco.toml -j 6 --record``, then, on the top
+laid out at commit ec84ab1, ``signoff/ymir_ec_eco.toml -j 14 --record``),
+which wrote their figures to the record of sign-off figures, so their record
+checks compared nothing. The
 frozen check found clock trees, placement, pins, pin order and outlines
 unchanged at both levels, and the goal of at most 3% changed instances held.
 The top's level check took the lane revision's pass.
@@ -145,19 +149,19 @@ The top's level check took the lane revision's pass.
      - SIGNOFF PASS
    * - Hold, FF, 10 ps uncertainty
      - +5.0 ps
-     - +14.4 ps
+     - +5.3 ps
    * - Setup, SS
      - +40.4 ps
-     - +58.5 ps
+     - +47.8 ps
    * - Cells added, removed, resized, moved
      - 17, 0, 0, 0
-     - 1, 0, 1, 0
+     - 5, 0, 1, 0
    * - Nets rerouted
      - 35
-     - 71
+     - 28
    * - Changed instances
      - 0.045%
-     - 0.027%
+     - 0.083%
    * - Static drop
      - 0.53%
      - 1.55%
@@ -210,54 +214,51 @@ negative slack in either mode at SS or FF (hold +5.1 ps inside a lane, setup
    PASS  lock         1 of 1 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 52 s
-   PASS  parasitics   3 of 3 items passed, 55 s
-   PASS  electrical   13 of 13 items passed, 55 s
-   PASS  slack        42 of 42 items passed, 56 s
-   PASS  corners      11 of 11 items passed, 56 s
-   PASS  size         2 of 2 items passed, 70 s
-   PASS  structure    6 of 6 items passed, 71 s
-   PASS  equiv        6 of 6 items passed, 76 s
-   PASS  rtl          6 of 6 items passed, 79 s
-   PASS  design       14 of 14 items passed, 80 s
-   PASS  frozen       5 of 5 items passed, 82 s
-   PASS  crossings    10 of 10 items passed, 84 s
-   PASS  clocks       16 of 16 items passed, 86 s
-   PASS  constrained  19 of 19 items passed, 86 s
-   PASS  exceptions   3 of 3 items passed, 86 s
-   PASS  sdc          23 of 23 items passed, 87 s
-   PASS  grid         7 of 7 items passed, 104 s
-   PASS  macros       7 of 7 items passed, 131 s
-   PASS  bench        13 of 13 items passed, 138 s
-   PASS  power        4 of 4 items passed, 150 s
+   PASS  placement    4 of 4 items passed, 46 s
+   PASS  parasitics   3 of 3 items passed, 48 s
+   PASS  electrical   13 of 13 items passed, 49 s
+   PASS  corners      11 of 11 items passed, 51 s
+   PASS  slack        42 of 42 items passed, 51 s
+   PASS  size         2 of 2 items passed, 75 s
+   PASS  structure    6 of 6 items passed, 78 s
+   PASS  exceptions   3 of 3 items passed, 88 s
+   PASS  clocks       16 of 16 items passed, 88 s
+   PASS  design       14 of 14 items passed, 88 s
+   PASS  constrained  19 of 19 items passed, 89 s
+   PASS  crossings    10 of 10 items passed, 98 s
+   PASS  sdc          23 of 23 items passed, 98 s
+   PASS  frozen       5 of 5 items passed, 105 s
+   PASS  equiv        6 of 6 items passed, 106 s
+   PASS  grid         7 of 7 items passed, 106 s
+   PASS  rtl          6 of 6 items passed, 106 s
+   PASS  bench        13 of 13 items passed, 143 s
+   PASS  macros       7 of 7 items passed, 145 s
    PASS  coverage     3 of 3 items passed, 156 s
-   PASS  gatesim      18 of 18 items passed, 160 s
-   PASS  routing      5 of 5 items passed, 384 s
-   PASS  ir           2 of 2 items passed, 406 s
-   PASS  lvs          7 of 7 items passed, 735 s
-   PASS  mutants      2 of 2 items passed, 753 s
-   PASS  drc          3 of 3 items passed, 1985 s
+   PASS  gatesim      18 of 18 items passed, 159 s
+   PASS  power        4 of 4 items passed, 180 s
+   PASS  routing      5 of 5 items passed, 356 s
+   PASS  ir           2 of 2 items passed, 443 s
+   PASS  mutants      2 of 2 items passed, 615 s
+   PASS  lvs          7 of 7 items passed, 684 s
+   PASS  drc          3 of 3 items passed, 1725 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       16 figures were written to runs/signoff.csv, not compared
-   figures: bench_lane_msps=400.04 bench_rx_latency_cycles=4 synth_cells=1443 die_area_um2=1.6356e+05 core_area_um2=1.633e+05 cell_area_um2=802.72 wire_length_um=1.8176e+05 power_mw=285.57 period_ns=1.111 setup_slack_ns=0.058453 hold_slack_ns=0.014406 timed_endpoints=3872 exceptions=14 excepted_endpoints=714 max_delays_ns=1.111 eco_changed_pct=0.027491
+   figures: bench_lane_msps=400.04 bench_rx_latency_cycles=4 synth_cells=1443 die_area_um2=1.6356e+05 core_area_um2=1.633e+05 cell_area_um2=782.2 wire_length_um=1.8144e+05 power_mw=285.5 period_ns=1.111 setup_slack_ns=0.047815 hold_slack_ns=0.005333 timed_endpoints=3872 exceptions=14 excepted_endpoints=714 max_delays_ns=1.111 eco_changed_pct=0.083206
    SIGNOFF PASS ymir_ec_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Open points
 -----------
 
-- The top's own hold buffers are 9.67% of its own cell area, all from the
-  base closure, where most of them delay the port registers' paths from pins
-  with a zero minimum delay. Over the whole design the hold buffers are 1.19%
-  of the cell area and in each lane 1.03%, which is how the budget check
-  reads the limit. Read per level, the top misses it, and the pending list
-  says so.
 - The locked limits give every clock its hold uncertainty ahead of any entry
   in the configurations, so the 10 ps bar lives in the revision's constraints
   alone, which the sign-off command times as given. The 100 ps transition
   limit is likewise set there.
 - The fallback for a route that stops on DRT-1231 was never reached.
+- The top's own hold buffers are 7.43% of its own cell area after the change,
+  0.6 points under the limit. A later change that needs many more hold cells
+  at the top's port registers would cross it.
 - Where a level needs no change at all, its DEF differs from the base only in
   its header, which is all that keeps sign-off's frozen check from refusing an
   unchanged layout.

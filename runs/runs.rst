@@ -174,3 +174,25 @@ means the run did not reach the stage that gives the figure.
      - 0
      - 5,268 lane, 803 top
      - Whole sign-off by make
+   * - Top sign-off, hold repaired once at global route
+     - ec84ab1
+     - ``ymir_ec``
+     - SIGNOFF PASS, record written; 805 hold cells in place of 925
+     - 0 (+46.8 worst)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 782
+     - Top hold-buffer area
+   * - Top ECO revision on that layout
+     - ec84ab1
+     - ``ymir_ec``
+     - SIGNOFF PASS, record written; 5 hold cells added, one buffer resized, 16 nets spaced; own hold buffers 7.43%
+     - 0 (+47.8 worst)
+     - 0
+     - +5.3 at 10 ps uncertainty
+     - 0
+     - 0
+     - 782
+     - Hold and transition ECO

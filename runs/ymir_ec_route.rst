@@ -53,7 +53,9 @@ repaired for hold. That copy times paths from the two test pins, and the links
 into the flops' scan inputs, at the shift period, since both pins are held by
 case analysis in every sign-off mode. Hold is repaired at the slow and the fast
 corner with 5 ps of uncertainty, to a margin of 20 ps, so that 8 to 10 ps are
-left after routing for a later change. The platform has no rules for metal fill,
+left after routing for a later change. (Since the record Top hold-buffer area, the
+tree stage repairs only failing ends and the margin is 10 ps, added once at
+global route.) The platform has no rules for metal fill,
 so only fill and decap cells are inserted.
 
 Early lane view

@@ -185,3 +185,23 @@ estimate.
            error run: runs/signoff.csv has no row for ymir_ec: run once with --record, and commit it
    figures: setup_slack_ns=0.11919 hold_slack_ns=0.008036 ir_drop_pct=1.5367 power_mw=284.87 all_levels_cells=2.2366e+05 die_area_um2=1.5868e+05
    SIGNOFF FAIL ymir_ec
+
+Run after the hold repair change
+--------------------------------
+
+With hold repaired once at global route (commit ec84ab1, record Top
+hold-buffer area), the top was laid out again on the same lane and its whole
+sign-off ran with ``signoff run signoff/ymir_ec.toml -j 14 --record``. Every
+check passed, and the record was written. Setup fell from +58.4 to +46.8 ps
+and hold from +19.0 to +8.1 ps (``reg_addr[5]`` into the register port), for
+20.6 um2 less cell area.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 25 s
+   PASS  ir           2 of 2 items passed, 281 s
+   PASS  lvs          7 of 7 items passed, 470 s
+   PASS  drc          3 of 3 items passed, 1373 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_lane_msps=400.04 bench_rx_latency_cycles=4 synth_cells=1443 die_area_um2=1.6356e+05 core_area_um2=1.633e+05 cell_area_um2=781.91 wire_length_um=1.8133e+05 power_mw=285.51 period_ns=1.111 setup_slack_ns=0.046805 hold_slack_ns=0.008092 timed_endpoints=3872 exceptions=14 excepted_endpoints=714 max_delays_ns=1.111
+   SIGNOFF PASS ymir_ec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

@@ -11,26 +11,26 @@ around eight copies of the hardened lane `ymir_lane`, each with four
 
 ![ymir_ec, the L-shaped top with its eight routed lanes](doc/images/ymir_ec.png)
 
-**Status: both revisions signed off.** One `make signoff` run (commit
-feba426, `runs/make_signoff.rst`) gave SIGNOFF PASS at every level of both
-revisions and passed every own check. On the layout of commit 0d9924c the
-lane `ymir_lane` and the top `ymir_ec` each give SIGNOFF PASS in their whole
-sign-off runs (`runs/ymir_lane_signoff.rst`, `runs/ymir_ec_signoff.rst`), and
-so do both levels of the extended-temperature revision, made by the hold and
-transition ECO on copies of the routed databases (`runs/eco.rst`). The
-project's own checks pass on both revisions: scan shift through every chain,
-the four-state power-up run, flat timing across both levels, clock-net
-transition, SLVT share, the ECO's change budget, and the floorplan and scan
-targets. One reading of a target stays open in `signoff/pending`: the top's
-own hold buffers are 9.67% of its own cell area (1.19% of the whole design's).
-The RTL was frozen at commit 1513a80 and changed once since, in 0d9924c, for
-the third review's case T4 (covered clusters measured by amplitude); the
-outlines before and after are in `runs/outlines.rst`.
+**Status: both revisions signed off.** The lane `ymir_lane` of commit
+0d9924c and the top `ymir_ec` laid out at commit ec84ab1 each give SIGNOFF
+PASS in their whole sign-off runs (`runs/ymir_lane_signoff.rst`,
+`runs/ymir_ec_signoff.rst`), and so do both levels of the
+extended-temperature revision, made by the hold and transition ECO on copies
+of the routed databases (`runs/eco.rst`). The project's own checks pass on
+both revisions: scan shift through every chain, the four-state power-up run,
+flat timing across both levels, clock-net transition, SLVT share, the ECO's
+change budget, and the floorplan and scan targets. Nothing is open in
+`signoff/pending`. The top's own hold buffers, 9.67% of its own cell area in
+the earlier layout, are 7.43% after the ECO since the top repairs hold once,
+at global route (`runs/ymir_ec_hold_area.rst`). The RTL was frozen at commit
+1513a80 and changed once since, in 0d9924c, for the third review's case T4
+(covered clusters measured by amplitude); the outlines before and after are
+in `runs/outlines.rst`.
 
 ## Targets
 
-Figures at SS, 0.63 V, 100 C unless noted, from the layout of commit 0d9924c
-unless the last column says otherwise. "Lane run" and "top run" are the whole
+Figures at SS, 0.63 V, 100 C unless noted, from the lane of commit 0d9924c
+and the top of commit ec84ab1 unless the last column says otherwise. "Lane run" and "top run" are the whole
 sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
 `runs/ymir_ec_signoff.rst`); "own checks" are the project's scripts run by
 `make signoff` on the same layout.
@@ -40,20 +40,20 @@ sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
 | Lane throughput | 400 Msamples/s per lane, no stalls | 400.04 on the slowest lane | bench `workload`, lane run |
 | rx to out latency | at most 6 cycles | 4 | bench `workload`, lane run |
 | Error to coefficient latency | at most 5 cycles | 3 (by construction; bench `lags` checks the updates) | specification |
-| Core clock | 900 MHz | lane setup +40.4 ps at SS; top +58.4 ps; flat across both levels +32.0 ps | lane run; top run; own checks |
-| Hold, 5 ps uncertainty | met at SS and FF | lane +5.1 ps at FF; top +19.0 ps; flat +5.8 ps | lane run; top run; own checks |
-| Max transition | 150 ps data, 80 ps clock | electrical checks passed at both levels; worst clock net 76.5 ps in the lane (SRAM clock buffer), 71.1 ps at the top | lane run; top run; own checks |
-| SLVT share | at most 35% of cells | lane 8.39%, top 10.20%, chip 8.43% of routed cells | own checks |
+| Core clock | 900 MHz | lane setup +40.4 ps at SS; top +46.8 ps; flat across both levels +32.0 ps | lane run; top run; own checks |
+| Hold, 5 ps uncertainty | met at SS and FF | lane +5.1 ps at FF; top +8.1 ps; flat +5.8 ps | lane run; top run; own checks |
+| Max transition | 150 ps data, 80 ps clock | electrical checks passed at both levels; worst clock net 76.5 ps in the lane (SRAM clock buffer), 62.9 ps at the top | lane run; top run; own checks |
+| SLVT share | at most 35% of cells | lane 8.39%, top 12.14%, chip 8.47% of routed cells | own checks |
 | Partition | rectangle, 52% starting utilization, M5 | 106.1 x 106.1 um, 52.2%, M2 to M5 | own checks (floorplan) |
 | Top | L-shaped, channels at most 12 um, M7 | polygon die 464.2 x 352.3 um, 10 um channels, 8 to 12 um strips | Top-level floorplan on the L-shaped die |
 | Static IR drop | 1% in a lane, 2% at the top, 2 mW a macro | lane 0.53%; top 1.55% with each lane at its own run's 35.44 mW | lane run; top run |
 | Lane cells | 28,000 (estimate) | 28,933 at synthesis, SEGMENTS = 5 | lane run |
-| Top cells | 10,000 (estimate) | 1,443 of its own at synthesis, 7,274 placed; 232,872 in all | top run |
+| Top cells | 10,000 (estimate) | 1,443 of its own at synthesis, 7,206 placed; 232,872 in all | top run |
 | DRC, LVS | clean | 0 DRC markers beyond the stock blocks', LVS passed, at both levels | lane run; top run |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | top run |
 | Mutants | 85% of 30, 70% of 20 in control | lane draw 28 of 30, 20 of 20; top draw 29 of 30, 19 of 20 | lane run; top run |
 | Scan | every chain shifts | lane 2 chains of 2,924 and 2,923 flops, top 17 chains | own checks |
-| ECO (10 ps hold, 100 ps transition) | within 3% of instances, 8% hold-buffer area; setup met | lane: 17 cells added (0.045%), hold +5.0 ps; top: 2 cells changed (0.027%), hold +14.4 ps, worst data net 94.9 ps; hold buffers 1.03% of a lane's area, 1.19% of the design's, 9.67% of the top's own | lane and top ECO runs (`runs/eco.rst`) |
+| ECO (10 ps hold, 100 ps transition) | within 3% of instances, 8% hold-buffer area; setup met | lane: 17 cells added (0.045%), hold +5.0 ps; top: 6 cells changed (0.083%), hold +5.3 ps, setup +47.8 ps, worst data net 93.7 ps; hold buffers 1.03% of a lane's area, 7.43% of the top's own, 1.15% of the design's | lane and top ECO runs (`runs/eco.rst`) |
 
 ## Known weaknesses
 
