@@ -69,7 +69,9 @@
       "+test=resets",
       "+test=reset_read",
       "+test=registers",
-      "+test=ranking"
+      "+test=ranking",
+      "+test=sweep_ends",
+      "+test=windows"
     ]
   },
   "spec": "doc/specification.rst",

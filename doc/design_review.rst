@@ -115,12 +115,12 @@ their outcomes:
      - An update in cycle t-1 and a move in cycle t gave two values for ce[s].
      - low
      - The move wins and cancels the pending energy; stated in the specification.
-     - Not covered by a directed bench case yet (listed in the pending file).
+     - Bench run ``sweep_ends``: updates of the segment that the allocator moves, in cycles u_e + 31 and u_e + 32, leave zero coefficients and a zero rating at the next sweep end.
    * - S5
      - The start cycle of the first correlator window after a reset was not defined, so one error could be integrated or not.
      - low
      - The first window starts in the lane's first cycle out of reset.
-     - Bench runs avoid the boundary; no directed case yet.
+     - Bench run ``windows``: after two core resets the first strobe comes in the lanes' first or second cycle out of reset, and CORRELATOR is read where one integrated error more or less shows.
    * - S6
      - The scan section said every flop is a scan flop, which the asynchronous reset synchronizers cannot be.
      - low
@@ -130,7 +130,7 @@ their outcomes:
      - Rating plus HYSTERESIS needs 29 bits, so a 28-bit sum could wrap at the largest hysteresis.
      - low
      - The sum is stated as 29 bits, as the RTL already computes it.
-     - Not covered by a directed bench case yet.
+     - Bench run ``sweep_ends``: HYSTERESIS at its largest value against a rating for which a 28-bit sum would let the strongest entry move, and nothing moves.
    * - S8
      - The definition of the error's sample number contradicted the drop rule for errors with no sample.
      - low
@@ -140,7 +140,7 @@ their outcomes:
      - RATING after a register move wins over an allocator move, and CORRELATOR during a window's energy step, were left open.
      - low
      - Both stated.
-     - Not covered by a directed bench case yet.
+     - Bench runs ``sweep_ends`` (register moves around u_e + 32 in every phase of ``clk_reg``, RATING read back) and ``windows`` (CORRELATOR reads at a window's end), with a cover of each coincidence and an assertion in the correlator.
    * - S10
      - The spacing rule for errors restricts an equalizer whose latency varies by a cycle.
      - low

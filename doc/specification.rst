@@ -345,7 +345,7 @@ cycle out of reset, so a strobe in that cycle is not counted. The next window
 starts in the cycle after the last integrated error of the previous one, so its
 fill overlaps the energy step. For a last integrated error
 in lane cycle u, the lower cluster is reported in cycle u + 12 and the upper
-one in u + 13.
+one in u + 13. The energy step lasts from cycle u + 1 to cycle u + 13.
 
 A reported cluster (q, d) is covered when a segment stands on it in lane cycle
 u + 1, where u is the lane cycle of the window's last integrated error. The

@@ -264,7 +264,37 @@ def automatic_mode():
     check("the placement is stable after convergence", placements[-1] == placements[-2] == placements[-3])
 
 
-for test in (estimate_lead, straddling_move, pairing, update_rule, correlator_windows, ranked_table,
+def rating_cycle():
+    # a sweep's last integrated error in cycle 100, then a register write in 101 or in 102
+    outcomes = []
+    for write_cycle in (101, 102):
+        lane = new_lane(0x820)
+        lane.window = len(WINDOWS) - 1
+        lane.corr_k = 4
+        lane.corr_count = (1 << 4) - 1
+        lane.table = [(0, 38, 10 ** 6)]
+        lane._integrate(100, 0, 0)
+        lane.advance_to(write_cycle)
+        lane.write(0x01, 0xFFFFFFF)
+        lane.advance_to(133)
+        outcomes.append(lane.last_moves)
+    check("HYSTERESIS written in u_e + 1 is read at the sweep end", outcomes[0] == [])
+    check("HYSTERESIS written in u_e + 2 waits for the next sweep end", len(outcomes[1]) == 1)
+
+    lane = new_lane(0x820)
+    lane.coef[1] = [200 << 6] * 8
+    lane.window = len(WINDOWS) - 1
+    lane.corr_k = 4
+    lane.corr_count = (1 << 4) - 1
+    lane._integrate(100, 0, 0)
+    lane.advance_to(101)
+    lane.write(0x11, 0x2600)
+    lane.advance_to(133)
+    check("a register move in u_e + 1 cancels the segment's coefficient energy in its rating",
+          lane.rating[1] == 0)
+
+
+for test in (rating_cycle, estimate_lead, straddling_move, pairing, update_rule, correlator_windows, ranked_table,
              covered_energy, half_converged,
              registers, residual_falls, error_polarity, automatic_mode):
     test()

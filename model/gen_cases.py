@@ -10,8 +10,8 @@ from collections import deque
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ymir_model import (  # noqa: E402
-    AmbiguityError, HYSTERESIS_RESET, LANES, MAX_LAG, OFFSET_INDEX_MAX, REFERENCES, TAPS, Top,
-    read_segments, sat,
+    ALLOC_DELAY, AmbiguityError, HYSTERESIS_RESET, LANES, MAX_LAG, OFFSET_INDEX_MAX, REFERENCES, TAPS,
+    WINDOWS, Top, read_segments, sat,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -204,11 +204,19 @@ class NoErrors:
         return None
 
 
+class LanePolicies:
+    def __init__(self, policies):
+        self.policies = policies
+
+    def target(self, case, lane, j):
+        return self.policies[lane].target(case, lane, j)
+
+
 class Case:
-    def __init__(self, name, segments, seed, channel):
+    def __init__(self, name, segments, seed, channel, strict=True):
         self.name = name
         self.segments = segments
-        self.top = Top(segments)
+        self.top = Top(segments, strict)
         self.rng = random.Random(seed)
         self.channel = channel
         self.tokens = []
@@ -470,6 +478,10 @@ class Case:
         kind = item[0]
         if kind == "bg":
             self._background(*item[1:])
+        elif kind == "bg_choice":
+            self._background_choice(*item[1:])
+        elif kind == "bg_move":
+            self._background_move(*item[1:])
         elif kind == "regreset":
             self._reg_reset(*item[1:])
         elif kind == "figure":
@@ -513,6 +525,12 @@ class Case:
         self.stats["reads"] += 1
         return expect
 
+    def read_choice(self, addr, expect, alt):
+        self._check_background()
+        self.emit(OP_REG, self._reg_payload(False, addr, 0, expect, alt))
+        self.budget += REG_CYCLES
+        self.stats["reads"] += 1
+
     def write(self, addr, value):
         self._check_background()
         self.top.write(addr, value)
@@ -532,6 +550,17 @@ class Case:
             if addr >> 8:
                 self.background.append((addr, expect))
             self.emit(OP_BGREG, self._reg_payload(False, addr, 0, expect, alt))
+        self.budget += REG_CYCLES
+
+    def _background_choice(self, addr, expect, alt):
+        self.emit(OP_BGREG, self._reg_payload(False, addr, 0, expect, alt))
+        self.budget += REG_CYCLES
+        self.stats["reads"] += 1
+
+    def _background_move(self, addr, value):
+        # the caller writes the model once the outcome no longer depends on the cycle of the move
+        assert addr >> 8 and 0x10 <= addr & 0xFF < 0x18
+        self.emit(OP_BGREG, self._reg_payload(True, addr, value, 0, None))
         self.budget += REG_CYCLES
 
     def _reg_reset(self, low, abandon=False, write=False, addr=0, wdata=0, delay_ns=0.0):
@@ -1234,7 +1263,318 @@ def ranking(segments):
     return case
 
 
-CASES = [workload, sweeps, strobes, lags, manual, resets, reset_read, registers, ranking]
+class Quiet:
+    """A stretch without strobes, in which lanes answer their backlog in chosen cycles."""
+
+    def __init__(self, case):
+        self.case = case
+        self.events = {}
+        self.values = [list(fifo) for fifo in case.fifo]
+        self.taken = [0] * LANES
+        self.last = [None] * LANES
+
+    def error(self, lane, t, value=None):
+        assert self.taken[lane] < len(self.values[lane]), "lane %d: no sample left to answer" % lane
+        assert self.last[lane] is None or t - self.last[lane] >= 3, "lane %d: errors too close" % lane
+        if value is None:
+            value = self.values[lane][self.taken[lane]]
+        self.taken[lane] += 1
+        self.last[lane] = t
+        self.add(t, ("err", lane, value, True))
+
+    def add(self, t, item):
+        assert t > self.case.last
+        self.events.setdefault(t, []).append(item)
+
+    def run(self, until):
+        due = {t: items for t, items in self.events.items() if t <= until}
+        for t in due:
+            del self.events[t]
+        self.case.traffic([[], []], NoErrors(), due, drain=False)
+        assert not any(self.case.forced), "an error was not taken in its cycle"
+
+
+def remaining_errors(model):
+    return (1 << model.corr_k) - model.corr_count
+
+
+def one_left(lanes):
+    def stop(case):
+        for lane in lanes:
+            model = case.top.lanes[lane]
+            if model.corr_k is not None and model.window == len(WINDOWS) - 1 and remaining_errors(model) == 1:
+                return True
+        return False
+    return stop
+
+
+def resume_after_access(case):
+    """Pauses and makes a register access. The traffic after it starts in the same phase of the
+    register clock every time, so pushes counted from its first cycle take known residues of
+    the nine clk cycles of a clk_reg period."""
+    case.pause()
+    case.read(0x000)
+    return case.last + 1
+
+
+def pending_sweep_end(model):
+    for cycle, items in model.pending.items():
+        for kind, payload in items:
+            if kind == "sweep_end":
+                return cycle, list(payload)
+    return None
+
+
+def sweep_ends(segments):
+    rng = random.Random(1313)
+    home = [(s % 4, s // 4) for s in range(segments)]
+    idle = segments - 1
+    far = (2, 30)
+    parking = (3, 50)
+    clusters = []
+    for lane in range(LANES):
+        spots = [home[s] + (rng.randint(150, 200),) for s in range(segments) if s != idle]
+        clusters.append(spots + [far + (230,)])
+    channel = Channel.make(rng, clusters)
+    case = Case("sweep_ends", segments, 13, channel, strict=False)
+    models = case.top.lanes
+    update_lanes = {0: -1, 1: 0}
+    hysteresis_lane = 2
+    largest = (1 << 28) - 1
+    for lane in range(LANES):
+        case.write(lane_addr(lane, 0x00), control(manual=0, step=3, integ=4))
+    case.write(lane_addr(hysteresis_lane, 0x01), largest)
+    case.read(lane_addr(hysteresis_lane, 0x01))
+    lag10 = LagPolicy(rng, [10] * LANES)
+    report = []
+
+    def stopped_near_end():
+        for lane, model in enumerate(models):
+            assert model.corr_k is not None and model.window == len(WINDOWS) - 1, \
+                "lane %d is not in its last window" % lane
+            assert remaining_errors(model) <= len(case.fifo[lane]), "lane %d: too few samples left" % lane
+
+    def release(quiet, lane, last, value=None):
+        count = remaining_errors(models[lane])
+        for k in range(count):
+            quiet.error(lane, last - 3 * (count - 1 - k), value)
+
+    # A register move of the segment that the allocator moves, pushed 12 cycles before u_e + 32.
+    # In this bench a lane takes it 8 to 16 cycles after the push, so one residue hits u_e + 32.
+    def attempts(quiet, lanes, residues, start, moved):
+        plans = []
+        floor = case.last + 60
+        for lane, residue in zip(lanes, residues):
+            push = floor + (residue - (floor - start)) % 9
+            last = push - 20
+            release(quiet, lane, last)
+            plans.append((last, lane, push))
+            floor = push + 120
+        for last, lane, push in plans:
+            quiet.run(last)
+            apply, ratings = pending_sweep_end(models[lane])
+            assert apply == last + ALLOC_DELAY
+            walk = models[lane].walk(list(ratings))
+            assert walk, "lane %d: the allocator moves nothing" % lane
+            s, q, idx = walk[0]
+            assert (q, idx) != parking
+            quiet.add(push, ("bg_move", lane_addr(lane, 0x10 + s), placement(*parking)))
+            moved.append((lane, s, (q, idx)))
+        return plans[-1][0] + ALLOC_DELAY
+
+    # The register move lands before, in or after u_e + 32, so the segment stands on either
+    # place, but its rating is the entry's energy in each case. A second write while the traffic
+    # pauses makes the lanes equal again.
+    def check_attempts(moved):
+        for lane, s, target in moved:
+            addr = lane_addr(lane, 0x10 + s)
+            case.top.write(addr, placement(*parking))
+            case.read_choice(addr, case.top.read(addr), placement(*target))
+            case.read(lane_addr(lane, 0x28 + s))
+            read_coefficients(case, lane, s, (0, 7))
+            case.write(addr, placement(*parking))
+
+    # first sweep: an update just before and in the cycle of a move, the largest hysteresis, register moves
+    start = case.last + 1
+    count = 20000
+    case.traffic([steady(start, count), steady(start + 1, count, 2)], lag10, stop=one_left(range(LANES)),
+                 drain=False)
+    stopped_near_end()
+    start = resume_after_access(case)
+    quiet = Quiet(case)
+    early = list(update_lanes) + [hysteresis_lane]
+    last = start + 2 + 3 * max(remaining_errors(models[lane]) for lane in early)
+    for lane in early:
+        release(quiet, lane, last)
+    quiet.run(last)
+    stale = {}
+    for lane, shift in update_lanes.items():
+        model = models[lane]
+        apply, ratings = pending_sweep_end(model)
+        walk = model.walk(list(ratings))
+        assert walk, "lane %d: the allocator moves nothing" % lane
+        s = walk[0][0]
+        for k in range((s - model.turn) % segments):
+            quiet.error(lane, last + 3 * (k + 1))
+        quiet.error(lane, apply + shift, 64)
+        stale[lane] = s
+    model = models[hysteresis_lane]
+    _, ratings = pending_sweep_end(model)
+    weakest = min(ratings)
+    strongest = model.table[0][2]
+    assert not model.walk(list(ratings)), "the largest hysteresis let a cluster through"
+    assert weakest >= 1 and strongest > (weakest + largest) & largest, "a 28-bit sum would not wrap here"
+    report.append("lane %d: smallest rating %d, strongest entry %d, 28-bit sum %d" % (
+        hysteresis_lane, weakest, strongest, (weakest + largest) & largest))
+
+    # the update in turn of the moving segment, just before or in the cycle of the move
+    for lane, shift in update_lanes.items():
+        model = models[lane]
+        s = stale[lane]
+        quiet.run(last + ALLOC_DELAY + shift - 1)
+        q, idx = model.place[s]
+        assert model.turn == s and not model.inactive[s] and model.sent > model.paired
+        m = model.paired
+        row = [sat(c + (model.x(q, m - 32 - 8 * idx - j) << model.step_shift), 18)
+               for j, c in enumerate(model.coef[s])]
+        energy = sum((c >> 6) ** 2 for c in row)
+        assert energy >= 2, "lane %d: the update leaves too little energy" % lane
+        report.append("lane %d: segment %d updated in cycle u_e + %d to energy %d, moved in u_e + 32" % (
+            lane, s, ALLOC_DELAY + shift, energy))
+    moved = []
+    end = attempts(quiet, range(3, LANES), range(5), start, moved)
+    quiet.run(end + 8)
+    assert not quiet.events
+    case.pause()
+    for lane in range(LANES):
+        case.read(lane_addr(lane, 0x04))
+    for lane, s in stale.items():
+        assert models[lane].coef[s] == [0] * TAPS and models[lane].ce(s) == 0
+        read_coefficients(case, lane, s)
+        case.read(lane_addr(lane, 0x10 + s))
+    for s in range(segments):
+        case.read(lane_addr(hysteresis_lane, 0x10 + s))
+        case.read(lane_addr(hysteresis_lane, 0x28 + s))
+    check_attempts(moved)
+    case.write(lane_addr(hysteresis_lane, 0x01), HYSTERESIS_RESET)
+
+    # second sweep: errors of zero leave the energies of the first sweep's updates alone, and
+    # register moves in the six other residues
+    start = case.last + 1
+    strobes = [steady(start, count), steady(start + 1, count, 2)]
+    events = {}
+    for lane in update_lanes:
+        skip = max(0, 11 - len(case.fifo[lane]))
+        for c in strobes[0][skip:]:
+            events.setdefault(c + 1, []).append(("err", lane, 0, True))
+    policy = LanePolicies([NoErrors() if lane in update_lanes else lag10 for lane in range(LANES)])
+    case.traffic(strobes, policy, events, stop=one_left(range(LANES)), drain=False)
+    assert not any(case.forced)
+    stopped_near_end()
+    start = resume_after_access(case)
+    quiet = Quiet(case)
+    for lane in update_lanes:
+        last = start + 3 * remaining_errors(models[lane])
+        release(quiet, lane, last, 0)
+    moved = []
+    end = attempts(quiet, range(2, LANES), [5, 6, 7, 8, 0, 1], start, moved)
+    quiet.run(end + 8)
+    assert not quiet.events
+    case.pause()
+    for lane, s in stale.items():
+        assert models[lane].sweeps == 2 and models[lane].rating[s] == 0 and not models[lane].last_moves
+        case.read(lane_addr(lane, 0x04))
+        for t in range(segments):
+            case.read(lane_addr(lane, 0x28 + t))
+    check_attempts(moved)
+
+    start = case.last + 1
+    case.traffic([steady(start, 400), steady(start + 1, 400, 2)], PinDelay(rng, [(0, 6)] * LANES))
+    for lane in range(LANES):
+        read_coefficients(case, lane, lane % segments, (0, 5))
+    case.report = report
+    return case
+
+
+def windows(segments):
+    rng = random.Random(1414)
+    places = [spread_places(rng, segments) for _ in range(LANES)]
+    channel = Channel.make(rng, places)
+    case = Case("windows", segments, 14, channel, strict=False)
+    models = case.top.lanes
+    report = []
+
+    # The first window after a core reset starts in the lanes' first cycle, so a strobe there is
+    # not counted and one a cycle later is. With K = 8 the early port's lanes have integrated 255
+    # errors and the late port's 256 when the errors stop. An error in the cycle of the next
+    # strobe meets the 56th fill strobe of one port in its own cycle.
+    def first_window(early, in_next_strobe):
+        start = case.last + 1
+        fall, rise = start, start + 12
+        ports = [None, None]
+        ports[early] = steady(rise + 2, 312)
+        ports[1 - early] = steady(rise + 3, 312)
+        events = {fall: [("fall",)], rise: [("rise",)]}
+        for p in range(2):
+            for k in range(311):
+                cycle = ports[p][k + 1] if in_next_strobe else ports[p][k] + 1
+                for lane in range(4 * p, 4 * p + 4):
+                    value = rng.choice([-1, 1]) * rng.randint(1, 60)
+                    events.setdefault(cycle, []).append(("err", lane, value, True))
+        case.traffic(ports, NoErrors(), events, drain=False)
+        assert not any(case.forced)
+        for lane, model in enumerate(models):
+            if lane // 4 == early:
+                assert model.window == 0 and model.corr_count == 255
+            else:
+                assert model.window == 1 and model.corr_k is None
+        case.pause()
+        for lane in range(LANES):
+            case.read(lane_addr(lane, 0x05))
+        timing = "in the next strobe's cycle" if in_next_strobe else "a cycle after their strobe"
+        report.append("port %d first strobe in cycle 2, port %d in cycle 3, errors %s" % (early, 1 - early, timing))
+
+    first_window(0, True)
+    first_window(1, False)
+
+    # Reads of CORRELATOR pushed three cycles after a window's last integrated error, in every
+    # residue of the clk_reg period. Strobes stay off until the read is done, so it shows the
+    # energy step or the next window's fill.
+    for lane in range(LANES):
+        case.write(lane_addr(lane, 0x00), control(manual=1, step=3, integ=4))
+    lag10 = LagPolicy(rng, [10] * LANES)
+    order = [0, 5, 2, 7, 1, 4, 3, 6, 0]
+    for i, lane in enumerate(order):
+        model = models[lane]
+
+        def near(case, model=model):
+            return model.corr_k is not None and remaining_errors(model) == 1
+
+        start = case.last + 1
+        case.traffic([steady(start, 2000), steady(start + 1, 2000, 3)], lag10, stop=near, drain=False)
+        start = resume_after_access(case)
+        last = start + 9 + i
+        quiet = Quiet(case)
+        quiet.error(lane, last)
+        quiet.run(last)
+        assert model.energy_step[0] == last + 13
+        addr = lane_addr(lane, 0x05)
+        energy = case.top.read(addr, last + 1)
+        after = case.top.read(addr)
+        assert energy >> 16 == 2 and after >> 16 == 0
+        quiet.add(last + 3, ("bg_choice", addr, energy, after))
+        quiet.run(last + 3)
+        case.pause()
+        case.read(addr)
+        report.append("lane %d: read pushed 3 cycles after the end of window %d of reference %d" % (
+            lane, (energy >> 8) & 0x1F, energy & 3))
+    start = case.last + 1
+    case.traffic([steady(start, 300), steady(start + 1, 300, 3)], PinDelay(rng, [(0, 6)] * LANES))
+    case.report = report
+    return case
+
+
+CASES = [workload, sweeps, strobes, lags, manual, resets, reset_read, registers, ranking, sweep_ends, windows]
 
 
 def main():

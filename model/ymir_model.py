@@ -18,6 +18,7 @@ OFFSET_INDEX_MAX = 56
 LANES = 8
 CORR_DELAYS = 16
 CORR_WINDOWS = 29
+ENERGY_CYCLES = 13
 
 ID_VALUE = 0x59454301
 HYSTERESIS_RESET = 4096
@@ -62,8 +63,9 @@ WINDOWS = correlator_windows()
 
 
 class Lane:
-    def __init__(self, segments):
+    def __init__(self, segments, strict=True):
         self.segments = segments
+        self.strict_default = strict
         self.reset(0)
 
     # reset
@@ -89,10 +91,12 @@ class Lane:
         self.pending = {}
         self.residual = [0] * segs
         self.rating = [0] * segs
+        self.walk_hysteresis = None
         self.table = []
         self.window = 0
+        self.energy_step = None
         self._start_window(start)
-        self.strict = True
+        self.strict = self.strict_default
 
     def _start_window(self, start):
         self.corr_start = start
@@ -149,6 +153,8 @@ class Lane:
         for kind, payload in items:
             if kind == "sweep_end":
                 self._sweep_end(payload)
+            elif kind == "sweep_rate":
+                self._sweep_rate(payload)
         for kind, payload in items:
             if kind == "odd":
                 self.estimates[payload + LEAD] = self.even.pop(payload) + self._taps(payload, 1)
@@ -170,6 +176,8 @@ class Lane:
         for kind, payload in items:
             if kind == "sweep_end":
                 self._sweep_end(payload)
+            elif kind == "sweep_rate":
+                self._sweep_rate(payload)
         if strobe:
             self.even[self.sent - 1] = self._taps(self.sent - 1, 0)
             self._schedule(t + 1, ("odd", self.sent - 1))
@@ -206,6 +214,8 @@ class Lane:
         return "late" if lag > MAX_LAG else lag
 
     def error_ambiguous(self, t):
+        if not self.strict:
+            return False
         state = self.error_state(t)
         if state in ("none", "late"):
             return False
@@ -253,12 +263,14 @@ class Lane:
             self._report(q, (start - 32) // 8 + 1, averages[8:])
         else:
             self._report(q, OFFSET_INDEX_MAX, averages[8:])
+        self.energy_step = (t + ENERGY_CYCLES, q, w)
         last = self.window == len(WINDOWS) - 1
         self.window = (self.window + 1) % len(WINDOWS)
         self._start_window(t + 1)
         if last:
             ratings = [max(self.ce(s) >> 1, self.residual[s]) for s in range(self.segments)]
             self._schedule(t + ALLOC_DELAY, ("sweep_end", ratings))
+            self._schedule(t + 1, ("sweep_rate", ratings))
 
     def _report(self, q, idx, averages):
         covering = [s for s in range(self.segments) if self.place[s] == (q, idx)]
@@ -281,17 +293,18 @@ class Lane:
         table.insert(position, (q, idx, energy))
         del table[8:]
 
+    # The ratings take the coefficient energies and HYSTERESIS as they stand in cycle u_e + 2,
+    # which is the state at the end of u_e + 1, since no error can come in u_e + 1.
+    def _sweep_rate(self, ratings):
+        ratings[:] = [max(self.ce(s) >> 1, self.residual[s]) for s in range(self.segments)]
+        self.walk_hysteresis = self.hysteresis
+
     def _sweep_end(self, ratings):
         ratings = list(ratings)
         moves = []
         if not self.manual:
-            for q, idx, energy in self.table:
-                s = min(range(self.segments), key=lambda i: (ratings[i], i))
-                if energy > ratings[s] + self.hysteresis:
-                    moves.append((s, q, idx))
-                    ratings[s] = energy
-                else:
-                    break
+            moves = self.walk(ratings, self.walk_hysteresis)
+        self.walk_hysteresis = None
         for s, q, idx in moves:
             self.move(s, q, idx)
         self.rating = ratings
@@ -300,6 +313,20 @@ class Lane:
         self.sweeps = (self.sweeps + 1) & 0xFFFF
         self.last_moves = moves
 
+    def walk(self, ratings, hysteresis=None):
+        """Moves of the ranked table against the ratings, which take the entries' energies."""
+        if hysteresis is None:
+            hysteresis = self.hysteresis
+        moves = []
+        for q, idx, energy in self.table:
+            s = min(range(self.segments), key=lambda i: (ratings[i], i))
+            if energy > ratings[s] + hysteresis:
+                moves.append((s, q, idx))
+                ratings[s] = energy
+            else:
+                break
+        return moves
+
     # moves and registers
 
     def move(self, s, q, idx):
@@ -307,14 +334,17 @@ class Lane:
         self.coef[s] = [0] * TAPS
         self.inactive[s] = FILL_STROBES
 
-    def correlator_register(self):
+    def correlator_register(self, t=None):
+        if t is not None and self.energy_step is not None and t <= self.energy_step[0]:
+            _, q, w = self.energy_step
+            return q | (w << 8) | (2 << 16)
         q, w, _ = WINDOWS[self.window]
         if self.corr_k is None and self.fill_loose >= FILL_STROBES and self.strict:
             raise AmbiguityError("correlator state read at the end of a fill")
         state = 0 if self.corr_k is None else 1
         return q | (w << 8) | (state << 16)
 
-    def read(self, offset):
+    def read(self, offset, t=None):
         segs = self.segments
         if offset == 0x00:
             return self.manual | (self.step_shift << 4) | (self.integ_log2 << 8)
@@ -327,7 +357,7 @@ class Lane:
         if offset == 0x04:
             return self.sweeps
         if offset == 0x05:
-            return self.correlator_register()
+            return self.correlator_register(t)
         if offset == 0x06:
             return segs
         if 0x10 <= offset < 0x18:
@@ -373,9 +403,9 @@ class Lane:
 class Top:
     """The eight lanes and the global registers at the pins of ymir_ec."""
 
-    def __init__(self, segments):
+    def __init__(self, segments, strict=True):
         self.segments = segments
-        self.lanes = [Lane(segments) for _ in range(LANES)]
+        self.lanes = [Lane(segments, strict) for _ in range(LANES)]
         self.scratch = 0
         self.in_reset = False
         self.accept_from = 0
@@ -410,7 +440,7 @@ class Top:
         for lane in self.lanes:
             lane.settle()
 
-    def read(self, addr):
+    def read(self, addr, t=None):
         target = (addr >> 8) & 0xF
         offset = addr & 0xFF
         if target == 0:
@@ -422,7 +452,7 @@ class Top:
                 return 8 | (self.segments << 8)
             return 0
         if 1 <= target <= LANES:
-            return self.lanes[target - 1].read(offset)
+            return self.lanes[target - 1].read(offset, t)
         return 0
 
     def write(self, addr, value):

@@ -238,6 +238,9 @@ module ymir_allocator
   assign allocator_move = sweep_apply && !manual ? pending : '0;
   assign seg_move = place_write | allocator_move;
 
+  // a register move in the cycle of an allocator move of the same segment
+  cover property (@(posedge clk) disable iff (rst_n !== 1'b1) |(place_write & allocator_move));
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SEGMENTS; s++) begin
       if (!rst_n) begin

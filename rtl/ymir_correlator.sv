@@ -148,6 +148,18 @@ module ymir_correlator
   assign corr_status_state = energy_phase != '0 ? 2'd2 : {1'b0, integrating};
   assign corr_status_ref = energy_phase != '0 ? report_ref : window_ref;
   assign corr_status_window = energy_phase != '0 ? report_window : window_index;
+
+  // the status shows the reporting window from the cycle after its last integrated error
+  // through the upper report in u + 13, while the next window already fills
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    last_error |=> corr_status_state == 2'd2 && corr_status_ref == $past(window_ref)
+      && corr_status_window == $past(window_index));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n) && $past(corr_status_state) == 2'd2 && corr_status_state == 2'd2
+      |-> $stable(corr_status_ref) && $stable(corr_status_window));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n) && $past(corr_status_state) == 2'd2 && corr_status_state != 2'd2 |-> $past(last_error, 14));
+
   assign sweep_end = energy_phase == 4'd1 && report_ref == 2'(REFERENCES - 1) && report_window == 5'(LAST_WINDOW);
 
   logic [CLUSTERS-1:0] shifting;

@@ -194,4 +194,8 @@ module ymir_lane_regs
     end
   end
 
+  // a CORRELATOR read in a window's energy step
+  cover property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    cfg_req_q && !cfg_write_q && cfg_addr_q == CORRELATOR_ADDR && corr_status_state == 2'd2);
+
 endmodule
