@@ -16,7 +16,8 @@ include tools/timing.mk
 include tools/equiv.mk
 include tools/sim.mk
 
-.PHONY: all sim cases pin-order handoff vt-share vt-share-fault check-floorplan check-floorplan-fault early equiv ci ci-lane ci-top signoff signoff-lane signoff-top clean
+.PHONY: all sim cases pin-order handoff vt-share vt-share-fault check-floorplan check-floorplan-fault early equiv formal \
+	formal-fault ci ci-lane ci-top signoff signoff-lane signoff-top clean
 
 all: lane-place top-place
 
@@ -34,6 +35,27 @@ build/sim/Vymir_ec_tb: $(RTL) $(SIM_MODELS) $(BENCH)
 # vectors from the reference model
 cases:
 	python3 model/gen_cases.py
+
+# register port's read-data rule, proved and covered
+FORMAL_BUILD := build/formal
+FORMAL_SBY := tests/formal/reg_port_reload.sby
+
+# $(call formal_task,TASK,STATUS) runs one task of the harness, which must end with STATUS
+formal_task = mkdir -p $(FORMAL_BUILD) && rm -f $(FORMAL_BUILD)/$(1)/status; \
+	sby --link -f -d $(FORMAL_BUILD)/$(1) $(FORMAL_SBY) $(1) > $(FORMAL_BUILD)/$(1).log 2>&1; \
+	grep -E 'summary: .*(Elapsed clock|returned|failed assertion|reached cover)|DONE' $(FORMAL_BUILD)/$(1).log; \
+	read -r result rest < $(FORMAL_BUILD)/$(1)/status && [ "$$result" = $(2) ] \
+		|| { tail -20 $(FORMAL_BUILD)/$(1).log; echo "formal $(1): $(2) expected"; exit 1; }
+
+formal:
+	@$(call formal_task,prove,PASS)
+	@$(call formal_task,cover,PASS)
+
+# A master that raises the next request while reg_ack is still high must break the proof.
+formal-fault:
+	@$(call formal_task,fault,FAIL)
+	@grep -q 'failed assertion .*rtl/ymir_reg_port\.sv' $(FORMAL_BUILD)/fault.log \
+		|| { echo "the fault run failed, but not on the register port's assertion"; exit 1; }
 
 # floorplan and scan targets of the placed lane, and the check's own failure on a bad input
 check-floorplan: lane-place
@@ -79,7 +101,7 @@ signoff: signoff-lane signoff-top
 	$(MAKE) signoff-top-eco
 	$(MAKE) check-floorplan check-floorplan-fault xcheck xcheck-fault equiv equiv-fault \
 		scan-shift scan-shift-fault flat-timing flat-timing-fault clock-slew clock-slew-fault \
-		vt-share vt-share-fault eco-budget-fault eco-check-fault flat-timing-eco
+		vt-share vt-share-fault eco-budget-fault eco-check-fault formal formal-fault flat-timing-eco
 
 signoff-lane:
 	$(MAKE) lane-route lane-gds lane-abstract

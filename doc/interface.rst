@@ -468,7 +468,8 @@ undisturbed.
 
 A request raised in any ``clk_reg`` cycle after ``rst_reg_n`` rises, the first
 included, is carried out and acknowledged. The master must lower ``reg_req``
-while ``rst_reg_n`` is low.
+while ``rst_reg_n`` is low. Both clocks must run while ``rst_reg_n`` is low,
+because the core side takes the reset through a synchronizer on ``clk``.
 
 Both resets
 ~~~~~~~~~~~

@@ -350,4 +350,29 @@ module ymir_correlator
     .rank_energy(rank_energy)
   );
 
+  // a window's last integrated error in cycle u reports the lower cluster in u + 12 and the upper
+  // one in u + 13, so the ranked table is unchanged in u + 12 and holds no upper cluster in u + 13
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(last_error, 12) && $past(rst_n) |-> $stable({rank_valid, rank_ref, rank_idx, rank_energy}));
+  for (genvar r = 0; r < RANKS; r++) begin : gen_upper_report
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      $past(last_error, 13) |-> !(rank_valid[r] && rank_ref[2*r +: 2] == $past(window_ref, 13) && rank_idx[6*r +: 6] ==
+        ($past(window_index, 13) == 5'(LAST_WINDOW) ? 6'(OFFSET_INDEX_MAX) : {$past(window_index, 13), 1'b1})));
+  end
+  cover property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(last_error, 13) && !$stable({rank_valid, rank_ref, rank_idx, rank_energy}));
+  cover property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(last_error, 14) && !$stable({rank_valid, rank_ref, rank_idx, rank_energy}));
+
+  // the sweep's last integrated error in u_e clears the whole table at the end of u_e + 32
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(last_error && window_ref == 2'(REFERENCES - 1) && window_index == 5'(LAST_WINDOW), 32) && $past(rst_n)
+    |-> $stable({rank_valid, rank_ref, rank_idx, rank_energy}));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(last_error && window_ref == 2'(REFERENCES - 1) && window_index == 5'(LAST_WINDOW), 33)
+    |-> {rank_valid, rank_ref, rank_idx, rank_energy} == '0);
+  cover property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(last_error && window_ref == 2'(REFERENCES - 1) && window_index == 5'(LAST_WINDOW), 33)
+    && $past(rank_valid) != '0);
+
 endmodule

@@ -73,4 +73,13 @@ module ymir_history
     assign read_words[q*WORD_BITS +: WORD_BITS] = read_data[WORD_BITS-1:0];
   end
 
+  // a word is written at the strobe of its last symbol, and strobes are at least two cycles apart,
+  // so writes eight strobes apart are at least 16 cycles apart
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_enable |-> strobe);
+  for (genvar distance = 1; distance < 2 * WORD_SYMBOLS; distance++) begin : gen_write_spacing
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_enable |-> !$past(write_enable, distance));
+  end
+  cover property (@(posedge clk) disable iff (rst_n !== 1'b1) symbol_pos == 3'd7 && !strobe && $past(strobe));
+  cover property (@(posedge clk) disable iff (rst_n !== 1'b1) symbol_pos == 3'd7 && !strobe && $past(!strobe));
+
 endmodule

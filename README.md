@@ -99,6 +99,7 @@ sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file; `rtl/sim/` holds simulation models of the macro and the kit clock gate |
 | `tb/`, `model/`, `tests/cases/` | testbench, Python reference model and vector generator, generated vectors |
+| `tests/formal/` | formal harness of the register port |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | flow settings and layout hooks for the lane and the top |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -123,14 +124,16 @@ steps. `make signoff` builds both levels to GDS and runs the whole sign-off of
 each and the project's own checks: the floorplan and scan targets, the
 four-state power-up run, the equivalence of the placed lane, the scan shift
 through every chain, flat timing across both levels, clock-net transition
-and the SLVT share, each also on a bad input where it must fail. `make handoff`
+and the SLVT share, each also on a bad input where it must fail, and the proof
+of the register port's read data with its fault run. `make handoff`
 gathers the views for chip integration (GDS, LEF, Liberty at three corners,
 netlist, SPEF and constraints of each level) and `make pin-order` writes
 `doc/pin_order.rst`. `make` builds the lane and
-top through placement, `make sim` runs the bench, and `make cases`
+top through placement, `make sim` runs the bench, `make formal` proves the
+register port's read data, and `make cases`
 regenerates the vectors from the model.
 
 Tools needed: the sign-off command `signoff` (version 1.6d), which is the
 project's sign-off; OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
-platform; OpenROAD, Yosys and Verilator; Python 3 with NumPy; and the four
-tools listed in `tools/README.rst`.
+platform; OpenROAD, Yosys with its slang front end, SymbiYosys and Verilator;
+Python 3 with NumPy; and the four tools listed in `tools/README.rst`.
