@@ -125,7 +125,7 @@ their outcomes:
      - The scan section said every flop is a scan flop, which the asynchronous reset synchronizers cannot be.
      - low
      - The six synchronizer flops are named as plain flops off the chains.
-     - Top scan chain trace (not run yet).
+     - Scan shift run through the top's 17 chains and the lane's two; the synchronizer flops have no scan input, so no traced chain can pass through them.
    * - S7
      - Rating plus HYSTERESIS needs 29 bits, so a 28-bit sum could wrap at the largest hysteresis.
      - low

@@ -57,19 +57,28 @@ sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
 
 ## Known weaknesses
 
-- Four mutants survive over the two draws. One was proved equivalent
-  (``walking`` in the allocator at five segments). Three cannot be seen at the
-  pins with accesses whose cycle the register handshake leaves free: a
-  reloaded ``reg_rdata`` while done is seen, a macro write of a partly
-  assembled word that is rewritten before any read, and an inverted clock on
-  the correlator's gate. A lane-level bench driving ``cfg_req`` at exact
-  cycles would show the last one; it does not exist yet.
+- Four mutants survive the sign-off's two draws, and none can be seen at the
+  pins with inputs that the interface allows. ``walking`` in the allocator
+  was proved equivalent at five segments. A reload of ``reg_rdata`` while
+  done is seen copies the value already held: the register port's own
+  assertion says so, and `make formal` proves it for every master that keeps
+  the four-phase handshake with ``clk_reg`` at 8 to 10 ``clk`` cycles. A
+  history write while the last strobe of a word is awaited is rewritten at
+  that strobe before any read, and an inverted clock on the correlator's gate
+  moves the ranked table half a cycle early, within the free cycle of a
+  register read. Assertions of the specification's write and report timing in
+  ``ymir_history`` and ``ymir_correlator`` catch these two in every bench run,
+  but the sign-off's mutation run leaves assertions out, so they stay
+  survivors there.
 - The allocator's automatic search is tested at K = 7 on one channel, in
   which it finds the strong clusters at the first sweep end; at K = 4 the
   correlator noise is about half a lone cluster's energy and the search is
   not reliable.
-- Three review findings have no directed bench case yet (the pending
-  coefficient energy under a move, the 29-bit hysteresis sum, two read-backs).
+- The bench runs ``sweep_ends`` and ``windows`` reach two coincidences that
+  depend on the register port's latency: a register move in the cycle of an
+  allocator move (one of 11 attempts) and a CORRELATOR read in a window's
+  energy step (3 of 9). Covers in the RTL count them, but no check fails if a
+  later change of the port's latency stops them being reached.
 - The lane's equivalence proof is one way (registers free), with only
   ``scan_en`` held; the top is not proved by the equivalence checker.
 - A covered cluster is now rated by the larger of its measured energy and
