@@ -54,8 +54,8 @@ formal:
 # A master that raises the next request while reg_ack is still high must break the proof.
 formal-fault:
 	@$(call formal_task,fault,FAIL)
-	@grep -q 'failed assertion .*rtl/ymir_reg_port\.sv' $(FORMAL_BUILD)/fault.log \
-		|| { echo "the fault run failed, but not on the register port's assertion"; exit 1; }
+	@grep -q 'failed assertion .*reg_port_reload_check\.sv' $(FORMAL_BUILD)/fault.log \
+		|| { echo "the fault run failed, but not on the read-data assertion"; exit 1; }
 
 # floorplan and scan targets of the placed lane, and the check's own failure on a bad input
 check-floorplan: lane-place

@@ -114,7 +114,4 @@ module ymir_reg_port (
     end
   end
 
-  // no reload needed while done is seen
-  assert property (@(posedge clk_reg) disable iff (rst_reg_n !== 1'b1) !(done_seen && done_taken && reg_rdata != hold));
-
 endmodule

@@ -60,8 +60,8 @@ sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
 - Four mutants survive the sign-off's two draws, and none can be seen at the
   pins with inputs that the interface allows. ``walking`` in the allocator
   was proved equivalent at five segments. A reload of ``reg_rdata`` while
-  done is seen copies the value already held: the register port's own
-  assertion says so, and `make formal` proves it for every master that keeps
+  done is seen copies the value already held: `make formal` proves an
+  assertion of this, bound into the register port, for every master that keeps
   the four-phase handshake with ``clk_reg`` at 8 to 10 ``clk`` cycles. A
   history write while the last strobe of a word is awaited is rewritten at
   that strobe before any read, and an inverted clock on the correlator's gate
