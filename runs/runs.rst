@@ -196,3 +196,36 @@ means the run did not reach the stage that gives the figure.
      - 0
      - 782
      - Hold and transition ECO
+   * - make signoff, empty build folder, assertions in the RTL
+     - d187d66
+     - both levels
+     - lane SIGNOFF FAIL on its gate-level runs (register-port assertion before the first reset); stopped
+     - 0 (+40.4 lane)
+     - 0
+     - +5.1 lane
+     - 0
+     - 0
+     - 5,268 lane
+     - Whole sign-off by make
+   * - make signoff, empty build folder
+     - 4f1a063
+     - both levels
+     - lane SIGNOFF PASS; top FAIL on its gate-level runs with seed 2 (correlator assertion before the first reset); stopped
+     - 0 (+40.4 lane, +46.8 top)
+     - 0
+     - +5.1 lane, +8.1 top
+     - 0
+     - 0
+     - 5,268 lane, 782 top
+     - Whole sign-off by make
+   * - make signoff, empty build folder
+     - 0028676
+     - both levels, both revisions
+     - SIGNOFF PASS at every level of both revisions, records compared; every own check passed and failed on its planted fault
+     - 0 (+40.4 lane, +46.8 top)
+     - 0
+     - +5.1 lane, +8.1 top; +5.0 and +5.3 at 10 ps in the ECO revision
+     - 0
+     - 0
+     - 5,268 lane, 782 top
+     - Whole sign-off by make

@@ -11,26 +11,28 @@ around eight copies of the hardened lane `ymir_lane`, each with four
 
 ![ymir_ec, the L-shaped top with its eight routed lanes](doc/images/ymir_ec.png)
 
-**Status: both revisions signed off.** The lane `ymir_lane` of commit
-0d9924c and the top `ymir_ec` laid out at commit ec84ab1 each give SIGNOFF
-PASS in their whole sign-off runs (`runs/ymir_lane_signoff.rst`,
-`runs/ymir_ec_signoff.rst`), and so do both levels of the
-extended-temperature revision, made by the hold and transition ECO on copies
-of the routed databases (`runs/eco.rst`). The project's own checks pass on
-both revisions: scan shift through every chain, the four-state power-up run,
-flat timing across both levels, clock-net transition, SLVT share, the ECO's
-change budget, and the floorplan and scan targets. Nothing is open in
-`signoff/pending`. The top's own hold buffers, 9.67% of its own cell area in
-the earlier layout, are 7.43% after the ECO since the top repairs hold once,
-at global route (`runs/ymir_ec_hold_area.rst`). The RTL was frozen at commit
-1513a80 and changed once since, in 0d9924c, for the third review's case T4
-(covered clusters measured by amplitude); the outlines before and after are
-in `runs/outlines.rst`.
+**Status: both revisions signed off.** One `make signoff` run from an empty
+build folder (commit 0028676, `runs/make_signoff.rst`) gave SIGNOFF PASS at
+every level of both revisions, `ymir_lane` and `ymir_ec` and their
+extended-temperature revision made by the hold and transition ECO on copies
+of the routed databases (`runs/eco.rst`), and passed every own check: scan
+shift through every chain, the four-state power-up run, flat timing across
+both levels, clock-net transition, SLVT share, the ECO's change budget, the
+register port's proof, and the floorplan and scan targets. Nothing is open in
+`signoff/pending`. The layouts are those of the lane at commit 0d9924c and
+the top at commit ec84ab1. The top's own hold buffers, 9.67% of its own cell
+area in the earlier layout, are 7.43% after the ECO since the top repairs
+hold once, at global route (`runs/ymir_ec_hold_area.rst`). The RTL was frozen
+at commit 1513a80. It changed in logic once since, in 0d9924c, for the third
+review's case T4 (covered clusters measured by amplitude), and later gained
+assertions and covers only, with byte-identical netlists. The outlines are in
+`runs/outlines.rst`.
 
 ## Targets
 
 Figures at SS, 0.63 V, 100 C unless noted, from the lane of commit 0d9924c
-and the top of commit ec84ab1 unless the last column says otherwise. "Lane run" and "top run" are the whole
+and the top of commit ec84ab1, which the run of commit 0028676 reproduced,
+unless the last column says otherwise. "Lane run" and "top run" are the whole
 sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
 `runs/ymir_ec_signoff.rst`); "own checks" are the project's scripts run by
 `make signoff` on the same layout.
@@ -79,6 +81,9 @@ sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
   allocator move (one of 11 attempts) and a CORRELATOR read in a window's
   energy step (3 of 9). Covers in the RTL count them, but no check fails if a
   later change of the port's latency stops them being reached.
+- The bench turns the design's assertions on only in the first core reset,
+  since the gate-level runs start every flop at a random value. The first
+  48 ``clk`` cycles of a run are therefore not checked by them.
 - The lane's equivalence proof is one way (registers free), with only
   ``scan_en`` held; the top is not proved by the equivalence checker.
 - A covered cluster is now rated by the larger of its measured energy and
