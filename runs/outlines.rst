@@ -58,3 +58,24 @@ routed layouts of that commit, from their DEFs:
      - 15,136 of rows
 
 The notch is 226.112 by 226.220 um.
+
+Outline goals
+-------------
+
+The limits of both levels carry a goal on ``die_area_um2``: 11,200 to
+11,300 um2 for the lane (106.1 by 106.1 um, the outline at 52% starting
+utilization) and 163,500 to 163,600 um2 for the top's bounding box (464.2 by
+352.3 um). The ECO revisions read the same limits. The sign-off command
+compares the project's copies with the locked ones, and a run of the lock,
+placement and goals checks (with the bench where a goal needs its figures)
+on the layouts of commit 427ce7e passed in all four configurations:
+
+.. code-block:: text
+
+   ymir_lane      PASS  goals  2 of 2 items passed   die_area_um2=11254
+   ymir_ec        PASS  goals  4 of 4 items passed   die_area_um2=1.6356e+05
+   ymir_lane_eco  PASS  goals  3 of 3 items passed   die_area_um2=11254
+   ymir_ec_eco    PASS  goals  5 of 5 items passed   die_area_um2=1.6356e+05
+
+The outlines are now fixed by these goals. A change of outline is a change of
+its own, with the limits and the pin order behind it.
