@@ -591,17 +591,35 @@ Size
    :header-rows: 1
 
    * - Level
-     - Cells
+     - Planned cells
+     - Synthesized
+     - Placed and routed
      - Notes
    * - ``ymir_lane``
      - 28,000
-     - estimate; 27,786 cells and 5,645 flops at the first synthesis with five segments
+     - 28,933
+     - 37,453
+     - five segments; 27,786 cells at the first synthesis, 28,933 since the covered-cluster change
    * - ``ymir_ec``
-     - 10,000
-     - estimate, own logic, buffers and port registers
+     - 7,200
+     - 1,443
+     - 7,206
+     - own logic, port registers, repeaters and hold cells; first planned at 10,000
    * - Whole block
      - 234,000
+     - 232,907
+     - 306,830
      - eight lanes and the top, 32 macros
+
+Cell counts leave out the macros and the lanes' instances, and are taken from
+the netlists of commit 427ce7e (synthesis and the routed netlist of each
+level). The top was first planned at 10,000 cells, an estimate made before
+its logic was written. Its logic turned out small: one register stage for
+each port group, the register port and the register block, which synthesize
+to 545 flops and 898 other cells. Most of its placed cells are repeaters and
+port buffers on the long nets across the L and to the lanes' pins (4,935
+cells) and hold cells (805). The planned figure is now that
+of the routed netlist. Nothing was added to meet either figure.
 
 The RTL is frozen at commit 1513a80. A later change to it needs a reason
 from a report, a review or a failing test. One such change has been made, in
