@@ -75,23 +75,28 @@ CLOCK_SCRIPT := $(TOP_FLOW_DIR)/scripts/clock_slew.tcl
 CLOCK_CHECK := $(TOP_ROOT)/scripts/check_clock_slew.py
 CLOCK_SLEW_LIMIT := 80
 CLOCK_SCRIPTS := $(CLOCK_SCRIPT) $(foreach level,lane top,$(foreach part,libs rc,$(TOP_FLOW_DIR)/scripts/$(level)_$(part).tcl))
-CLOCK_LANE_INPUTS := $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.spef $(LANE_SDC) $(LANE_PORTS_SDC)
-CLOCK_TOP_INPUTS := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_SDC) \
-	$(TOP_ROOT)/constraints/ymir_ec.ports.sdc $(LANE_ABSTRACT)/ymir_lane_slow.lib
+CLOCK_LANE_DIR ?= $(LANE_BUILD)
+CLOCK_TOP_DIR ?= $(TOP_BUILD)
+CLOCK_LANE_ABSTRACT ?= $(LANE_ABSTRACT)
+CLOCK_LANE_SDC ?= $(LANE_SDC)
+CLOCK_TOP_SDC ?= $(TOP_SDC)
+CLOCK_LANE_INPUTS := $(CLOCK_LANE_DIR)/6_final.odb $(CLOCK_LANE_DIR)/6_final.spef $(CLOCK_LANE_SDC) $(LANE_PORTS_SDC)
+CLOCK_TOP_INPUTS := $(CLOCK_TOP_DIR)/6_final.odb $(CLOCK_TOP_DIR)/6_final.spef $(CLOCK_TOP_SDC) \
+	$(TOP_ROOT)/constraints/ymir_ec.ports.sdc $(CLOCK_LANE_ABSTRACT)/ymir_lane_slow.lib
 
 # $(call clock_session,LEVEL,FOLDER OF 6_final.odb,SDC,SPEF,REPORT)
 clock_session = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_LEVEL=$(1) LAYOUT_CORNER=slow \
 	LAYOUT_ODB=$(abspath $(2))/6_final.odb LAYOUT_SDC=$(abspath $(3)) LAYOUT_SPEF=$(abspath $(4)) \
-	$(if $(filter top,$(1)),TOP_LANE_LIBS=$(abspath $(LANE_ABSTRACT))) $(pnr_script) $(CLOCK_SCRIPT) > $(5).new 2>&1 \
+	$(if $(filter top,$(1)),TOP_LANE_LIBS=$(abspath $(CLOCK_LANE_ABSTRACT))) $(pnr_script) $(CLOCK_SCRIPT) > $(5).new 2>&1 \
 	|| { tail -20 $(5).new; echo "clock session failed, log in $(5).new"; exit 1; }; mv $(5).new $(5)
 
 $(CLOCK_BUILD)/lane.txt: $(CLOCK_LANE_INPUTS) $(CLOCK_SCRIPTS)
 	@mkdir -p $(@D)
-	$(call clock_session,lane,$(LANE_BUILD),$(LANE_SDC),$(LANE_BUILD)/6_final.spef,$@)
+	$(call clock_session,lane,$(CLOCK_LANE_DIR),$(CLOCK_LANE_SDC),$(CLOCK_LANE_DIR)/6_final.spef,$@)
 
 $(CLOCK_BUILD)/top.txt: $(CLOCK_TOP_INPUTS) $(CLOCK_SCRIPTS)
 	@mkdir -p $(@D)
-	$(call clock_session,top,$(TOP_BUILD),$(TOP_SDC),$(TOP_BUILD)/6_final.spef,$@)
+	$(call clock_session,top,$(CLOCK_TOP_DIR),$(CLOCK_TOP_SDC),$(CLOCK_TOP_DIR)/6_final.spef,$@)
 
 $(CLOCK_BUILD)/lane.txt $(CLOCK_BUILD)/top.txt clock-slew-fault: PNR_THREADS := 4
 
@@ -121,10 +126,10 @@ clock_failed_on = net=$$(sed -n 's/^planted: net \([^,]*\),.*/\1/p' $(CLOCK_FAUL
 
 clock-slew-fault: $(CLOCK_BUILD)/lane.txt $(CLOCK_BUILD)/top.txt $(CLOCK_CHECK) $(CLOCK_SCRIPTS)
 	rm -rf $(CLOCK_FAULT) && mkdir -p $(CLOCK_FAULT)
-	$(call clock_plant,lane,$(LANE_BUILD))
-	$(call clock_plant,top,$(TOP_BUILD))
-	$(call clock_session,lane,$(LANE_BUILD),$(LANE_SDC),$(CLOCK_FAULT)/lane.spef,$(CLOCK_FAULT)/lane.txt)
-	$(call clock_session,top,$(TOP_BUILD),$(TOP_SDC),$(CLOCK_FAULT)/top.spef,$(CLOCK_FAULT)/top.txt)
+	$(call clock_plant,lane,$(CLOCK_LANE_DIR))
+	$(call clock_plant,top,$(CLOCK_TOP_DIR))
+	$(call clock_session,lane,$(CLOCK_LANE_DIR),$(CLOCK_LANE_SDC),$(CLOCK_FAULT)/lane.spef,$(CLOCK_FAULT)/lane.txt)
+	$(call clock_session,top,$(CLOCK_TOP_DIR),$(CLOCK_TOP_SDC),$(CLOCK_FAULT)/top.spef,$(CLOCK_FAULT)/top.txt)
 	! python3 $(CLOCK_CHECK) check --lane $(CLOCK_FAULT)/lane.txt --top $(CLOCK_FAULT)/top.txt \
 		--limit $(CLOCK_SLEW_LIMIT) --lanes $(FLAT_LANES) > $(CLOCK_FAULT)/summary.txt 2>&1 \
 		|| { cat $(CLOCK_FAULT)/summary.txt; echo "the clock check passed slow nets behind the clock gates"; exit 1; }
@@ -132,9 +137,107 @@ clock-slew-fault: $(CLOCK_BUILD)/lane.txt $(CLOCK_BUILD)/top.txt $(CLOCK_CHECK) 
 	$(call clock_failed_on,top)
 	tail -1 $(CLOCK_FAULT)/summary.txt
 
+# the same clock check on the ECO's revisions, with their own constraints
+.PHONY: clock-slew-eco
+clock-slew-eco:
+	$(MAKE) --no-print-directory clock-slew CLOCK_BUILD=$(TOP_ROOT)/build/targets/clock_slew_eco \
+		CLOCK_LANE_DIR=$(LANE_ECO_BUILD) CLOCK_TOP_DIR=$(TOP_ECO_BUILD) CLOCK_LANE_ABSTRACT=$(LANE_ECO_ABSTRACT) \
+		CLOCK_LANE_SDC=$(ECO_CONSTRAINTS)/ymir_lane.func.sdc CLOCK_TOP_SDC=$(ECO_CONSTRAINTS)/ymir_ec.func.sdc
+
 # the same flat run on the ECO's revisions, with their own constraints
 .PHONY: flat-timing-eco
 flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(TOP_ROOT)/build/flat_timing_eco \
 		FLAT_TOP_DIR=$(TOP_ECO_BUILD) FLAT_LANE_DIR=$(LANE_ECO_BUILD) FLAT_LANE_ABSTRACT=$(LANE_ECO_ABSTRACT) \
 		FLAT_SDC_DIR=$(TOP_ROOT)/constraints/eco FLAT_LANE_REPORT=$(LANE_ECO_BUILD)/reports/eco_timing_func_fast.txt
+
+# Worst paths of both levels and revisions, read from sign-off's own reports, with the top's
+# error distribution timed in a session a corner on sign-off's parasitics. The tables are
+# written to the record and checked against sign-off's slack of every end.
+PATHS_BUILD ?= $(TOP_ROOT)/build/targets/worst_paths
+PATHS_SIGNOFF ?= $(TOP_ROOT)/build/signoff
+PATHS_TOP_DIR ?= $(TOP_BUILD)
+PATHS_TOP_ECO_DIR ?= $(TOP_ECO_BUILD)
+PATHS_LANE_ABSTRACT ?= $(LANE_ABSTRACT)
+PATHS_LANE_ECO_ABSTRACT ?= $(LANE_ECO_ABSTRACT)
+PATHS_RECORD ?= $(TOP_ROOT)/runs/worst_paths.rst
+PATHS_SCRIPT := $(TOP_FLOW_DIR)/scripts/error_paths.tcl
+PATHS_TABLES := $(TOP_ROOT)/scripts/worst_paths.py
+PATHS_RUNS := ymir_lane:base=ymir_lane ymir_lane:eco=ymir_lane_eco ymir_ec:base=ymir_ec ymir_ec:eco=ymir_ec_eco
+paths_spef = $(if $(filter slow,$(1)),SS,FF)
+
+# $(call paths_session,CORNER,TOP FOLDER,SIGN-OFF RUN,SDC,LANE VIEWS,REPORT)
+paths_session = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_CORNER=$(1) LAYOUT_ODB=$(abspath $(2))/6_final.odb \
+	LAYOUT_SPEF=$(abspath $(3))/parasitics/$(call paths_spef,$(1)).spef LAYOUT_SDC=$(abspath $(4)) \
+	TOP_LANE_LIBS=$(abspath $(5)) $(pnr_script) $(PATHS_SCRIPT) > $(6).new 2>&1 \
+	|| { tail -20 $(6).new; echo "timing session failed, log in $(6).new"; exit 1; }; mv $(6).new $(6)
+
+# $(call paths_rules,REVISION,CORNER,TOP FOLDER,SIGN-OFF RUN,SDC,LANE VIEWS)
+define paths_rules
+$(PATHS_BUILD)/$(1)_$(2).txt: $(PATHS_SCRIPT) $(TOP_FLOW_DIR)/scripts/top_libs.tcl $(3)/6_final.odb \
+		$(4)/parasitics/$(call paths_spef,$(2)).spef $(5) $(6)/ymir_lane_$(2).lib
+	@mkdir -p $$(@D)
+	$$(call paths_session,$(2),$(3),$(4),$(5),$(6),$$@)
+endef
+$(foreach corner,slow fast,$(eval $(call paths_rules,base,$(corner),$(PATHS_TOP_DIR),$(PATHS_SIGNOFF)/ymir_ec,\
+	$(TOP_SDC),$(PATHS_LANE_ABSTRACT))))
+$(foreach corner,slow fast,$(eval $(call paths_rules,eco,$(corner),$(PATHS_TOP_ECO_DIR),$(PATHS_SIGNOFF)/ymir_ec_eco,\
+	$(ECO_CONSTRAINTS)/ymir_ec.func.sdc,$(PATHS_LANE_ECO_ABSTRACT))))
+PATHS_REPORTS := $(foreach revision,base eco,$(foreach corner,slow fast,$(PATHS_BUILD)/$(revision)_$(corner).txt))
+$(PATHS_REPORTS): PNR_THREADS := 4
+
+.PHONY: worst-paths worst-paths-fault
+worst-paths: $(PATHS_REPORTS) $(PATHS_TABLES)
+	python3 $(PATHS_TABLES) $(foreach run,$(PATHS_RUNS),--signoff $(firstword $(subst =, ,$(run)))=$(PATHS_SIGNOFF)/$(lastword $(subst =, ,$(run)))) \
+		$(foreach revision,base eco,--errors $(revision)=$(PATHS_BUILD)/$(revision)_slow.txt,$(PATHS_BUILD)/$(revision)_fast.txt) \
+		--out $(PATHS_RECORD)
+
+# A copy of the top's sign-off reports in which the first hold cell of the worst hold path
+# takes 10 ps more than its report adds up to must be refused.
+PATHS_FAULT := $(PATHS_BUILD)/fault
+worst-paths-fault: $(PATHS_TABLES)
+	rm -rf $(PATHS_FAULT) && mkdir -p $(PATHS_FAULT)/ymir_ec/timing/func/SS $(PATHS_FAULT)/ymir_ec/timing/func/FF
+	cp $(PATHS_SIGNOFF)/ymir_ec/timing/func/SS/setup.rpt $(PATHS_SIGNOFF)/ymir_ec/timing/func/SS/sta.tsv \
+		$(PATHS_FAULT)/ymir_ec/timing/func/SS/
+	cp $(PATHS_SIGNOFF)/ymir_ec/timing/func/FF/sta.tsv $(PATHS_FAULT)/ymir_ec/timing/func/FF/
+	awk '!done && $$7 ~ /^hold[0-9]+\/Y$$/ { $$4 = sprintf("%.4f", $$4 + 0.01); done = 1 } 1' \
+		$(PATHS_SIGNOFF)/ymir_ec/timing/func/FF/hold.rpt > $(PATHS_FAULT)/ymir_ec/timing/func/FF/hold.rpt
+	! cmp -s $(PATHS_SIGNOFF)/ymir_ec/timing/func/FF/hold.rpt $(PATHS_FAULT)/ymir_ec/timing/func/FF/hold.rpt \
+		|| { echo "fault not planted"; exit 1; }
+	python3 $(PATHS_TABLES) --signoff ymir_ec:base=$(PATHS_FAULT)/ymir_ec --out $(PATHS_FAULT)/worst_paths.rst \
+		> $(PATHS_FAULT)/fault.log 2>&1; status=$$?; cat $(PATHS_FAULT)/fault.log; \
+		[ $$status -eq 1 ] || { echo "the tables took a hold report that does not add up (exit $$status)"; exit 1; }
+	grep -q 'FAIL .* does not add up' $(PATHS_FAULT)/fault.log \
+		|| { echo "the tables failed, but not on the planted delay"; exit 1; }
+
+# hold cells of the routed top, each sorted by the path it serves, in both sign-off modes and
+# under the layout's own constraints, at both repair corners
+HOLD_BUILD ?= $(TOP_ROOT)/build/targets/hold_cells
+HOLD_TOP_DIR ?= $(TOP_BUILD)
+HOLD_SIGNOFF ?= $(PATHS_SIGNOFF)/ymir_ec
+HOLD_LANE_ABSTRACT ?= $(LANE_ABSTRACT)
+HOLD_SCRIPT := $(TOP_FLOW_DIR)/scripts/hold_cells.tcl
+HOLD_SUMMARY := $(TOP_ROOT)/scripts/hold_cells.py
+hold_sdc = $(if $(filter layout,$(1)),$(TOP_FLOW_SDC),$(TOP_ROOT)/constraints/ymir_ec.$(1).sdc)
+hold_label = $(1)$(if $(filter slow,$(2)), SS, FF)
+
+define hold_rules
+$(HOLD_BUILD)/$(1)_$(2).txt: $(HOLD_SCRIPT) $(TOP_FLOW_DIR)/scripts/top_libs.tcl $(HOLD_TOP_DIR)/6_final.odb \
+		$(HOLD_SIGNOFF)/parasitics/$(call paths_spef,$(2)).spef $(call hold_sdc,$(1)) $(HOLD_LANE_ABSTRACT)/ymir_lane_$(2).lib
+	@mkdir -p $$(@D)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_CORNER=$(2) LAYOUT_ODB=$(abspath $(HOLD_TOP_DIR))/6_final.odb \
+		LAYOUT_SPEF=$(abspath $(HOLD_SIGNOFF))/parasitics/$(call paths_spef,$(2)).spef \
+		LAYOUT_SDC=$(abspath $(call hold_sdc,$(1))) TOP_CONSTRAINTS=$(abspath $(TOP_ROOT)/constraints) \
+		TOP_LANE_LIBS=$(abspath $(HOLD_LANE_ABSTRACT)) $(pnr_script) $(HOLD_SCRIPT) > $$@.new 2>&1 \
+		|| { tail -20 $$@.new; echo "timing session failed, log in $$@.new"; exit 1; }; mv $$@.new $$@
+endef
+$(foreach mode,func shift layout,$(foreach corner,slow fast,$(eval $(call hold_rules,$(mode),$(corner)))))
+HOLD_REPORTS := $(foreach mode,func shift layout,$(foreach corner,slow fast,$(HOLD_BUILD)/$(mode)_$(corner).txt))
+$(HOLD_REPORTS): PNR_THREADS := 4
+
+.PHONY: hold-cells
+hold-cells: $(HOLD_REPORTS) $(HOLD_SUMMARY)
+	python3 $(HOLD_SUMMARY) $(foreach mode,func shift,$(foreach corner,slow fast,\
+		"$(call hold_label,$(mode),$(corner))=$(HOLD_BUILD)/$(mode)_$(corner).txt")) \
+		$(foreach corner,slow fast,--layout "$(call hold_label,layout,$(corner))=$(HOLD_BUILD)/layout_$(corner).txt") \
+		> $(HOLD_BUILD)/summary.txt; status=$$?; cat $(HOLD_BUILD)/summary.txt; exit $$status
