@@ -101,7 +101,8 @@ signoff: signoff-lane signoff-top
 	$(MAKE) signoff-top-eco
 	$(MAKE) check-floorplan check-floorplan-fault xcheck xcheck-fault equiv equiv-fault \
 		scan-shift scan-shift-fault flat-timing flat-timing-fault clock-slew clock-slew-fault \
-		vt-share vt-share-fault eco-budget-fault eco-check-fault formal formal-fault flat-timing-eco
+		vt-share vt-share-fault eco-budget-fault eco-check-fault formal formal-fault flat-timing-eco \
+		clock-slew-eco worst-paths worst-paths-fault
 
 signoff-lane:
 	$(MAKE) lane-route lane-gds lane-abstract

@@ -63,27 +63,45 @@ Clocks
 
 ``clk`` (900 MHz) enters on the south edge and is balanced to the top's
 registers and the lanes' ``clk`` pins. ``clk_reg`` (100 MHz) is asynchronous to
-it. In shift mode both run at 10 ns. Figures at SS from the own clock check
-on the layout of commit 0d9924c:
+it. In shift mode both run at 10 ns. The figures below are from the own clock
+check at SS (``make clock-slew`` and ``make clock-slew-eco``) on the layouts
+that ``make handoff`` delivers: the top laid out at commit ec84ab1 on the lane
+of commit 0d9924c, and the ECO revision of both. Insertion delay is the range
+of late arrivals, and skew its spread.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock and sinks
-     - Insertion delay (ps)
-     - Skew (ps)
+     - Base, insertion delay (ps)
+     - Base, skew (ps)
+     - ECO, insertion delay (ps)
+     - ECO, skew (ps)
    * - ``clk``, top registers
-     - 462 to 495
-     - 33
+     - 461 to 496
+     - 34
+     - 464 to 506
+     - 42
    * - ``clk``, lanes' ``clk`` pins
-     - 206 to 220
+     - 208 to 219
+     - 12
+     - 210 to 225
      - 15
    * - ``clk``, registers inside a lane, from its pin
      - 266 to 295
      - 29
+     - 264 to 292
+     - 28
    * - ``clk_reg``, top registers
      - 98 to 102
      - 4
+     - 99 to 102
+     - 4
+
+The ECO keeps the clock trees of both levels, so the two revisions differ only
+in their parasitics. The base's SPEF is the router's own extraction and the ECO
+revision's is OpenROAD's, which sign-off uses. The base layout read with
+sign-off's extraction gives the ECO revision's figures.
 
 Power
 -----

@@ -109,3 +109,241 @@ the whole design's).
 
 The margin leaves the top's own share 0.6 points under the limit. A later ECO
 that needs many more hold cells at the top would cross it.
+
+Paths behind the hold cells
+---------------------------
+
+Each of the 805 hold cells of the routed base top was sorted by the worst hold
+path through it, and the slack of that path's end was read again with the
+hold cells taken out (``make hold-cells``). The timing sessions load
+``build/ymir_ec/6_final.odb`` with sign-off's parasitics, one mode and corner
+a session, under both sign-off modes and, for cells that neither mode times,
+the layout's own constraints. A cell is taken out by giving it and the wires
+between two cells of one chain zero delay, so the extracted wires to and from
+the chain stay as routed. The sessions read the same worst hold as sign-off,
++8.1 ps at FF and +27.3 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path served
+     - Cells
+     - Area (um2)
+     - Own area
+     - Ends
+     - Worst hold, routed (ps)
+     - Worst hold without the cells (ps)
+     - Ends failing without the cells
+     - Cells at ends that keep 10 ps without them
+   * - Input ports to their registers, ``clk`` (``rx_``, ``ref_``, ``err_``)
+     - 633
+     - 47.43
+     - 6.07%
+     - 208
+     - +10.1
+     - -52.7 (SS)
+     - 201
+     - 0
+   * - Register port, ``clk_reg``
+     - 41
+     - 2.42
+     - 0.31%
+     - 39
+     - +11.9
+     - -8.9 (FF)
+     - 6
+     - 0
+   * - Out of the lanes' pins
+     - 62
+     - 3.75
+     - 0.48%
+     - 24
+     - +84.7
+     - +35.8
+     - 0
+     - 62
+   * - Into the lanes' pins
+     - 0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Scan links
+     - 59
+     - 3.61
+     - 0.46%
+     - 33
+     - +22.3
+     - -16.8 (SS)
+     - 2
+     - 35
+   * - Output ports
+     - 6
+     - 0.35
+     - 0.04%
+     - 6
+     - +39.0
+     - +26.9
+     - 0
+     - 6
+   * - Register to register, ``clk``
+     - 2
+     - 0.12
+     - 0.01%
+     - 2
+     - +81.1
+     - +68.9
+     - 0
+     - 2
+   * - ``scan_en`` tree, constant at sign-off
+     - 2
+     - 0.12
+     - 0.01%
+     - 2
+     - +50.7
+     - +35.0
+     - 0
+     - 2
+   * - All
+     - 805
+     - 57.79
+     - 7.39%
+     - 314
+     -
+     - -52.7
+     - 209
+     - 107
+
+The own area is the 781.7 um2 of the top's standard cells with signal pins.
+The repair also sized 210 port buffers from ``BUFx2`` to ``HB1xp67`` and
+``HB2xp67``. The budget count leaves them out, and they are 0.55 um2 smaller
+than the buffers they replaced. With them back at ``BUFx2`` as well, the worst
+hold at FF falls from -41.4 to -48.5 ps.
+
+The input ports hold 82% of the hold-cell area, and without their cells 201
+of their 208 ends fail at one corner or the other. The medians below show what
+each such end must cover. A port launches at the early arrival at its
+reference register, taken with the 0.95 derate, and its register captures at
+the late arrival with the 1.05 derate. Both clock paths are 260 to 300 ps long
+at FF and 420 to 485 ps at SS, and since the launch is a port, no common-path
+credit comes back. The derates thus take 28 ps at FF and 45 ps at SS, three
+quarters of the skew. Scan links carry the same derates but get 22 to 34 ps of
+them back.
+
+.. list-table:: Medians without the hold cells, ps
+   :header-rows: 1
+
+   * - Figure
+     - Input ports, FF
+     - Input ports, SS
+     - Scan links, FF
+     - Scan links, SS
+   * - Launch clock (reference register for a port)
+     - 259.2
+     - 421.4
+     - 257.6
+     - 421.6
+   * - Capture clock
+     - 296.7
+     - 483.4
+     - 297.2
+     - 484.6
+   * - Of the difference, the derates
+     - 27.8
+     - 45.2
+     - 27.7
+     - 45.4
+   * - Common-path credit
+     - 0.0
+     - 0.0
+     - 22.5
+     - 33.8
+   * - Library hold time
+     - 6.8
+     - 9.9
+     - 8.5
+     - 13.8
+   * - Data path without hold cells
+     - 23.6
+     - 51.4
+     - 41.7
+     - 91.7
+   * - Hold slack without hold cells, 5 ps uncertainty
+     - -23.1
+     - -23.4
+     - +13.7
+     - +49.0
+
+No cause lies in the timing of a lane pin or in a clock-tree setting. No hold
+cell serves a path
+into a lane pin. The paths out of the lanes start at the lane's ``clk`` pin,
+120 ps into the tree at FF, and the lane's view adds about 230 ps of
+clock-to-output that holds the lane's own tree, against a capture at 296 ps,
+so these ends keep +53.5 ps (median) without their cells. Without the derates,
+a port's reference register and its capture register are 10 ps apart at FF
+and 17 ps at SS.
+
+The cause of most of the area is the constraint on the input ports. A minimum
+input delay of 0 from the derated reference means that the register driving a
+port outside the block may change its output 5% of the clock latency ahead of
+the mean arrival, with no clock-to-output at all. The top's own port registers
+(``SDFHx1``) take 32 ps from clock to output at FF. An input delay adds to the
+arrival one for one, so the slacks above give the effect of a larger minimum
+exactly:
+
+.. list-table:: Input-port ends without their hold cells
+   :header-rows: 1
+
+   * - Minimum input delay (ps)
+     - 0
+     - 10
+     - 20
+     - 30
+     - 40
+   * - Worst hold (ps)
+     - -52.7
+     - -42.7
+     - -32.7
+     - -22.7
+     - -12.7
+   * - Ends failing
+     - 201
+     - 187
+     - 168
+     - 81
+     - 13
+   * - Hold cells at those ends now
+     - 621
+     - 593
+     - 537
+     - 289
+     - 51
+
+The minimum delay is the project's rule for every port, so it is not wrong in
+form, but as a floor it is unrealistic. A minimum of 30 ps, about one register's
+clock-to-output, would leave 81 failing ends holding 289 of today's cells,
+against 201 ends and 621 cells now. The value must be agreed with chip
+integration, and the constraints are unchanged here.
+
+The second cause is the global-route repair, which pads ends that already meet
+its 10 ps margin. 107 cells (6.3 um2, 0.8% of the own area) sit at ends that
+keep 10 ps without them, among them all 62 on the lanes' outputs. Timed again
+on the global-route database with that stage's own constraints, both corners
+and the hold cells at zero delay, these 24 ends had +10.0 ps or more at FF and
++62.3 ps or more at SS, so nothing in the constraints called for them. The
+ECO's repair pads only the ends under its margin (Tools, ECO). On some ports
+the repairs overshoot as well. Lane 2's error ports carry 240 to 282 ps of
+hold cells at SS, and the worst of them keeps +74 ps at FF where 32 ps were
+missing. These are the top's five worst setup paths (+46.8 ps).
+
+The two ``scan_en`` cells sit on a net that both sign-off modes hold constant.
+The layout's constraints leave ``scan_en`` free, and its ends keep +35 ps
+without them.
+
+The slack without the cells is an estimate. The extracted wires of each chain's
+first and last hop stay as routed and the driver keeps the first cell's pin
+load, and the tree stage's placement estimates, where the first 370 cells were
+chosen, were not timed again.

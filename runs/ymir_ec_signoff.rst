@@ -46,6 +46,37 @@ layout, the base revision is signed off at both levels.
    figures: bench_lane_msps=400.04 bench_rx_latency_cycles=4 synth_cells=1443 die_area_um2=1.6356e+05 core_area_um2=1.633e+05 cell_area_um2=802.53 wire_length_um=1.8158e+05 power_mw=285.57 period_ns=1.111 setup_slack_ns=0.058442 hold_slack_ns=0.019003 timed_endpoints=3872 exceptions=14 excepted_endpoints=714 max_delays_ns=1.111
    SIGNOFF PASS ymir_ec: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+Worst paths
+-----------
+
+The worst paths of both revisions, and the error distribution from the notch
+strips to each lane, are tabulated in the record Worst paths (``make
+worst-paths``). The five worst setup paths at SS run from ``err_`` ports of
+lane 2 into their registers, +46.8 to +55.3 ps in the base and 1 ps more in
+the ECO revision. The 600 ps budget starts at the reference register's clock,
+485 ps into the tree, and the capturing register's clock arrives 72 ps
+earlier, most of it the 5% derates on the two clock paths. What limits these
+paths is cell delay, and most of it is hold cells, 240 to 282 ps of the 335
+to 348 ps. The same cells leave the worst end (``err_data[21]``) +74 ps of
+hold at FF, where 32 ps were missing without them. The hold cells of the top
+follow from its port budgets (record Top hold-buffer area, section Paths behind
+the hold cells), so margin would come first from a minimum input delay agreed
+with chip integration, and next from a hold repair that pads only the ends
+under its margin, as the ECO's does.
+
+The worst hold ends at FF are the register port's inputs in the base
+(``reg_addr`` into ``u_reg_port.request_address``, +8.1 to +9.7 ps) and
+lane 6's error ports in the ECO revision (+5.3 ps). All but one scan link
+among them are port paths, with 26 to 59 ps of cells against 7 to 36 ps of
+skew, which is the requirement that the hold cells were sized to.
+
+On the error distribution, the register-to-lane segment is never the limit,
+with at least +498.9 ps of setup and +64.2 ps of hold in either revision. At a lane pin
+the lane's view holds the lane's own tree in its check, 98 to 105 ps of hold at
+FF, so the skew to the lane's ``clk`` pin reads -103 to -122 ps. The
+port-to-register segment sets both the worst setup (lane 2) and the worst hold
+(lane 6, +10.1 ps in the base and +5.4 ps in the ECO revision).
+
 Record run
 ----------
 

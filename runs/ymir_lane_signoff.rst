@@ -76,6 +76,28 @@ known weaknesses).
    figures: bench_lane_msps=400.04 bench_rx_latency_cycles=4 synth_cells=28933 die_area_um2=11254 core_area_um2=10800 cell_area_um2=5268.1 wire_length_um=2.0544e+05 power_mw=35.44 period_ns=1.111 setup_slack_ns=0.040365 hold_slack_ns=0.005083 timed_endpoints=24000 exceptions=4 excepted_endpoints=0
    SIGNOFF PASS ymir_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+Worst paths
+-----------
+
+The five worst paths of each revision are tabulated in the record Worst paths
+(``make worst-paths``, from sign-off's own reports). Setup at SS is the same in
+both revisions, since the ECO added only hold cells. The five worst run from a
+coefficient or product register through a tap multiplier of segments 1, 2 and
+4 into a product or segment-sum register, at +40.4 to +48.3 ps. Cell delay
+limits them. Of the 1111 ps period, 940 to 988 ps is logic, wire delay beyond
+the drivers rounds to 0.0 ps, and the capture clock arrives 39 to 69 ps before
+the launch clock. The next step for margin would be useful skew at the product
+registers, and after that a further pipeline stage in the multiplier, which
+changes the RTL.
+
+The worst hold ends at FF are scan links between registers on different
+branches of the tree, +5.1 ps in the base and +5.0 to +5.4 ps in the ECO
+revision, whose repair brought every end under 5 ps to 5 ps with its 10 ps
+uncertainty. Clock skew limits them, since the capture clock arrives 18 to 31 ps
+after the launch clock, against 25 to 42 ps of cells. Stitching the chains by clock-tree leaf
+rather than by placement alone would shorten that skew and the hold cells that
+cover it. It has not been tried.
+
 Earlier run
 -----------
 

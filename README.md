@@ -138,8 +138,11 @@ steps. `make signoff` builds both levels to GDS and runs the whole sign-off of
 each and the project's own checks: the floorplan and scan targets, the
 four-state power-up run, the equivalence of the placed lane, the scan shift
 through every chain, flat timing across both levels, clock-net transition
-and the SLVT share, each also on a bad input where it must fail, and the proof
-of the register port's read data with its fault run. `make handoff`
+and the SLVT share, each also on a bad input where it must fail, the proof
+of the register port's read data with its fault run, and the worst-path tables
+of both levels and revisions (`runs/worst_paths.rst`), checked against
+sign-off's slacks. `make hold-cells` sorts the top's hold cells by the path
+each one serves. `make handoff`
 gathers the views for chip integration (GDS, LEF, Liberty at three corners,
 netlist, SPEF and constraints of each level) and `make pin-order` writes
 `doc/pin_order.rst`. `make` builds the lane and
