@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 RTL := rtl/ymir_pkg.sv $(filter-out rtl/ymir_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := $(sort $(wildcard rtl/sim/*.sv))
-BENCH := tb/ymir_ec_tb.sv
+BENCH := tb/ymir_latency_check.sv tb/ymir_ec_tb.sv
 SIGNOFF_JOBS ?= 14
 
 # the includes' rules take the lists above as prerequisites
@@ -16,21 +16,55 @@ include tools/timing.mk
 include tools/equiv.mk
 include tools/sim.mk
 
-.PHONY: all sim cases pin-order handoff vt-share vt-share-fault check-floorplan check-floorplan-fault early equiv formal \
-	formal-fault ci ci-lane ci-top signoff signoff-lane signoff-top clean
+.PHONY: all sim latency-fault cases pin-order handoff vt-share vt-share-fault check-floorplan check-floorplan-fault \
+	early equiv formal formal-fault ci ci-lane ci-top signoff signoff-lane signoff-top clean
 
 all: lane-place top-place
 
-# bench in the cycle-based simulator, every run of design.json
-sim: build/sim/Vymir_ec_tb
-	python3 scripts/bench_runs.py design.json | while read -r args; do \
-		echo "== $$args"; build/sim/Vymir_ec_tb $$args +period_ns=1.111 | tail -3 || exit 1; done
+# bench in the cycle-based simulator, every run of design.json, each with its latency line
+SIM_BUILD := build/sim
+LATENCY_LINE := ^error to coefficient latency:
 
-build/sim/Vymir_ec_tb: $(RTL) $(SIM_MODELS) $(BENCH)
-	@mkdir -p $(@D)
-	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module ymir_ec_tb \
-		-Mdir build/sim/obj -o ../Vymir_ec_tb $(RTL) $(SIM_MODELS) $(BENCH) > build/sim/build.log 2>&1 \
-		|| { tail -30 build/sim/build.log; exit 1; }
+# $(call bench_build,DIR,SOURCES) builds the bench as DIR/Vymir_ec_tb
+bench_build = mkdir -p $(1) && verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style \
+	--top-module ymir_ec_tb -Mdir $(1)/obj -o ../Vymir_ec_tb $(2) > $(1)/build.log 2>&1 \
+	|| { tail -30 $(1)/build.log; exit 1; }
+
+sim: $(SIM_BUILD)/Vymir_ec_tb
+	@rm -rf $(SIM_BUILD)/runs && mkdir -p $(SIM_BUILD)/runs
+	@python3 scripts/bench_runs.py design.json | while read -r args; do \
+		log=$(SIM_BUILD)/runs/$$(printf '%s' "$$args" | sed 's/^+//; s/ +/,/g').log; \
+		echo "== $$args"; $(SIM_BUILD)/Vymir_ec_tb $$args +period_ns=1.111 > $$log 2>&1; status=$$?; \
+		grep -E '$(LATENCY_LINE)|^BENCH' $$log; \
+		[ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '$(LATENCY_LINE)' $$log \
+			|| { tail -20 $$log; echo "run $$args failed with exit $$status"; exit 1; }; \
+	done
+	@grep -q '$(LATENCY_LINE) [0-9]' $(SIM_BUILD)/runs/*.log || { echo "no run measured the latency"; exit 1; }
+
+$(SIM_BUILD)/Vymir_ec_tb: $(RTL) $(SIM_MODELS) $(BENCH)
+	$(call bench_build,$(SIM_BUILD),$(RTL) $(SIM_MODELS) $(BENCH))
+
+# A copy with one more register on the lane's error path must fail a run on the latency assertion,
+# and the same run must pass on the clean bench.
+LATENCY_FAULT := build/latency_fault
+LATENCY_PATCH := tests/faults/latency_extra_stage.patch
+LATENCY_RUN := +test=lags
+
+latency-fault: $(SIM_BUILD)/Vymir_ec_tb $(LATENCY_PATCH)
+	rm -rf $(LATENCY_FAULT) && mkdir -p $(LATENCY_FAULT)/rtl/sim $(LATENCY_FAULT)/tb
+	$(SIM_BUILD)/Vymir_ec_tb $(LATENCY_RUN) +period_ns=1.111 > $(LATENCY_FAULT)/clean.log 2>&1 \
+		&& grep -q '^BENCH PASS' $(LATENCY_FAULT)/clean.log \
+		|| { tail -20 $(LATENCY_FAULT)/clean.log; echo "the clean bench failed $(LATENCY_RUN)"; exit 1; }
+	cp $(RTL) $(LATENCY_FAULT)/rtl/ && cp $(SIM_MODELS) $(LATENCY_FAULT)/rtl/sim/ && cp $(BENCH) $(LATENCY_FAULT)/tb/
+	patch -p1 -s -d $(LATENCY_FAULT) < $(LATENCY_PATCH)
+	! cmp -s rtl/ymir_lane.sv $(LATENCY_FAULT)/rtl/ymir_lane.sv || { echo "fault not planted"; exit 1; }
+	$(call bench_build,$(LATENCY_FAULT),$(addprefix $(LATENCY_FAULT)/,$(RTL) $(SIM_MODELS) $(BENCH)))
+	! $(LATENCY_FAULT)/Vymir_ec_tb $(LATENCY_RUN) +period_ns=1.111 > $(LATENCY_FAULT)/fault.log 2>&1 \
+		|| { tail -20 $(LATENCY_FAULT)/fault.log; echo "the bench passed a lane with a late error path"; exit 1; }
+	grep -m1 -E '%Error|MISMATCH|BENCH FAIL' $(LATENCY_FAULT)/fault.log \
+		| grep 'Assertion failed in .*u_latency_check.*: lane [0-7]: error of cycle [0-9]* reached segment' \
+		|| { tail -20 $(LATENCY_FAULT)/fault.log; echo "the bench failed, but not first on the latency assertion"; exit 1; }
+	grep '$(LATENCY_LINE)' $(LATENCY_FAULT)/clean.log
 
 # vectors from the reference model
 cases:
@@ -79,7 +113,7 @@ early: lane-place top-synth
 
 # what CI runs on every landing, one step at a time
 CI_STEPS := ci-lane ci-top lane-place lane-timing check-floorplan check-floorplan-fault \
-	equiv equiv-fault xcheck xcheck-fault early
+	equiv equiv-fault xcheck xcheck-fault latency-fault early
 
 ci-lane:
 	signoff run signoff/ymir_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_lane
@@ -101,7 +135,7 @@ signoff: signoff-lane signoff-top
 	$(MAKE) signoff-top-eco
 	$(MAKE) check-floorplan check-floorplan-fault xcheck xcheck-fault equiv equiv-fault \
 		scan-shift scan-shift-fault flat-timing flat-timing-fault clock-slew clock-slew-fault \
-		vt-share vt-share-fault eco-budget-fault eco-check-fault formal formal-fault flat-timing-eco \
+		vt-share vt-share-fault eco-budget-fault eco-check-fault formal formal-fault latency-fault flat-timing-eco \
 		clock-slew-eco worst-paths worst-paths-fault
 
 signoff-lane:

@@ -41,7 +41,7 @@ sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
 |---|---|---|---|
 | Lane throughput | 400 Msamples/s per lane, no stalls | 400.04 on the slowest lane | bench `workload`, lane run |
 | rx to out latency | at most 6 cycles | 4 | bench `workload`, lane run |
-| Error to coefficient latency | at most 5 cycles | 3 (by construction; bench `lags` checks the updates) | specification |
+| Error to coefficient latency | at most 5 cycles | 3 cycles from the top's pins, 2 from the lane's, in every coefficient update of every run | bench, every run; `latency-fault` |
 | Core clock | 900 MHz | lane setup +40.4 ps at SS; top +46.8 ps; flat across both levels +32.0 ps | lane run; top run; own checks |
 | Hold, 5 ps uncertainty | met at SS and FF | lane +5.1 ps at FF; top +8.1 ps; flat +5.8 ps | lane run; top run; own checks |
 | Max transition | 150 ps data, 80 ps clock | electrical checks passed at both levels; worst clock net 76.5 ps in the lane (SRAM clock buffer), 62.9 ps at the top | lane run; top run; own checks |
@@ -81,6 +81,12 @@ sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
   allocator move (one of 11 attempts) and a CORRELATOR read in a window's
   energy step (3 of 9). Covers in the RTL count them, but no check fails if a
   later change of the port's latency stops them being reached.
+- The latency checker is bound into the lane's update unit and reaches the
+  lane's and the top's pins by module name, so it runs wherever the lane is
+  RTL, as in `make sim` and the sign-off's bench and coverage runs. The
+  gate-level runs replace the lane with its netlist, in which the checker has
+  nothing to bind to, and print the latency line as not measured. The checker
+  takes its lane number from the instance names `u_lane0` to `u_lane7`.
 - The bench turns the design's assertions on only in the first core reset,
   since the gate-level runs start every flop at a random value. The first
   48 ``clk`` cycles of a run are therefore not checked by them.
@@ -112,8 +118,9 @@ sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file; `rtl/sim/` holds simulation models of the macro and the kit clock gate |
-| `tb/`, `model/`, `tests/cases/` | testbench, Python reference model and vector generator, generated vectors |
+| `tb/`, `model/`, `tests/cases/` | testbench and its latency checker, Python reference model and vector generator, generated vectors |
 | `tests/formal/` | formal harness of the register port |
+| `tests/faults/` | patches that plant the faults of the own checks' fault runs |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | flow settings and layout hooks for the lane and the top |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -132,23 +139,41 @@ It runs, one step at a time, the sign-off command's lock, design and bench
 checks at both levels with coverage and mutants at the top, the lane's flow
 through detailed placement, the project's floorplan and scan check, the
 equivalence of the placed lane with its RTL, the four-state run from
-power-up (each of these three also on a bad input, where it must fail), and
-the early sign-off of both levels. It closes with a count of passed and failed
-steps. `make signoff` builds both levels to GDS and runs the whole sign-off of
+power-up (each of these three also on a bad input, where it must fail), the
+bench's latency check on a lane with one register too many on its error path,
+and the early sign-off of both levels. It closes with a count of passed and
+failed steps. `make signoff` builds both levels to GDS and runs the whole sign-off of
 each and the project's own checks: the floorplan and scan targets, the
 four-state power-up run, the equivalence of the placed lane, the scan shift
 through every chain, flat timing across both levels, clock-net transition
 and the SLVT share, each also on a bad input where it must fail, the proof
-of the register port's read data with its fault run, and the worst-path tables
-of both levels and revisions (`runs/worst_paths.rst`), checked against
-sign-off's slacks. `make hold-cells` sorts the top's hold cells by the path
-each one serves. `make handoff`
+of the register port's read data with its fault run, the latency fault run,
+and the worst-path tables of both levels and revisions (`runs/worst_paths.rst`),
+checked against sign-off's slacks. `make hold-cells` sorts the top's hold cells
+by the path each one serves. `make handoff`
 gathers the views for chip integration (GDS, LEF, Liberty at three corners,
 netlist, SPEF and constraints of each level) and `make pin-order` writes
 `doc/pin_order.rst`. `make` builds the lane and
 top through placement, `make sim` runs the bench, `make formal` proves the
 register port's read data, and `make cases`
 regenerates the vectors from the model.
+
+Every bench run checks the error to coefficient latency of each lane. A
+checker bound into the lane's update unit pairs each error at the top's pins
+(`err_valid`) with the same error at the lane's pins and with the lane's own
+decision to apply or drop it. For an applied error that changes the
+coefficients of the segment in turn, the change must be visible exactly three
+cycles after the error at the top's pins and two after the lane's, and must
+equal the lane's update. A coefficient change with no update in the cycle
+before also fails. Before `BENCH PASS` each run prints a line such as
+
+    error to coefficient latency: 3 cycles at the top's pins, 2 at the lane's (10064 updates in 8 lanes)
+
+and `make sim` fails a run that does not print it. `make latency-fault`
+applies `tests/faults/latency_extra_stage.patch` to a copy of the sources,
+which adds a register between the lane's error input register and the update,
+and requires the run `lags` to fail first on the latency assertion while the
+clean bench passes it.
 
 Tools needed: the sign-off command `signoff` (version 1.6d), which is the
 project's sign-off; OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
