@@ -3,6 +3,8 @@ SHELL := /bin/bash
 
 RTL := rtl/ymir_pkg.sv $(filter-out rtl/ymir_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := $(sort $(wildcard rtl/sim/*.sv))
+# The latency checker binds into the lanes, which the sign-off bench may not do, so only the
+# project's own runs compile it.
 BENCH := tb/ymir_latency_check.sv tb/ymir_ec_tb.sv
 SIGNOFF_JOBS ?= 14
 
@@ -27,7 +29,7 @@ LATENCY_LINE := ^error to coefficient latency:
 
 # $(call bench_build,DIR,SOURCES) builds the bench as DIR/Vymir_ec_tb
 bench_build = mkdir -p $(1) && verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style \
-	--top-module ymir_ec_tb -Mdir $(1)/obj -o ../Vymir_ec_tb $(2) > $(1)/build.log 2>&1 \
+	--top-module ymir_ec_tb -DYMIR_LATENCY_CHECK -Mdir $(1)/obj -o ../Vymir_ec_tb $(2) > $(1)/build.log 2>&1 \
 	|| { tail -30 $(1)/build.log; exit 1; }
 
 sim: $(SIM_BUILD)/Vymir_ec_tb

@@ -53,7 +53,6 @@
   "bench": {
     "top": "ymir_ec_tb",
     "files": [
-      "tb/ymir_latency_check.sv",
       "tb/ymir_ec_tb.sv"
     ],
     "inc": [],

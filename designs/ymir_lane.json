@@ -41,7 +41,6 @@
       "rtl/ymir_reg_port.sv",
       "rtl/ymir_regs.sv",
       "rtl/ymir_ec.sv",
-      "tb/ymir_latency_check.sv",
       "tb/ymir_ec_tb.sv"
     ],
     "inc": [],

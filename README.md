@@ -41,7 +41,7 @@ sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
 |---|---|---|---|
 | Lane throughput | 400 Msamples/s per lane, no stalls | 400.04 on the slowest lane | bench `workload`, lane run |
 | rx to out latency | at most 6 cycles | 4 | bench `workload`, lane run |
-| Error to coefficient latency | at most 5 cycles | 3 cycles from the top's pins, 2 from the lane's, in every coefficient update of every run | bench, every run; `latency-fault` |
+| Error to coefficient latency | at most 5 cycles | 3 cycles from the top's pins, 2 from the lane's, in every coefficient update of every run | `make sim`, every run; `make latency-fault` |
 | Core clock | 900 MHz | lane setup +40.4 ps at SS; top +46.8 ps; flat across both levels +32.0 ps | lane run; top run; own checks |
 | Hold, 5 ps uncertainty | met at SS and FF | lane +5.1 ps at FF; top +8.1 ps; flat +5.8 ps | lane run; top run; own checks |
 | Max transition | 150 ps data, 80 ps clock | electrical checks passed at both levels; worst clock net 76.5 ps in the lane (SRAM clock buffer), 62.9 ps at the top | lane run; top run; own checks |
@@ -82,11 +82,11 @@ sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
   energy step (3 of 9). Covers in the RTL count them, but no check fails if a
   later change of the port's latency stops them being reached.
 - The latency checker is bound into the lane's update unit and reaches the
-  lane's and the top's pins by module name, so it runs wherever the lane is
-  RTL, as in `make sim` and the sign-off's bench and coverage runs. The
-  gate-level runs replace the lane with its netlist, in which the checker has
-  nothing to bind to, and print the latency line as not measured. The checker
-  takes its lane number from the instance names `u_lane0` to `u_lane7`.
+  lane's and the top's pins by module name. The sign-off command's bench may
+  not reach inside the design, so only the project's own RTL runs (`make sim`
+  and `make latency-fault`) compile it; the sign-off's bench, coverage and
+  gate-level runs do not measure the latency. The checker takes its lane
+  number from the instance names `u_lane0` to `u_lane7`.
 - The bench turns the design's assertions on only in the first core reset,
   since the gate-level runs start every flop at a random value. The first
   48 ``clk`` cycles of a run are therefore not checked by them.
@@ -158,7 +158,7 @@ top through placement, `make sim` runs the bench, `make formal` proves the
 register port's read data, and `make cases`
 regenerates the vectors from the model.
 
-Every bench run checks the error to coefficient latency of each lane. A
+Every run of `make sim` checks the error to coefficient latency of each lane. A
 checker bound into the lane's update unit pairs each error at the top's pins
 (`err_valid`) with the same error at the lane's pins and with the lane's own
 decision to apply or drop it. For an applied error that changes the
