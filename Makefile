@@ -18,8 +18,9 @@ include tools/timing.mk
 include tools/equiv.mk
 include tools/sim.mk
 
-.PHONY: all sim latency-fault cases pin-order handoff vt-share vt-share-fault check-floorplan check-floorplan-fault \
-	early equiv formal formal-fault ci ci-lane ci-top signoff signoff-lane signoff-top clean
+.PHONY: all sim latency-fault cases pin-order handoff handoff-base handoff-eco handoff-check handoff-check-fault \
+	vt-share vt-share-fault check-floorplan check-floorplan-fault early equiv formal formal-fault \
+	ci ci-lane ci-top signoff signoff-lane signoff-top clean
 
 all: lane-place top-place
 
@@ -139,6 +140,9 @@ signoff: signoff-lane signoff-top
 		scan-shift scan-shift-fault flat-timing flat-timing-fault clock-slew clock-slew-fault \
 		vt-share vt-share-fault eco-budget-fault eco-check-fault formal formal-fault latency-fault flat-timing-eco \
 		clock-slew-eco worst-paths worst-paths-fault
+	$(MAKE) handoff
+	$(MAKE) -j2 handoff-check
+	$(MAKE) handoff-check-fault
 
 signoff-lane:
 	$(MAKE) lane-route lane-gds lane-abstract
@@ -173,25 +177,154 @@ vt-share-fault: $(VT_SCRIPT) $(LANE_BUILD)/6_final.v $(TOP_BUILD)/6_final.v
 # views for chip integration, one folder a revision and level, each with its checksums
 HANDOFF := build/handoff
 HANDOFF_DOCS := doc/interface.rst doc/budgets.rst doc/pin_order.rst doc/integration.rst
+HANDOFF_WORK := build/handoff_work
+HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS FF TT
+HANDOFF_THREADS := 4
+comma := ,
 
-# $(call handoff_level,REVISION,LEVEL,BUILD,ABSTRACT,CONSTRAINTS)
-handoff_level = rm -rf $(HANDOFF)/$(1)/$(2) && mkdir -p $(HANDOFF)/$(1)/$(2) && \
-	cp $(3)/6_final.gds $(3)/6_final.v $(3)/6_final.spef $(4)/$(2).lef $(4)/$(2)_slow.lib $(4)/$(2)_fast.lib \
-		$(4)/$(2)_typical.lib $(5) $(HANDOFF)/$(1)/$(2)/ && \
-	(cd $(HANDOFF)/$(1)/$(2) && sha256sum * > SHA256SUMS)
+# The constraints take from each layout the register clock pins that the sign-off helper chooses,
+# in one reference session a set of corners below. The set SS,FF,TT gives one pin for all three,
+# which left the lane's port slacks up to 1.9 ps from sign-off's, so each corner gets its own pin
+# and its own files.
+HANDOFF_REFERENCES := SS FF TT
+
+# what the shift mode needs besides sign-off's constraints where the kit's own Liberty is read
+HANDOFF_SHIFT_EXTRA := constraints/handoff/clock_gates.sdc
+
+handoff_build_base_ymir_lane = $(LANE_BUILD)
+handoff_build_base_ymir_ec = $(TOP_BUILD)
+handoff_build_eco_ymir_lane = $(LANE_ECO_BUILD)
+handoff_build_eco_ymir_ec = $(TOP_ECO_BUILD)
+handoff_build = $(handoff_build_$(1)_$(2))
+handoff_lane = $(if $(filter ymir_ec,$(2)),$(abspath $(HANDOFF)/$(1)/ymir_lane))
+handoff_view = $(patsubst SS,slow,$(patsubst FF,fast,$(patsubst TT,typical,$(1))))
+# the file that a chip team reads for one revision, level, mode and corner
+handoff_sdc = $(if $(filter eco,$(1)),eco/)$(2).$(3)$(if $(word 2,$(HANDOFF_REFERENCES)),.$(4)).sdc
+
+# The router's own extraction of the base layouts put the lane's port slacks up to 13 ps at SS
+# from sign-off's, which reads OpenROAD's. The base is therefore extracted again as the ECO
+# extracts it.
+handoff_parasitics_base = $(call eco_extract,$(call handoff_build,base,$(1))/6_final.def,$(HANDOFF)/base/$(1)/6_final.spef,\
+	$(LANE_LEFS) $(if $(call handoff_lane,base,$(1)),$(call handoff_lane,base,$(1))/ymir_lane.lef),$(HANDOFF_WORK)/base/$(1)/extract.log)
+handoff_parasitics_eco = cp $(call handoff_build,eco,$(1))/6_final.spef $(HANDOFF)/eco/$(1)/
+
+# $(call handoff_reference,REVISION,LEVEL,MODE,CORNERS) records the helper's choice on the folder's netlist
+handoff_reference = log=$(HANDOFF_WORK)/$(1)/$(2)/$(3).$(subst $(comma),_,$(4)); \
+	PLATFORM_DIR=$(HANDOFF_PLATFORM) REFERENCE_CORNERS="$(subst $(comma), ,$(4))" LAYOUT_DESIGN=$(2) \
+	LAYOUT_LEFS="$(ECO_TECH_LEF) $(LANE_LEFS) $(if $(call handoff_lane,$(1),$(2)),$(call handoff_lane,$(1),$(2))/ymir_lane.lef)" \
+	LAYOUT_NETLIST=$(abspath $(HANDOFF)/$(1)/$(2))/6_final.v LAYOUT_SPEF=$(abspath $(HANDOFF)/$(1)/$(2))/6_final.spef \
+	LAYOUT_SDC=$(abspath constraints$(if $(filter eco,$(1)),/eco))/$(2).$(3).sdc REFERENCE_OUT=$$log.txt \
+	$(if $(filter shift,$(3)),LAYOUT_SDC_FIRST=$(abspath $(HANDOFF_SHIFT_EXTRA))) \
+	$(if $(call handoff_lane,$(1),$(2)),TOP_LANE_LIBS=$(call handoff_lane,$(1),$(2))) \
+	openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_reference.tcl > $$log.log 2>&1 \
+	|| { tail -20 $$log.log; echo "reference session failed, log in $$log.log"; exit 1; }
+
+# $(call handoff_level,REVISION,LEVEL) copies a level's views and writes its constraints, then the checksums
+define handoff_level
+	rm -rf $(HANDOFF)/$(1)/$(2) $(HANDOFF_WORK)/$(1)/$(2)
+	mkdir -p $(HANDOFF)/$(1)/$(2) $(HANDOFF_WORK)/$(1)/$(2)
+	cp $(addprefix $(call handoff_build,$(1),$(2))/,6_final.gds 6_final.v abstract/$(2).lef \
+		$(foreach corner,slow fast typical,abstract/$(2)_$(corner).lib)) $(HANDOFF)/$(1)/$(2)/
+	$(call handoff_parasitics_$(1),$(2))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach set,$(HANDOFF_REFERENCES),$(call handoff_reference,$(1),$(2),$(mode),$(set));))
+	python3 scripts/handoff_sdc.py $(2) $(HANDOFF)/$(1)/$(2) $(if $(filter eco,$(1)),--eco) \
+		--shift-extra $(HANDOFF_SHIFT_EXTRA) --references \
+		$(foreach mode,$(HANDOFF_MODES),$(foreach set,$(HANDOFF_REFERENCES),$(HANDOFF_WORK)/$(1)/$(2)/$(mode).$(subst $(comma),_,$(set)).txt))
+	cd $(HANDOFF)/$(1)/$(2) && sha256sum $$(find . -type f ! -name SHA256SUMS -printf '%P\n' | sort) > SHA256SUMS
+endef
 
 handoff: lane-gds lane-abstract top-gds top-abstract
-	$(call handoff_level,base,ymir_lane,$(LANE_BUILD),$(LANE_ABSTRACT),$(wildcard constraints/ymir_lane.*.sdc))
-	$(call handoff_level,base,ymir_ec,$(TOP_BUILD),$(TOP_BUILD)/abstract,$(wildcard constraints/ymir_ec.*.sdc))
-	cp $(HANDOFF_DOCS) $(HANDOFF)/base/
-	$(MAKE) lane-eco top-eco
-	$(call handoff_level,eco,ymir_lane,$(LANE_ECO_BUILD),$(LANE_ECO_ABSTRACT),$(wildcard constraints/ymir_lane.*.sdc))
-	$(call handoff_level,eco,ymir_ec,$(TOP_ECO_BUILD),$(TOP_ECO_BUILD)/abstract,$(wildcard constraints/ymir_ec.*.sdc))
-	$(foreach level,ymir_lane ymir_ec,mkdir -p $(HANDOFF)/eco/$(level)/eco && \
-		cp constraints/eco/$(level).func.sdc constraints/eco/$(level).shift.sdc $(HANDOFF)/eco/$(level)/eco/ && \
-		(cd $(HANDOFF)/eco/$(level) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS) &&) true
-	cp $(HANDOFF_DOCS) runs/eco.rst $(HANDOFF)/eco/
+	$(MAKE) --no-print-directory handoff-base
+	$(MAKE) --no-print-directory lane-eco top-eco
+	$(MAKE) --no-print-directory handoff-eco
 	@ls -R $(HANDOFF)
+
+# The folders alone, from the layouts as they stand. The extraction runs on 4 threads too, so
+# that both revisions' folders can be written side by side.
+handoff-base handoff-eco: ECO_THREADS := $(HANDOFF_THREADS)
+
+handoff-base:
+	$(call handoff_level,base,ymir_lane)
+	$(call handoff_level,base,ymir_ec)
+	cp $(HANDOFF_DOCS) $(HANDOFF)/base/
+
+handoff-eco:
+	$(call handoff_level,eco,ymir_lane)
+	$(call handoff_level,eco,ymir_ec)
+	cp $(HANDOFF_DOCS) runs/eco.rst $(HANDOFF)/eco/
+
+# The hand-off read on its own, with the kit's Liberty, one session a revision, level, mode and
+# corner. Every port's worst setup and hold slack must be within 1 ps of sign-off's.
+HANDOFF_CHECK := build/handoff_check
+HANDOFF_SIGNOFF := build/signoff
+HANDOFF_LIMIT_PS := 1
+
+# $(call handoff_session,REVISION FOLDER,LEVEL,SDC,CORNER,REPORT)
+handoff_session = PLATFORM_DIR=$(HANDOFF_PLATFORM) LAYOUT_CORNER=$(call handoff_view,$(4)) LAYOUT_DESIGN=$(2) \
+	HANDOFF_LEVEL=$(abspath $(1)/$(2)) LAYOUT_SDC=$(abspath $(1)/$(2)/$(3)) CHECK_OUT=$(abspath $(5)) \
+	$(if $(filter ymir_ec,$(2)),TOP_LANE_LIBS=$(abspath $(1)/ymir_lane)) \
+	sta -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/scripts/handoff_check.tcl > $(5:.tsv=.log) 2>&1
+
+handoff_report = $(HANDOFF_CHECK)/$(1)/$(2).$(3).$(4).tsv
+handoff_signoff = $(HANDOFF_SIGNOFF)/$(2)$(if $(filter eco,$(1)),_eco)/timing/$(3)/$(4)/sta.tsv
+handoff_runs = $(foreach revision,base eco,$(foreach level,ymir_lane ymir_ec,$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(HANDOFF_CORNERS),$(call $(1),$(revision),$(level),$(mode),$(corner))))))
+handoff_run = --run "$(1) $(2) $(3)" $(4) $(call handoff_report,$(1),$(2),$(3),$(4)) $(call handoff_signoff,$(1),$(2),$(3),$(4))
+
+define handoff_check_rule
+$(call handoff_report,$(1),$(2),$(3),$(4)): flow/scripts/handoff_check.tcl flow/scripts/top_libs.tcl \
+		$(HANDOFF)/$(1)/$(2)/SHA256SUMS $(if $(filter ymir_ec,$(2)),$(HANDOFF)/$(1)/ymir_lane/SHA256SUMS)
+	@mkdir -p $$(@D)
+	$$(call handoff_session,$(HANDOFF)/$(1),$(2),$(call handoff_sdc,$(1),$(2),$(3),$(4)),$(4),$$@) \
+		|| { rm -f $$@; tail -20 $$(@:.tsv=.log); echo "timing session failed, log in $$(@:.tsv=.log)"; exit 1; }
+endef
+handoff_check_eval = $(eval $(call handoff_check_rule,$(1),$(2),$(3),$(4)))
+$(call handoff_runs,handoff_check_eval)
+
+# sessions of 4 threads, so that make -j2 stays within 8
+handoff-check: $(call handoff_runs,handoff_report) scripts/handoff_check.py
+	$(foreach folder,$(foreach revision,base eco,$(foreach level,ymir_lane ymir_ec,$(HANDOFF)/$(revision)/$(level))),\
+		(cd $(folder) && sha256sum --check --quiet SHA256SUMS) || { echo "$(folder) differs from its checksums"; exit 1; };)
+	python3 scripts/handoff_check.py check --limit-ps $(HANDOFF_LIMIT_PS) --inputs $(HANDOFF_PLATFORM)/lib $(HANDOFF) \
+		$(call handoff_runs,handoff_run) > $(HANDOFF_CHECK)/summary.txt 2>&1; \
+		status=$$?; cat $(HANDOFF_CHECK)/summary.txt; exit $$status
+
+# The session must fail on the base lane's folder without its parasitics, and again without its
+# port constraints. The comparison must fail on a copy of a report in which one port's paths are
+# 2 ps worse, and on one with a line that it cannot read.
+HANDOFF_FAULT := $(HANDOFF_CHECK)/fault
+HANDOFF_FAULT_REPORT := $(call handoff_report,base,ymir_lane,func,SS)
+HANDOFF_FAULT_RUN := "base ymir_lane func" SS
+HANDOFF_FAULT_FILES := 6_final.spef ymir_lane.ports$(if $(word 2,$(HANDOFF_REFERENCES)),.SS).sdc
+
+# $(call handoff_fault_check,REPORT,LOG) compares a planted report with sign-off's
+handoff_fault_check = ! python3 scripts/handoff_check.py check --limit-ps $(HANDOFF_LIMIT_PS) \
+	--inputs $(HANDOFF_PLATFORM)/lib $(HANDOFF) $(HANDOFF_FAULT) --run $(HANDOFF_FAULT_RUN) $(1) \
+	$(call handoff_signoff,base,ymir_lane,func,SS) > $(2) 2>&1
+
+handoff-check-fault: $(HANDOFF_FAULT_REPORT) scripts/handoff_check.py
+	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)
+	$(foreach file,$(HANDOFF_FAULT_FILES),mkdir -p $(HANDOFF_FAULT)/$(file) && \
+		cp -al $(HANDOFF)/base/ymir_lane $(HANDOFF_FAULT)/$(file)/ && rm $(HANDOFF_FAULT)/$(file)/ymir_lane/$(file) && \
+		{ ! $(call handoff_session,$(HANDOFF_FAULT)/$(file),ymir_lane,$(call handoff_sdc,base,ymir_lane,func,SS),SS,\
+			$(HANDOFF_FAULT)/$(file)/report.tsv) || { echo "the session ran without $(file)"; exit 1; }; } && \
+		{ grep '^Error' $(HANDOFF_FAULT)/$(file)/report.log | grep -F '$(file)' \
+			|| { tail -5 $(HANDOFF_FAULT)/$(file)/report.log; echo "the session failed, but not on $(file)"; exit 1; }; } &&) true
+	python3 scripts/handoff_check.py plant $(HANDOFF_FAULT_REPORT) $(HANDOFF_FAULT)/worse.tsv --ps -2 \
+		> $(HANDOFF_FAULT)/planted.txt || { cat $(HANDOFF_FAULT)/planted.txt; exit 1; }
+	cat $(HANDOFF_FAULT)/planted.txt
+	! cmp -s $(HANDOFF_FAULT_REPORT) $(HANDOFF_FAULT)/worse.tsv || { echo "fault not planted"; exit 1; }
+	$(call handoff_fault_check,$(HANDOFF_FAULT)/worse.tsv,$(HANDOFF_FAULT)/worse.txt) \
+		|| { cat $(HANDOFF_FAULT)/worse.txt; echo "the comparison passed a port 2 ps worse"; exit 1; }
+	port=$$(sed -n 's/^planted: port \([^ ]*\) .*/\1/p' $(HANDOFF_FAULT)/planted.txt); \
+		grep -F " at port $$port " $(HANDOFF_FAULT)/worse.txt \
+		|| { cat $(HANDOFF_FAULT)/worse.txt; echo "the comparison failed, but not on $$port"; exit 1; }
+	sed '$$i slack\tmax\tsetup\tunreadable' $(HANDOFF_FAULT_REPORT) > $(HANDOFF_FAULT)/unreadable.tsv
+	$(call handoff_fault_check,$(HANDOFF_FAULT)/unreadable.tsv,$(HANDOFF_FAULT)/unreadable.txt) \
+		|| { cat $(HANDOFF_FAULT)/unreadable.txt; echo "the comparison passed a line it could not read"; exit 1; }
+	grep 'unparsed line' $(HANDOFF_FAULT)/unreadable.txt
 
 # pin order of both levels for integration, from the routed layouts
 pin-order: lane-abstract top-route

@@ -23,14 +23,16 @@ Views
    * - ``6_final.v``
      - routed netlist
    * - ``6_final.spef``
-     - extracted parasitics
+     - extracted parasitics, from OpenROAD's extraction as sign-off reads them
    * - ``LEVEL.lef``
      - abstract: outline, pins and obstructions
    * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
      - timing views at SS, FF and TT
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.ports.sdc``
-     - constraints of the two modes and the port budgets
-   * - ``eco/LEVEL.func.sdc``, ``eco/LEVEL.shift.sdc``
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - constraints of mode ``func`` or ``shift`` at corner SS, FF or TT
+   * - ``LEVEL.ports.CORNER.sdc``
+     - port budgets at that corner, read by the mode's file
+   * - ``eco/LEVEL.MODE.CORNER.sdc``
      - the ECO revision's constraints, which read the base's and tighten them
    * - ``SHA256SUMS``
      - checksums of the folder
@@ -41,10 +43,39 @@ from the functional constraints without the ports' driving cell, so that a
 view's clock-to-output is its own corner's. A view carries the level's own
 clock tree from its ``clk`` pin, and its clock source latency is zero. The
 top's views leave out path exceptions given with ``-through`` or ``-to``, so
-they can be tighter than the layout. The port budgets count from the mean
-clock arrival at the level's registers through the sign-off command's SDC
-helper (``/opt/signoff/sdc.tcl``), which a chip flow must replace with its own
-reference.
+they can be tighter than the layout.
+
+Constraints
+-----------
+
+The constraints in a hand-off folder read no file outside it. A timing session
+takes one file a mode and corner, such as ``ymir_lane.func.SS.sdc``, or
+``eco/ymir_ec.shift.FF.sdc`` for the ECO revision's top in shift mode at FF,
+with the kit's Liberty of that corner and, at the top, the lane's view of the
+same corner from the lane's folder. ``make handoff`` writes every file, and
+its first line says so.
+
+The port budgets count from the clock arrival at one register clock pin of the
+level (``-reference_pin``). Sign-off takes the pin nearest the mean arrival of
+the clock at the level's own registers, one corner at a time, and ``make
+handoff`` records the pin so chosen on the folder's netlist and parasitics. One
+pin for all three corners moved the lane's port slacks up to 1.9 ps from
+sign-off's (the top's up to 0.4 ps), so each corner has its own files. Each
+file names its pin, the ``CLK`` pin of a register of the level, and a
+layout's pins change with its clock tree.
+
+In shift mode the files also leave the scan enable of the clock gates
+undetermined (``set_logic_dc``). The kit's Liberty makes a gate's falling clock
+arc conditional on its enables, and with the scan enable at 1 the timer drops
+the gate's rising arc and so the clock of the registers behind it. Sign-off
+reads its own copy of that Liberty, without the condition.
+
+``make handoff-check`` times each folder on its own in OpenSTA, one session a
+mode and corner, and compares the worst setup and hold slack at every port with
+sign-off's, which it must match within 1 ps. On the layouts of commit 427ce7e
+every port with a timed path, at both levels of both revisions, matched within
+0.001 ps at SS, FF and TT. The clocks, ``scan_en`` and ``test_mode`` (held by case
+analysis) and the lane's unread ``cfg_wdata[31:28]`` have none.
 
 Pins and budgets
 ----------------

@@ -109,9 +109,14 @@ sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
   constraints' helper stopped using the registers' list, the reference would
   move, and the run only notes a mismatch.
 - The top's Liberty views leave out path exceptions given with -through or
-  -to, so they may be tighter than the top. The hand-off constraints source
-  the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) for their port
-  budgets, which a chip team must replace with its own.
+  -to, so they may be tighter than the top.
+- The hand-off constraints come one set a corner, since no single reference
+  pin kept the lane's port slacks within 1 ps of sign-off's at all three
+  corners (1.9 ps off at SS). Their shift mode leaves the clock gates' scan
+  enable undetermined, which sign-off, reading its own copy of the kit's
+  sequential Liberty, does not need. `make handoff-check` compares only ports
+  that start or end an endpoint's worst path, as sign-off lists them, so the
+  clocks, the case-analysis pins and unread inputs are not compared.
 
 ## Layout of the repository
 
@@ -152,7 +157,9 @@ and the worst-path tables of both levels and revisions (`runs/worst_paths.rst`),
 checked against sign-off's slacks. `make hold-cells` sorts the top's hold cells
 by the path each one serves. `make handoff`
 gathers the views for chip integration (GDS, LEF, Liberty at three corners,
-netlist, SPEF and constraints of each level) and `make pin-order` writes
+netlist, SPEF and stand-alone constraints of each level), `make handoff-check`
+times each hand-off folder on its own against sign-off's port slacks, and
+`make pin-order` writes
 `doc/pin_order.rst`. `make` builds the lane and
 top through placement, `make sim` runs the bench, `make formal` proves the
 register port's read data, and `make cases`
