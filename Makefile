@@ -18,9 +18,9 @@ include tools/timing.mk
 include tools/equiv.mk
 include tools/sim.mk
 
-.PHONY: all sim latency-fault cases pin-order handoff handoff-base handoff-eco handoff-check handoff-check-fault \
-	vt-share vt-share-fault check-floorplan check-floorplan-fault early equiv formal formal-fault \
-	ci ci-lane ci-top signoff signoff-lane signoff-top clean
+.PHONY: all sim latency-fault cases allocation-runs allocation-runs-fault allocation-fault pin-order handoff \
+	handoff-base handoff-eco handoff-check handoff-check-fault vt-share vt-share-fault check-floorplan \
+	check-floorplan-fault early equiv formal formal-fault ci ci-lane ci-top signoff signoff-lane signoff-top clean
 
 all: lane-place top-place
 
@@ -72,6 +72,45 @@ latency-fault: $(SIM_BUILD)/Vymir_ec_tb $(LATENCY_PATCH)
 # vectors from the reference model
 cases:
 	python3 model/gen_cases.py
+
+# automatic allocation at the lowest INTEG_LOG2 specified for it, in closed-loop model runs
+ALLOCATION_BUILD := build/allocation
+ALLOCATION_K := 7
+
+allocation-runs:
+	python3 model/allocation_runs.py search --k $(ALLOCATION_K) --seeds 1 2 3 4 --sweeps 8 --settle-within 4
+
+# HYSTERESIS 0 lets the spare segments of a settled lane move, which the runs must report.
+allocation-runs-fault:
+	@mkdir -p $(ALLOCATION_BUILD)
+	! python3 model/allocation_runs.py hold --k $(ALLOCATION_K) --hysteresis 0 --channels workload --seeds 1 \
+		--sweeps 4 --settle-within 1 > $(ALLOCATION_BUILD)/runs_fault.log 2>&1 \
+		|| { cat $(ALLOCATION_BUILD)/runs_fault.log; echo "the model runs passed HYSTERESIS 0"; exit 1; }
+	grep -E '^FAIL  K $(ALLOCATION_K), workload seed 1 lane [0-9]: settled at sweep 1, [1-9][0-9]* moves after' \
+		$(ALLOCATION_BUILD)/runs_fault.log || { cat $(ALLOCATION_BUILD)/runs_fault.log; \
+		echo "the model runs failed, but not on a move after settling"; exit 1; }
+
+# The bench run allocation with HYSTERESIS 0 must fail its generator, and on an allocator that adds
+# a sixteenth of HYSTERESIS it must fail in the simulator.
+ALLOCATION_FAULT := $(ALLOCATION_BUILD)/fault
+
+allocation-fault: $(RTL) $(SIM_MODELS) $(BENCH) tests/cases/allocation.hex
+	rm -rf $(ALLOCATION_FAULT) && mkdir -p $(ALLOCATION_FAULT)/rtl/sim
+	! python3 model/gen_cases.py --only allocation --allocation-hysteresis 0 --out $(ALLOCATION_FAULT)/cases \
+		> $(ALLOCATION_FAULT)/cases.log 2>&1 || { cat $(ALLOCATION_FAULT)/cases.log; \
+		echo "the generator passed a run with HYSTERESIS 0"; exit 1; }
+	grep 'AssertionError: lane [0-9]: a segment moved after settling' $(ALLOCATION_FAULT)/cases.log \
+		|| { tail -20 $(ALLOCATION_FAULT)/cases.log; echo "the generator failed, but not on a move after settling"; exit 1; }
+	cp $(RTL) $(ALLOCATION_FAULT)/rtl/ && cp $(SIM_MODELS) $(ALLOCATION_FAULT)/rtl/sim/
+	sed -i "s/{1'b0, hysteresis_q}/{5'b0, hysteresis_q[ENERGY_BITS-1:4]}/" $(ALLOCATION_FAULT)/rtl/ymir_allocator.sv
+	! cmp -s rtl/ymir_allocator.sv $(ALLOCATION_FAULT)/rtl/ymir_allocator.sv || { echo "fault not planted"; exit 1; }
+	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module ymir_ec_tb \
+		-Mdir $(ALLOCATION_FAULT)/obj -o ../Vymir_ec_tb $(addprefix $(ALLOCATION_FAULT)/,$(RTL) $(SIM_MODELS)) $(BENCH) \
+		> $(ALLOCATION_FAULT)/build.log 2>&1 || { tail -30 $(ALLOCATION_FAULT)/build.log; exit 1; }
+	! $(ALLOCATION_FAULT)/Vymir_ec_tb +test=allocation +period_ns=1.111 > $(ALLOCATION_FAULT)/run.log 2>&1
+	grep -m 3 -E '^MISMATCH' $(ALLOCATION_FAULT)/run.log
+	grep -q '^BENCH FAIL' $(ALLOCATION_FAULT)/run.log \
+		|| { tail -20 $(ALLOCATION_FAULT)/run.log; echo "the bench passed an allocator with a sixteenth of HYSTERESIS"; exit 1; }
 
 # register port's read-data rule, proved and covered
 FORMAL_BUILD := build/formal
@@ -138,7 +177,7 @@ signoff: signoff-lane signoff-top
 	$(MAKE) signoff-top-eco
 	$(MAKE) check-floorplan check-floorplan-fault xcheck xcheck-fault equiv equiv-fault \
 		scan-shift scan-shift-fault flat-timing flat-timing-fault clock-slew clock-slew-fault \
-		vt-share vt-share-fault eco-budget-fault eco-check-fault formal formal-fault latency-fault flat-timing-eco \
+		vt-share vt-share-fault eco-budget-fault eco-check-fault formal formal-fault latency-fault allocation-runs allocation-runs-fault allocation-fault flat-timing-eco \
 		clock-slew-eco worst-paths worst-paths-fault
 	$(MAKE) handoff
 	$(MAKE) -j2 handoff-check

@@ -71,7 +71,8 @@
       "+test=registers",
       "+test=ranking",
       "+test=sweep_ends",
-      "+test=windows"
+      "+test=windows",
+      "+test=allocation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -286,13 +286,13 @@ Lane l is at 0x100 + 0x100 l.
      - rw
      - 11:8
      - 8
-     - INTEG_LOG2 (K), written values below 4 are stored as 4 and above 12 as 12
+     - INTEG_LOG2 (K), written values below 4 are stored as 4 and above 12 as 12; automatic allocation is specified for 7 to 12 (see Automatic allocation)
    * - 0x01
      - HYSTERESIS
      - rw
      - 27:0
      - 4096
-     - margin by which an uncovered cluster must beat a covered one
+     - margin by which an uncovered cluster must beat a covered one; see Automatic allocation
    * - 0x02
      - DROPPED
      - ro
@@ -361,6 +361,34 @@ Lane l is at 0x100 + 0x100 l.
      - 18-bit coefficient of tap j, sign-extended
 
 Registers for segments at or above SEGMENTS read 0.
+
+Automatic allocation
+~~~~~~~~~~~~~~~~~~~~
+
+Automatic allocation (MANUAL = 0) is specified for INTEG_LOG2 from 7 to 12,
+with HYSTERESIS at 4096, its reset value. In this range the segments of a
+lane settle on its strongest clusters within four sweeps from the reset
+placement and do not move after that. This holds for channels like those of
+the bench runs, with echo and NEXT clusters of about 6,400 to 63,000 in
+RANK_ENERGY units and up to 2 LSB of noise on ``rx_sample``, as the model runs
+``search-7`` to ``search-12`` and ``hold-8-9`` show (run record Automatic
+allocation against INTEG_LOG2).
+
+INTEG_LOG2 values of 4 to 6 are accepted, and the allocator keeps the rules of
+the specification at them, but only manual allocation (MANUAL = 1, segments
+placed through PLACEMENT) is specified there. The noise of a correlator window
+is then too large for the search. In the model runs ``search-4-5`` and
+``search-6`` no lane settled within 12 sweeps at 4, 27 of 80 settled at 5, and
+at 6 one lane took 16 sweeps.
+
+HYSTERESIS must cover the noise excess of a settled lane, which is the energy
+of the strongest ranked entry less the smallest rating at a sweep end. It must
+also stay below the energy by which the weakest cluster to be found beats the
+rating of the segment that is to take it, and a cluster weaker than
+HYSTERESIS is never placed. The noise excess reached 445 at INTEG_LOG2 = 7
+(``hold-4-7``) and 55 at 8, so 4096 leaves a factor of nine. At 256 segments
+moved on noise (``hold-7-h256``), and at 8192 one lane of 40 never took its
+weakest cluster (``search-7-h8192``).
 
 Lane ports
 ----------

@@ -417,6 +417,10 @@ residual that the segment has received in the current sweep. When a register
 move wins over an allocator move in cycle u_e + 32, the segment's kept rating
 is still the energy of the entry that the allocator chose.
 
+These rules hold at every INTEG_LOG2. The values of INTEG_LOG2 and HYSTERESIS
+at which the search is specified to settle are given in the interface
+specification, Automatic allocation.
+
 A register write to a placement moves the segment in the cycle in which the
 lane performs the write. If it meets a move of the allocator on the same
 segment in the same cycle, the register write wins.

@@ -665,16 +665,24 @@ def read_ranks(case, lanes):
             case.read(lane_addr(lane, 0x20 + r))
 
 
-def workload(segments):
-    rng = random.Random(101)
+WORKLOAD_SPARES = {4: 1, 5: 1, 6: 2, 7: 2}
+
+
+def workload_channel(rng, segments):
     places = []
     for lane in range(LANES):
         fixed = [(s % 4, s // 4) for s in range(min(segments, 4))]
         places.append(spread_places(rng, segments, fixed))
     channel = Channel.make(rng, places, amplitude=(150, 230))
-    spares = {4: 1, 5: 1, 6: 2, 7: 2}
-    for lane, count in spares.items():
+    for lane, count in WORKLOAD_SPARES.items():
         del channel.clusters[lane][-count:]
+    return channel, places
+
+
+def workload(segments):
+    rng = random.Random(101)
+    channel, places = workload_channel(rng, segments)
+    spares = WORKLOAD_SPARES
     case = Case("workload", segments, 1, channel)
     delays = [(k, k + 5) for k in (0, 3, 6, 9, 2, 5, 8, 12)]
     policy = PinDelay(rng, delays)
@@ -778,9 +786,7 @@ def workload(segments):
     return case
 
 
-def sweeps(segments):
-    rng = random.Random(808)
-    lanes = range(4)
+def sweeps_channel(rng, segments, lanes=range(4)):
     home = [(s % 4, s // 4) for s in range(segments)]
     places = []
     plan = []
@@ -799,7 +805,13 @@ def sweeps(segments):
         spots += [spot + (rng.randint(210, 250),) for spot in far]
         places.append(spots)
         plan.append((empty, weak, far))
-    channel = Channel.make(rng, places + [[] for _ in range(LANES - len(places))])
+    return Channel.make(rng, places + [[] for _ in range(LANES - len(places))]), plan
+
+
+def sweeps(segments):
+    rng = random.Random(808)
+    lanes = range(4)
+    channel, plan = sweeps_channel(rng, segments, lanes)
     case = Case("sweeps", segments, 8, channel)
     policy = PinDelay(rng, [(1, 8)] * LANES)
     models = [case.top.lanes[lane] for lane in lanes]
@@ -1574,7 +1586,66 @@ def windows(segments):
     return case
 
 
-CASES = [workload, sweeps, strobes, lags, manual, resets, reset_read, registers, ranking, sweep_ends, windows]
+ALLOCATION_INTEG = 7
+ALLOCATION_SWEEPS = 4
+
+
+def allocation(segments, hysteresis=HYSTERESIS_RESET):
+    rng = random.Random(1616)
+    channel, _ = workload_channel(rng, segments)
+    lanes = range(4)
+
+    # Port 0 alone keeps the vectors within the bench's depth. Lanes 0 and 1 have a cluster off the reset
+    # placement, and lanes 2 and 3 have one and two spare segments.
+    channel.clusters = [channel.clusters[lane] for lane in (0, 1, 4, 6)] + [[] for _ in range(LANES - 4)]
+    case = Case("allocation", segments, 16, channel)
+    models = [case.top.lanes[lane] for lane in lanes]
+    policy = PinDelay(rng, [(0, 8)] * LANES)
+    clusters = [sorted((q, idx) for q, idx, _ in channel.clusters[lane]) for lane in lanes]
+
+    # automatic mode from the reset placement, at the lowest INTEG_LOG2 specified for it
+    for lane in lanes:
+        case.write(lane_addr(lane, 0x00), control(manual=0, step=3, integ=ALLOCATION_INTEG))
+        if hysteresis != HYSTERESIS_RESET:
+            case.write(lane_addr(lane, 0x01), hysteresis)
+        case.read(lane_addr(lane, 0x00))
+        case.read(lane_addr(lane, 0x01))
+
+    # sweeps until every lane has covered its clusters for two more sweep ends
+    moves = [[] for _ in lanes]
+    settled = [None for _ in lanes]
+    sweep = 0
+    while not all(first is not None and sweep - first >= 2 for first in settled):
+        sweep += 1
+        assert sweep <= ALLOCATION_SWEEPS, "lanes %s not settled within %d sweeps" % (
+            [lane for lane in lanes if settled[lane] is None], ALLOCATION_SWEEPS - 2)
+        start = case.last + 1
+        case.traffic([steady(start, 40000), []], policy, stop=stop_after_sweeps(sweep, lanes))
+        for lane, model in enumerate(models):
+            assert model.sweeps == sweep
+            moves[lane].append(model.last_moves)
+            if sorted(set(model.place) & set(clusters[lane])) != clusters[lane]:
+                settled[lane] = None
+            elif settled[lane] is None:
+                settled[lane] = sweep
+            case.read(lane_addr(lane, 0x04))
+            for s in range(segments):
+                case.read(lane_addr(lane, 0x10 + s))
+                case.read(lane_addr(lane, 0x28 + s))
+    read_ranks(case, lanes)
+
+    case.report = []
+    for lane in lanes:
+        case.report.append("lane %d: %d clusters, covered from sweep %d, moves %s" % (
+            lane, len(clusters[lane]), settled[lane], moves[lane]))
+    for lane in lanes:
+        assert not any(moves[lane][settled[lane]:]), "lane %d: a segment moved after settling" % lane
+    assert any(moves[lane] for lane in (0, 1)), "the search moved nothing"
+    return case
+
+
+CASES = [workload, sweeps, strobes, lags, manual, resets, reset_read, registers, ranking, sweep_ends, windows,
+         allocation]
 
 
 def main():
@@ -1582,13 +1653,18 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--package", default=os.path.join(ROOT, "rtl", "ymir_pkg.sv"))
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--allocation-hysteresis", type=int, default=HYSTERESIS_RESET,
+                        help="HYSTERESIS of the run allocation")
     args = parser.parse_args()
     segments = read_segments(args.package)
     os.makedirs(args.out, exist_ok=True)
     for build in CASES:
         if args.only and build.__name__ not in args.only:
             continue
-        case = build(segments)
+        if build is allocation:
+            case = build(segments, args.allocation_hysteresis)
+        else:
+            case = build(segments)
         case.finish()
         path = case.write_file(args.out)
         print("%-11s %7d tokens %9d bytes %7d cycles %6d strobes %7d errors" % (

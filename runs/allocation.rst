@@ -1,0 +1,321 @@
+Automatic allocation against INTEG_LOG2
+=======================================
+
+These runs set the range of INTEG_LOG2 (K) over which the allocator's search
+is specified, and the HYSTERESIS that it needs there. They are closed-loop
+runs of the reference model's lane with ``model/allocation_runs.py``, at
+SEGMENTS = 5, with each error returned four strobes after its sample. The
+RTL takes part only through the bench run ``allocation`` at the end.
+
+Channels and measures
+---------------------
+
+Each run takes the three channel types of the bench runs, built by the
+generator's own functions from the seeds that the Commands table gives, with
+the STEP of the bench run that uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Lanes a seed
+     - Clusters
+     - STEP
+   * - ``workload``
+     - 8
+     - four on the reset places and one elsewhere, peak taps 150 to 230; lanes 4 to 7 lose one or two, so they have spare segments
+     - 3
+   * - ``sweeps``
+     - 4
+     - three strong ones and a weak one (peak 120) on the reset places, two strong ones elsewhere, so the weak one is left over
+     - 2
+   * - ``spread``
+     - 8
+     - five anywhere, peak taps 80 to 200, as in the runs ``strobes``, ``lags``, ``registers``, ``windows`` and ``reset_read``
+     - 3
+
+The clusters measure about 6,400 to 63,000 in RANK_ENERGY units. A
+``search`` run starts from the reset placement in automatic mode. A ``hold`` run writes the
+segments onto the strongest clusters, runs one sweep in manual mode so that
+the coefficients converge, and then turns automatic mode on.
+
+A lane has settled at the first sweep end from which its strongest clusters,
+as many as it has segments, stay covered to the end of the run. A stray move
+goes to a place that is not one of them, which is noise or the weaker left-over
+cluster. The excess of a sweep end is the energy of the strongest ranked entry
+less the smallest rating. The walk moves a segment only when the excess is
+larger than HYSTERESIS, so the largest excess after settling is the smallest
+HYSTERESIS at which nothing moves on noise.
+
+Results at HYSTERESIS 4096
+--------------------------
+
+Symbols a sweep are 116 windows of 56 fill strobes and 2^K errors. Sweeps to
+settle are the worst lane's. The excess columns are the largest after
+settling, in the ``search`` runs and in the ``hold`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - Symbols a sweep
+     - Lanes settled
+     - Sweeps to settle
+     - Stray moves before settling
+     - Moves after settling
+     - Excess, search
+     - Excess, hold
+   * - 4
+     - 8,352
+     - 0 of 80
+     - none in 12
+     - 4,285
+     - -
+     - -
+     - 6,814 (8 moves; 13 of 16 ``sweeps`` lanes lost a cluster)
+   * - 5
+     - 10,208
+     - 27 of 80
+     - 11
+     - 2,423
+     - 6
+     - 14,342
+     - 2,524 (two ``sweeps`` lanes lost a cluster until the 4th and 10th sweep end)
+   * - 6
+     - 13,920
+     - 80 of 80
+     - 16
+     - 279
+     - 0
+     - 4,050
+     - 730
+   * - 7
+     - 21,344
+     - 160 of 160
+     - 4
+     - 158
+     - 0
+     - 292
+     - 445
+   * - 8
+     - 36,192
+     - 80 of 80
+     - 3
+     - 13
+     - 0
+     - 55
+     - 52
+   * - 9
+     - 65,888
+     - 80 of 80
+     - 2
+     - 1
+     - 0
+     - below 0
+     - below 0
+   * - 10
+     - 125,280
+     - 40 of 40
+     - 3
+     - 0
+     - 0
+     - below 0
+     -
+   * - 11
+     - 244,064
+     - 40 of 40
+     - 2
+     - 0
+     - 0
+     - below 0
+     -
+   * - 12
+     - 481,632
+     - 20 of 20
+     - 2
+     - 0
+     - 0
+     - below 0
+     -
+
+At K = 4 and 5 the noise of a window is a large share of a cluster's energy
+while clusters are uncovered. Noise entries then outrank the clusters, the
+walk moves segments onto them, and the residual of the clusters left
+uncovered keeps the noise high. A lane that has settled is not safe either.
+At K = 4 a held lane's spare segments moved on noise, and in the ``sweeps``
+lanes the left-over weak cluster's residual let it take a strong cluster's
+segment. In one lane traced, the whole placement then scattered.
+
+K = 6 settles, but slowly. The ``spread`` lanes took up to 8 sweeps, and one
+``sweeps`` lane settled only at the 16th sweep end of its run. The excess of
+4,050 came in the sweep after a lost cluster had been covered again, while
+the new segment's coefficients were still converging, and is 1% under
+HYSTERESIS. With a margin of two the noise would need 8,100, which is above
+the weakest cluster of the ``spread`` channels.
+
+From K = 7 every lane settled within four sweeps and made no move after
+settling. The largest excess, 445 at K = 7, was in a spare lane of the
+``workload`` channel, and it falls with every step of K, so the reset value
+of 4096 is nine times the noise there and more above. Automatic allocation is
+therefore specified for K = 7 to 12 with HYSTERESIS 4096 (Interface
+specification, Automatic allocation).
+
+HYSTERESIS at K = 7
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - HYSTERESIS
+     - Lanes settled
+     - Sweeps to settle
+     - Moves after settling
+   * - ``hold-7-h256``
+     - 256
+     - 40 of 40 held
+     - -
+     - 3, in spare lanes (excess 445)
+   * - ``search-7-h1024``
+     - 1024
+     - 40 of 40
+     - 3
+     - 0
+   * - ``search-7``
+     - 4096
+     - 160 of 160
+     - 4
+     - 0
+   * - ``search-7-h8192``
+     - 8192
+     - 39 of 40
+     - 7
+     - 0
+
+HYSTERESIS must therefore lie between the noise excess and the energy by
+which the weakest cluster beats the segment that is to take it. At 8192 one
+``spread`` lane never took its weakest cluster, and a cluster of energy below
+HYSTERESIS is never placed by the allocator.
+
+Bench run allocation
+--------------------
+
+The bench run ``allocation`` keeps the search at K = 7 with HYSTERESIS 4096 in
+the RTL. Its vectors come from the ``workload`` channel of seed 1616 on port
+0: two lanes with a cluster off the reset placement, and two with one and two
+spare segments. It runs from the reset placement until every lane has covered
+its clusters for two further sweep ends, reading SWEEPS, PLACEMENT and RATING
+after each sweep end and the ranked table at the end. The generator fails
+when a lane does not settle within two sweeps or moves after settling.
+
+.. code-block:: text
+
+   allocation   144752 tokens   2360481 bytes  144102 cycles  64029 strobes  256116 errors
+               lane 0: 5 clusters, covered from sweep 1, moves [[(4, 2, 10)], [], []]
+               lane 1: 5 clusters, covered from sweep 1, moves [[(4, 2, 38)], [], []]
+               lane 2: 4 clusters, covered from sweep 1, moves [[], [], []]
+               lane 3: 3 clusters, covered from sweep 1, moves [[(3, 0, 2)], [], []]
+
+It passes in the cycle-based simulator with 256,116 samples and 204 register
+reads checked, about as long a run as ``sweeps``. CPU times moved with the
+shared machine's load by up to half, so both measurements are given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - ``allocation`` (s)
+     - All runs (s)
+   * - Eleven runs, before
+     - -
+     - 14.6
+   * - Twelve runs, loaded machine
+     - 5.0
+     - 22.5
+   * - Twelve runs, lighter load
+     - 3.0
+     - 15.8
+
+The bench's budget is 40 s for all runs together.
+
+A too small HYSTERESIS is caught in three places (``make allocation-runs-fault``
+and ``make allocation-fault``):
+
+.. code-block:: text
+
+   FAIL  K 7, workload seed 1 lane 6: settled at sweep 1, 3 moves after
+   AssertionError: lane 2: a segment moved after settling
+   MISMATCH cycle 52501: read 314: 00000200, expected 80000100
+
+The first is the ``hold`` run at HYSTERESIS 0, the second the generator of
+``allocation`` at HYSTERESIS 0, and the third the bench run on a copy of the
+allocator that adds a sixteenth of HYSTERESIS, where segment 4 of lane 2
+moves at the first sweep end.
+
+Not covered
+-----------
+
+- The runs are of the model. The RTL is held to the model by the bench runs,
+  which run the search at K = 7 only (``sweeps`` and ``allocation``).
+- K = 10 to 12 had two seeds, one at K = 12, and five sweeps or fewer,
+  because a sweep takes 125,000 to 482,000 symbols. Their excess stayed below
+  zero.
+- Channels outside the three types were not run: clusters weaker than
+  HYSTERESIS (the run ``manual`` has peaks from 60, about 3,600), more clusters
+  than segments by more than one, or stronger receive noise than 2 LSB.
+- SEGMENTS was 5 throughout, and the errors came back at one lag.
+- The sign-off command's bench, coverage and mutant checks were not run with
+  the twelfth bench run.
+
+Commands
+--------
+
+Each run prints its table by channel. Times are wall-clock on a shared
+machine with 8 processes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command (``python3 model/allocation_runs.py ...``)
+     - Time (s)
+   * - ``search-4-5``
+     - ``search --k 4 5 --seeds 1 2 3 4 --sweeps 12``
+     - 134
+   * - ``search-6``
+     - ``search --k 6 --seeds 1 2 3 4 --sweeps 16``
+     - 117
+   * - ``search-7``
+     - ``search --k 7 --seeds 1 2 3 4 5 6 7 8 --sweeps 10``
+     - 169
+   * - ``search-8-9``
+     - ``search --k 8 9 --seeds 1 2 3 4 --sweeps 8``
+     - 556
+   * - ``search-10``
+     - ``search --k 10 --seeds 1 2 --sweeps 5``
+     - 204
+   * - ``search-11``
+     - ``search --k 11 --seeds 1 2 --sweeps 4``
+     - 360
+   * - ``search-12``
+     - ``search --k 12 --seeds 1 --sweeps 5``
+     - 397
+   * - ``hold-4-7``
+     - ``hold --k 4 5 6 7 --seeds 1 2 3 4 --sweeps 10``
+     - 265
+   * - ``hold-8-9``
+     - ``hold --k 8 9 --seeds 1 2 --sweeps 6``
+     - 159
+   * - ``hold-7-h256``
+     - ``hold --k 7 --hysteresis 256 --seeds 1 2 --sweeps 8``
+     - 58
+   * - ``search-7-h1024``
+     - ``search --k 7 --hysteresis 1024 --seeds 1 2 --sweeps 8``
+     - 81
+   * - ``search-7-h8192``
+     - ``search --k 7 --hysteresis 8192 --seeds 1 2 --sweeps 8``
+     - 65
+
+``make allocation-runs`` repeats the first four seeds of ``search-7`` with
+eight sweeps and fails unless every lane settles within four sweeps and then
+stays (80 of 80, 116 s).

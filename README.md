@@ -72,10 +72,18 @@ sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
   ``ymir_history`` and ``ymir_correlator`` catch these two in every bench run,
   but the sign-off's mutation run leaves assertions out, so they stay
   survivors there.
-- The allocator's automatic search is tested at K = 7 on one channel, in
-  which it finds the strong clusters at the first sweep end; at K = 4 the
-  correlator noise is about half a lone cluster's energy and the search is
-  not reliable.
+- Automatic allocation is specified for K = 7 to 12 only (Interface
+  specification, Automatic allocation). In closed-loop model runs on the
+  channel types of the bench runs (run record Automatic allocation against
+  INTEG_LOG2), no lane settled from the reset placement within 12 sweeps at
+  K = 4 and 27 of 80 did at K = 5. At K = 6 every lane settled, but one took
+  16 sweeps and the noise excess of a settled lane reached 4,050 against a
+  HYSTERESIS of 4096. From K = 7 every lane settled within four sweeps and
+  did not move again. These are model runs with four to eight channel seeds,
+  and one or two at K = 10 to 12. The RTL runs the search only at K = 7, in
+  the bench runs ``sweeps`` and ``allocation``. The runs ``workload``,
+  ``resets`` and ``sweep_ends`` still use automatic mode at K = 4, where they
+  check the allocator's rules but not its search.
 - The bench runs ``sweep_ends`` and ``windows`` reach two coincidences that
   depend on the register port's latency: a register move in the cycle of an
   allocator move (one of 11 attempts) and a CORRELATOR read in a window's
@@ -96,9 +104,9 @@ sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
   its halved coefficient energy (specification, Allocator). The measured
   energy carries the noise of one correlator window, so HYSTERESIS must cover
   the noise of two windows where it covered one before. The back-and-forth
-  of the old rule is shown at the rule level by model checks; closed-loop
-  model runs of up to ten sweeps at K = 6 to 9 converged within a sweep and
-  did not reproduce it, and at K = 4 and 5 every rule moved segments on noise.
+  of the old rule is shown at the rule level by model checks. With the
+  current rule, no settled lane of the closed-loop model runs moved again at
+  K = 7 to 12.
 - The lane's SRAM clock nets reach 76.5 ps at SS, 3.5 ps under the clock-net
   limit.
 - The scan shift run has no cell delays, so it proves the chains' connections
@@ -163,7 +171,11 @@ times each hand-off folder on its own against sign-off's port slacks, and
 `doc/pin_order.rst`. `make` builds the lane and
 top through placement, `make sim` runs the bench, `make formal` proves the
 register port's read data, and `make cases`
-regenerates the vectors from the model.
+regenerates the vectors from the model. `make allocation-runs` repeats the
+model runs at the lowest K specified for automatic allocation, and
+`make allocation-runs-fault` and `make allocation-fault` show that these runs,
+the generator of the bench run `allocation` and that run itself fail when
+HYSTERESIS is too small.
 
 Every run of `make sim` checks the error to coefficient latency of each lane. A
 checker bound into the lane's update unit pairs each error at the top's pins
