@@ -9,12 +9,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps that cross them. With M6 at a pitch of 5.4 um and M7 at 10.8 two thirds of the static
 # drop to the lanes lay in those M5 pieces, and the drop was 3.0 % against the 2 % allowed.
 # At a quarter of those pitches it is 1.5 %, and the two layers keep about half their tracks.
+# M7 is as wide as M6, 0.288 um, so that pdngen takes the kit's bar via M7_M6widePWR1p152,
+# whose V6 cuts span the strap as the deck's V6.M7.AUX.2 wants. On 0.544 um straps every cut
+# of the default array stood clear of both strap edges and broke that rule. The narrower M7
+# raised the drop to 1.9 %, against the 2 % allowed.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 1.062 -pitch 2.7 -offset 2.128
 
 # mesh, VSS half a pitch from VDD
 set mesh_pitch $::env(TOP_MESH_PITCH)
