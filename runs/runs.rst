@@ -229,3 +229,14 @@ means the run did not reach the stage that gives the figure.
      - 0
      - 5,268 lane, 782 top
      - Whole sign-off by make
+   * - Top grid with 0.288 um M7 straps
+     - 427ce7e and the grid change
+     - ``ymir_ec``
+     - GDS; drc, ir and grid of sign-off; V6.M7.AUX.2 cleared, 254,511 stock-class markers (782,261 before)
+     - 0 (+105.3 worst, flow report)
+     - 0
+     - +9.9 (flow report)
+     - 0
+     - 0
+     - -
+     - Stock-class DRC markers at the top
