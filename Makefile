@@ -7,6 +7,8 @@ SIM_MODELS := $(sort $(wildcard rtl/sim/*.sv))
 # project's own runs compile it.
 BENCH := tb/ymir_latency_check.sv tb/ymir_ec_tb.sv
 SIGNOFF_JOBS ?= 14
+# --release for a release: the sign-off's release bars in each level's run
+SIGNOFF_FLAGS ?=
 
 # the includes' rules take the lists above as prerequisites
 include tools/tools.mk
@@ -20,7 +22,7 @@ include tools/sim.mk
 
 .PHONY: all sim latency-fault cases allocation-runs allocation-runs-fault allocation-fault pin-order handoff \
 	handoff-base handoff-eco handoff-check handoff-check-fault vt-share vt-share-fault check-floorplan \
-	check-floorplan-fault early equiv formal formal-fault ci ci-lane ci-top signoff signoff-lane signoff-top clean
+	check-floorplan-fault early equiv formal formal-fault ci ci-lane ci-top signoff release signoff-lane signoff-top clean
 
 all: lane-place top-place
 
@@ -183,13 +185,17 @@ signoff: signoff-lane signoff-top
 	$(MAKE) -j2 handoff-check
 	$(MAKE) handoff-check-fault
 
+# the same with the sign-off's release bars in every level's run
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
 signoff-lane:
 	$(MAKE) lane-route lane-gds lane-abstract
-	signoff run signoff/ymir_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/ymir_lane
+	signoff run signoff/ymir_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/ymir_lane
 
 signoff-top: signoff-lane
 	$(MAKE) top-route top-gds
-	signoff run signoff/ymir_ec.toml -j $(SIGNOFF_JOBS) --out build/signoff/ymir_ec
+	signoff run signoff/ymir_ec.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/ymir_ec
 
 # SLVT share of the routed netlists, each level and the whole chip
 VT_BUILD ?= build/targets/vt_share

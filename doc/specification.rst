@@ -607,22 +607,22 @@ Size
    * - ``ymir_ec``
      - 7,200
      - 1,443
-     - 7,206
+     - 7,148
      - own logic, port registers, repeaters and hold cells; first planned at 10,000
    * - Whole block
      - 234,000
      - 232,907
-     - 306,830
+     - 306,772
      - eight lanes and the top, 32 macros
 
 Cell counts leave out the macros and the lanes' instances, and are taken from
-the netlists of commit 427ce7e (synthesis and the routed netlist of each
+the netlists of commit 1f9cc18 (synthesis and the routed netlist of each
 level). The top was first planned at 10,000 cells, an estimate made before
 its logic was written. Its logic turned out small: one register stage for
 each port group, the register port and the register block, which synthesize
 to 545 flops and 898 other cells. Most of its placed cells are repeaters and
-port buffers on the long nets across the L and to the lanes' pins (4,935
-cells) and hold cells (805). The planned figure is now that
+port buffers on the long nets across the L and to the lanes' pins (5,116
+cells) and hold cells (587). The planned figure is now that
 of the routed netlist. Nothing was added to meet either figure.
 
 The RTL is frozen at commit 1513a80. A later change to it needs a reason

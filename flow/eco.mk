@@ -260,7 +260,7 @@ eco-check-fault: $(LANE_ECO_BUILD)/reports/eco_timing.txt
 
 # whole sign-off of each revision, one at a time
 signoff-lane-eco: lane-eco
-	signoff run signoff/ymir_lane_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ymir_lane_eco
+	signoff run signoff/ymir_lane_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/ymir_lane_eco
 
 signoff-top-eco: signoff-lane-eco top-eco
-	signoff run signoff/ymir_ec_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ymir_ec_eco
+	signoff run signoff/ymir_ec_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/ymir_ec_eco

@@ -347,3 +347,79 @@ The slack without the cells is an estimate. The extracted wires of each chain's
 first and last hop stay as routed and the driver keeps the first cell's pin
 load, and the tree stage's placement estimates, where the first 370 cells were
 chosen, were not timed again.
+
+On the layout with the narrower M7 straps
+-----------------------------------------
+
+The grid change of commit 1f9cc18 (record Stock-class DRC markers at the top)
+laid the top out again, and its repair at global route placed 587 hold cells,
+42.7 um2 or 5.44% of the top's own cell area, against 805 and 7.39% before.
+``make hold-cells`` on that layout, with the parasitics of its sign-off run,
+sorts them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path served
+     - Cells
+     - Area (um2)
+     - Own area
+     - Ends
+     - Worst hold without the cells (ps)
+     - Ends failing without the cells
+   * - Input ports to their registers
+     - 480
+     - 36.06
+     - 4.59%
+     - 210
+     - -46.5 (SS)
+     - 195
+   * - Register port, ``clk_reg``
+     - 43
+     - 2.51
+     - 0.32%
+     - 43
+     - -9.0 (FF)
+     - 7
+   * - Scan links
+     - 41
+     - 2.74
+     - 0.35%
+     - 18
+     - -22.1 (FF)
+     - 7
+   * - Output ports
+     - 16
+     - 0.93
+     - 0.12%
+     - 16
+     - +54.3
+     - 0
+   * - Out of the lanes' pins
+     - 3
+     - 0.20
+     - 0.03%
+     - 3
+     - +60.5
+     - 0
+   * - Register to register, ``clk``
+     - 2
+     - 0.12
+     - 0.01%
+     - 2
+     - +26.7
+     - 0
+   * - ``scan_en`` tree, constant at sign-off
+     - 2
+     - 0.15
+     - 0.02%
+     - 1
+     - +10.8
+     - 0
+
+The causes are those found above. The input ports' minimum delay of 0 against
+the derated reference still takes 82% of the hold-cell area, and a minimum of
+30 ps would leave 39 of their ends failing, holding 105 of today's cells.
+The repair at global route placed far fewer cells on the lanes' outputs (3
+against 62) and still pads some ends that keep the 10 ps margin without their
+cells (the output ports' 16 and 13 on scan links).

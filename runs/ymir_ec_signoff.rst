@@ -236,3 +236,37 @@ and hold from +19.0 to +8.1 ps (``reg_addr[5]`` into the register port), for
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    figures: bench_lane_msps=400.04 bench_rx_latency_cycles=4 synth_cells=1443 die_area_um2=1.6356e+05 core_area_um2=1.633e+05 cell_area_um2=781.91 wire_length_um=1.8133e+05 power_mw=285.51 period_ns=1.111 setup_slack_ns=0.046805 hold_slack_ns=0.008092 timed_endpoints=3872 exceptions=14 excepted_endpoints=714 max_delays_ns=1.111
    SIGNOFF PASS ymir_ec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Run after the grid change
+-------------------------
+
+The M7 straps went from 0.544 to 0.288 um wide, so that the grid's V6 cuts
+meet V6.M7.AUX.2 (commit 1f9cc18, record Stock-class DRC markers at the top).
+The top was laid out again from its floorplan on the same lane, and its whole
+sign-off ran with ``signoff run signoff/ymir_ec.toml -j 8 --record``. The
+narrower straps leave more M7 tracks to the router, and the repair at global
+route then needed fewer hold cells, 587 instead of 805. Setup rose from
++46.8 to +116.2 ps, with the worst path now a lane's ``cfg_rdata`` into the
+register port, and hold from +8.1 to +8.9 ps (``reg_addr[4]``). The static
+drop rose from 1.55% to 1.90% on VDD, under the 2% allowed.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 33 s
+   PASS  ir           2 of 2 items passed, 475 s
+           drop/VDD 1.8959 % (at most 2), 13.3 mV at u_lane5 (177.444, 181.174)
+           drop/VSS 1.7977 % (at most 2), 12.6 mV at u_lane3 (409.38, 65.05)
+   PASS  lvs          7 of 7 items passed, 689 s
+   PASS  drc          3 of 3 items passed, 2761 s
+           note: 254511 markers lie in 16 rules that stock blocks break too, and are not judged
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ymir_lane: build/signoff/ymir_lane/report.json says PASS, but changed since: rtl/ymir_history.sv, rtl/ymir_correlator.sv, rtl/ymir_allocator.sv, rtl/ymir_lane_regs.sv
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=785.53 wire_length_um=1.827e+05 power_mw=285.43 period_ns=1.111 setup_slack_ns=0.11617 hold_slack_ns=0.008945 ...
+   SIGNOFF FAIL ymir_ec (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The ``levels`` check failed because the lane's sign-off report in this build
+folder was older than the assertions and covers added to the lane's RTL since.
+The lane's netlist is unchanged by them, and a whole sign-off of the lane
+with the release bars passed on the same build. The release run signs off
+both levels again from an empty build folder (record Release run).
