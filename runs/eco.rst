@@ -4,7 +4,7 @@ Hold and transition ECO
 The extended-temperature SKU of Ymir-EC is timed with 10 ps of hold
 uncertainty, and its data nets are held to 100 ps of transition. Clock nets
 stay at 80 ps. Both revisions are made as an ECO on copies of the routed lane
-of the RTL at commit 0d9924c and the top laid out at commit ec84ab1, whose
+of the RTL at commit 0d9924c and the top laid out at commit 1f9cc18, whose
 clock trees, macros, pins and outlines stay as they are. ``make lane-eco top-eco`` writes them to
 ``build/ymir_lane_eco`` and ``build/ymir_ec_eco``, and each is judged by its
 own sign-off configuration, ``signoff/ymir_lane_eco.toml`` and
@@ -40,9 +40,12 @@ Results
 -------
 
 The lane needed 17 hold cells (``HB1xp67``) and no change for transition. The
-top needed 5 hold cells at the ends that routing had taken under the 10 ps
+top needed one hold cell at an end that routing had taken under the 10 ps
 margin of its base repair (record Top hold-buffer area). Its transition repair
-resized one buffer and gave 16 long nets twice the spacing, in one round.
+resized one buffer and gave 16 long nets twice the spacing, in one round. The
+top's figures are those of its layout with 0.288 um M7 straps (commit
+1f9cc18); on the layout of commit ec84ab1 it needed 5 hold cells, and changed
+0.08% of its instances by sign-off's count.
 Figures before the change are the router's timer on sign-off's extraction of
 the base, and those after it are sign-off's own.
 
@@ -57,49 +60,50 @@ the base, and those after it are sign-off's own.
    * - Hold WNS at FF, 10 ps uncertainty
      - +0.1 ps
      - +5.0 ps
-     - +3.0 ps
-     - +5.3 ps
+     - +3.8 ps
+     - +5.1 ps
    * - Setup WNS at SS
      - +39.6 ps
      - +40.4 ps
-     - +47.0 ps
-     - +47.8 ps
+     - +121.0 ps
+     - +120.9 ps
    * - Worst data-net transition at SS
      - 90.2 ps
      - 89.7 ps
-     - 118.8 ps (14 pins over)
-     - 93.7 ps
+     - 130.2 ps (11 pins over)
+     - 94.8 ps
    * - Cells added, resized, moved
      -
      - 17, 0, 0
      -
-     - 5, 1, 0
+     - 1, 1, 0
    * - Changed instances
      -
      - 0.04% of 39,291
      -
-     - 0.04% of 16,194 (sign-off's count 0.08%)
+     - 0.01% of 16,136 (sign-off's count 0.03%)
    * - Hold buffers, share of the level's own cell area
      - 733 (1.01%)
      - 750 (1.03%)
-     - 805 (7.39%)
-     - 810 (7.43%)
+     - 587 (5.44%)
+     - 588 (5.44%)
 
-With the eight lanes counted in, the hold buffers are 491.8 um2 of
-42,822.9 um2 (1.15%). The budget check judges both the level's own share and
+With the eight lanes counted in, the hold buffers are 476.4 um2 of
+42,826.3 um2 (1.11%). The budget check judges both the level's own share and
 the whole design's.
 
 .. code-block:: text
 
    [INFO FLW-0990] base, fast corner: worst setup slack 322.4, worst hold slack 0.1
    [INFO FLW-0992] 17 cells added, 0 resized, 0 moved, 0 removed
-   [INFO FLW-0990] base, fast corner: worst setup slack 285.0, worst hold slack 3.0
-   [INFO FLW-0991] base: worst data-net transition 118.8 at rebuffer3608/A, 14 pins over their limit
+   [INFO FLW-0990] base, slow corner: worst setup slack 121.0, worst hold slack 24.9
+   [INFO FLW-0990] base, fast corner: worst setup slack 316.8, worst hold slack 3.8
+   [INFO FLW-0991] base: worst data-net transition 130.2 at load_slew2101/A, 11 pins over their limit
    [INFO FLW-0998] 16 nets within the margin of their transition limit take double spacing
-   [INFO FLW-0992] 5 cells added, 1 resized, 0 moved, 0 removed
-   [INFO FLW-0991] ymir_ec.layout: worst data-net transition 93.7 at load_slew2030/A, 0 pins over their limit
+   [INFO FLW-0992] 1 cells added, 1 resized, 0 moved, 0 removed
+   [INFO FLW-0991] ymir_ec.func: worst data-net transition 94.8 at load_slew2630/A, 0 pins over their limit
    figures: setup_slack_ns=0.040361 hold_slack_ns=0.005032 eco_changed_pct=0.04537
-   figures: setup_slack_ns=0.047815 hold_slack_ns=0.005333 eco_changed_pct=0.083206
+   figures: setup_slack_ns=0.12094 hold_slack_ns=0.005148 eco_changed_pct=0.027976
 
 On 8 threads, ``make lane-eco`` took 117 s and ``make top-eco`` 81 s, the GDS,
 views and timing reports included.
@@ -131,7 +135,8 @@ Sign-off of the revisions
 
 Both revisions passed their whole sign-off runs with ``--record``
 (``signoff run signoff/ymir_lane_eco.toml -j 6 --record``, then, on the top
-laid out at commit ec84ab1, ``signoff/ymir_ec_eco.toml -j 14 --record``),
+laid out at commit ec84ab1, ``signoff/ymir_ec_eco.toml -j 14 --record``, and
+again on the top of commit 1f9cc18 with ``-j 6 --record``),
 which wrote their figures to the record of sign-off figures, so their record
 checks compared nothing. The
 frozen check found clock trees, placement, pins, pin order and outlines
@@ -146,25 +151,28 @@ The top's level check took the lane revision's pass.
      - Top revision
    * - Verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS
+     - SIGNOFF PASS on the top of ec84ab1; on the top of 1f9cc18 every check but ``levels`` passed (see below)
    * - Hold, FF, 10 ps uncertainty
      - +5.0 ps
-     - +5.3 ps
+     - +5.1 ps
    * - Setup, SS
      - +40.4 ps
-     - +47.8 ps
+     - +120.9 ps
    * - Cells added, removed, resized, moved
      - 17, 0, 0, 0
-     - 5, 0, 1, 0
-   * - Nets rerouted
-     - 35
-     - 28
+     - 1, 0, 1, 0
    * - Changed instances
      - 0.045%
-     - 0.083%
+     - 0.028%
    * - Static drop
      - 0.53%
-     - 1.55%
+     - 1.90%
+
+On the top of commit 1f9cc18 the run failed only its ``levels`` check, since
+the lane revision's sign-off report in that build folder was older than the
+assertions and covers added to the lane's RTL, which leave its netlist
+unchanged. The release run signs off all four configurations from an empty
+build folder (record Release run).
 
 Flat timing of both revisions together, with their own constraints, found no
 negative slack in either mode at SS or FF (hold +5.1 ps inside a lane, setup

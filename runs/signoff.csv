@@ -1,35 +1,35 @@
 name,figure,value
 ymir_ec,bench_lane_msps,400.04
 ymir_ec,bench_rx_latency_cycles,4
-ymir_ec,cell_area_um2,781.911
+ymir_ec,cell_area_um2,785.527
 ymir_ec,core_area_um2,163305
 ymir_ec,die_area_um2,163560
 ymir_ec,excepted_endpoints,714
 ymir_ec,exceptions,14
-ymir_ec,hold_slack_ns,0.008092
+ymir_ec,hold_slack_ns,0.008945
 ymir_ec,max_delays_ns,1.111
 ymir_ec,period_ns,1.111
-ymir_ec,power_mw,285.506
-ymir_ec,setup_slack_ns,0.046805
+ymir_ec,power_mw,285.426
+ymir_ec,setup_slack_ns,0.11617
 ymir_ec,synth_cells,1443
 ymir_ec,timed_endpoints,3872
-ymir_ec,wire_length_um,181333
+ymir_ec,wire_length_um,182698
 ymir_ec_eco,bench_lane_msps,400.04
 ymir_ec_eco,bench_rx_latency_cycles,4
-ymir_ec_eco,cell_area_um2,782.202
+ymir_ec_eco,cell_area_um2,785.585
 ymir_ec_eco,core_area_um2,163305
 ymir_ec_eco,die_area_um2,163560
-ymir_ec_eco,eco_changed_pct,0.0832062
+ymir_ec_eco,eco_changed_pct,0.0279759
 ymir_ec_eco,excepted_endpoints,714
 ymir_ec_eco,exceptions,14
-ymir_ec_eco,hold_slack_ns,0.005333
+ymir_ec_eco,hold_slack_ns,0.005148
 ymir_ec_eco,max_delays_ns,1.111
 ymir_ec_eco,period_ns,1.111
-ymir_ec_eco,power_mw,285.504
-ymir_ec_eco,setup_slack_ns,0.047815
+ymir_ec_eco,power_mw,285.428
+ymir_ec_eco,setup_slack_ns,0.120945
 ymir_ec_eco,synth_cells,1443
 ymir_ec_eco,timed_endpoints,3872
-ymir_ec_eco,wire_length_um,181439
+ymir_ec_eco,wire_length_um,182933
 ymir_lane,bench_lane_msps,400.04
 ymir_lane,bench_rx_latency_cycles,4
 ymir_lane,cell_area_um2,5268.12
