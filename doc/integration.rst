@@ -72,9 +72,9 @@ reads its own copy of that Liberty, without the condition.
 
 ``make handoff-check`` times each folder on its own in OpenSTA, one session a
 mode and corner, and compares the worst setup and hold slack at every port with
-sign-off's, which it must match within 1 ps. On the layouts of commit 427ce7e
-every port with a timed path, at both levels of both revisions, matched within
-0.001 ps at SS, FF and TT. The clocks, ``scan_en`` and ``test_mode`` (held by case
+sign-off's, which it must match within 1 ps. In the release run of commit
+fae66ce every port with a timed path, at both levels of both revisions,
+matched within 0.001 ps at SS, FF and TT. The clocks, ``scan_en`` and ``test_mode`` (held by case
 analysis) and the lane's unread ``cfg_wdata[31:28]`` have none.
 
 Pins and budgets
@@ -95,10 +95,10 @@ Clocks
 ``clk`` (900 MHz) enters on the south edge and is balanced to the top's
 registers and the lanes' ``clk`` pins. ``clk_reg`` (100 MHz) is asynchronous to
 it. In shift mode both run at 10 ns. The figures below are from the own clock
-check at SS (``make clock-slew`` and ``make clock-slew-eco``) on the layouts
-that ``make handoff`` delivers: the top laid out at commit ec84ab1 on the lane
-of commit 0d9924c, and the ECO revision of both. Insertion delay is the range
-of late arrivals, and skew its spread.
+check at SS (``make clock-slew`` and ``make clock-slew-eco``) in the release
+run of commit fae66ce, on the layouts that ``make handoff`` delivers: the top
+laid out at commit 1f9cc18 on the lane of commit 0d9924c, and the ECO revision
+of both. Insertion delay is the range of late arrivals, and skew its spread.
 
 .. list-table::
    :header-rows: 1
@@ -109,37 +109,36 @@ of late arrivals, and skew its spread.
      - ECO, insertion delay (ps)
      - ECO, skew (ps)
    * - ``clk``, top registers
-     - 461 to 496
-     - 34
-     - 464 to 506
+     - 428 to 467
+     - 39
+     - 434 to 476
      - 42
    * - ``clk``, lanes' ``clk`` pins
-     - 208 to 219
-     - 12
-     - 210 to 225
-     - 15
+     - 175 to 206
+     - 31
+     - 179 to 214
+     - 35
    * - ``clk``, registers inside a lane, from its pin
      - 266 to 295
      - 29
      - 264 to 292
      - 28
    * - ``clk_reg``, top registers
-     - 98 to 102
-     - 4
-     - 99 to 102
-     - 4
+     - 99 to 101
+     - 3
+     - 101 to 104
+     - 3
 
 The ECO keeps the clock trees of both levels, so the two revisions differ only
-in their parasitics. The base's SPEF is the router's own extraction and the ECO
-revision's is OpenROAD's, which sign-off uses. The base layout read with
-sign-off's extraction gives the ECO revision's figures.
+in their parasitics. The base's SPEF is the flow's own extraction and the ECO
+revision's is OpenROAD's, which sign-off uses.
 
 Power
 -----
 
-On the sign-off workload at the typical corner the top draws 285.6 mW, of
+On the sign-off workload at the typical corner the top draws 285.4 mW, of
 which each lane draws 35.4 mW, its four SRAMs included at 2 mW each. The
-static drop is 0.53% inside a lane and 1.55% from the bumps to the lanes' pins.
+static drop is 0.53% inside a lane and 1.90% from the bumps to the lanes' pins.
 The bump grid assumed is the one given to sign-off: VDD and VSS bumps at a
 48 um pitch over the L, each feeding the M9 straps under it at four points
 (``signoff/ymir_ec.toml``). The top's supply pins are those M9 straps.

@@ -240,3 +240,25 @@ means the run did not reach the stage that gives the figure.
      - 0
      - -
      - Stock-class DRC markers at the top
+   * - Top sign-off after the grid change, with its ECO revision
+     - 1f9cc18, fae66ce
+     - ``ymir_ec``, both revisions
+     - every check passed but ``levels`` (lane reports older than the lane's assertions); records written
+     - 0 (+116.2, ECO +120.9)
+     - 0
+     - +8.9; +5.1 at 10 ps in the ECO revision
+     - 0
+     - 0
+     - 785.5
+     - Top sign-off (Run after the grid change); Hold and transition ECO
+   * - make release, empty build folder
+     - fae66ce
+     - both levels, both revisions
+     - SIGNOFF PASS with the release bars at every level of both revisions, records compared; every own check passed and failed on its planted fault; hand-off views checked
+     - 0 (+40.4 lane, +116.2 top)
+     - 0
+     - +5.1 lane, +8.9 top; +5.0 and +5.1 at 10 ps in the ECO revision
+     - 0
+     - 0
+     - 5,268 lane, 785.5 top
+     - Whole sign-off by make (Release run)

@@ -51,31 +51,33 @@ Worst paths
 
 The worst paths of both revisions, and the error distribution from the notch
 strips to each lane, are tabulated in the record Worst paths (``make
-worst-paths``). The five worst setup paths at SS run from ``err_`` ports of
-lane 2 into their registers, +46.8 to +55.3 ps in the base and 1 ps more in
-the ECO revision. The 600 ps budget starts at the reference register's clock,
-485 ps into the tree, and the capturing register's clock arrives 72 ps
-earlier, most of it the 5% derates on the two clock paths. What limits these
-paths is cell delay, and most of it is hold cells, 240 to 282 ps of the 335
-to 348 ps. The same cells leave the worst end (``err_data[21]``) +74 ps of
-hold at FF, where 32 ps were missing without them. The hold cells of the top
-follow from its port budgets (record Top hold-buffer area, section Paths behind
-the hold cells), so margin would come first from a minimum input delay agreed
-with chip integration, and next from a hold repair that pads only the ends
-under its margin, as the ECO's does.
+worst-paths``), written in the release run of commit fae66ce from the layout
+of commit 1f9cc18. The worst setup paths at SS run from a lane's
+``cfg_rdata`` pins into the register port's ``hold`` registers, +116.2 ps in
+the base and +120.9 ps in the ECO revision. The lane's view gives the
+clock-to-output with the lane's own tree, and the read data then crosses the
+west arm to the south strip, so cell delay (1,141 to 1,155 ps with the lane's
+arc) limits them, while skew adds 182 ps in their favour. The next ones, a
+scan input into lane 5 and the ``err_`` ports of lanes 0 and 2, keep +140 to
++150 ps. Margin here would come from a register stage on the read data at the
+west arm's corner, at the cost of a cycle of read latency, or from placing
+the register port nearer the west arm.
 
-The worst hold ends at FF are the register port's inputs in the base
-(``reg_addr`` into ``u_reg_port.request_address``, +8.1 to +9.7 ps) and
-lane 6's error ports in the ECO revision (+5.3 ps). All but one scan link
-among them are port paths, with 26 to 59 ps of cells against 7 to 36 ps of
-skew, which is the requirement that the hold cells were sized to.
+The worst hold ends at FF are the register port's inputs (``reg_addr``,
+``reg_req`` and ``reg_wdata`` into ``u_reg_port``), +8.9 to +12.3 ps in the
+base and +5.1 to +6.2 ps in the ECO revision, which repairs to 5 ps. They
+are port paths timed from a minimum input delay of 0 against the derated
+reference, the same cause that sets most of the top's hold cells (record Top
+hold-buffer area), so margin would come first from a minimum input delay
+agreed with chip integration.
 
 On the error distribution, the register-to-lane segment is never the limit,
-with at least +498.9 ps of setup and +64.2 ps of hold in either revision. At a lane pin
-the lane's view holds the lane's own tree in its check, 98 to 105 ps of hold at
-FF, so the skew to the lane's ``clk`` pin reads -103 to -122 ps. The
-port-to-register segment sets both the worst setup (lane 2) and the worst hold
-(lane 6, +10.1 ps in the base and +5.4 ps in the ECO revision).
+with at least +520.6 ps of setup and +47.3 ps of hold in either revision. At a
+lane pin the lane's view holds the lane's own tree in its check, so the skew
+to the lane's ``clk`` pin reads about -290 to -310 ps at SS. The
+port-to-register segment sets the worst of both, +148.5 ps of setup (lane 0)
+and +31.0 ps of hold in the base and +25.9 ps in the ECO revision (lane 6),
+with 177 to 202 ps of hold cells on those ports.
 
 Record run
 ----------

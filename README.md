@@ -11,51 +11,54 @@ around eight copies of the hardened lane `ymir_lane`, each with four
 
 ![ymir_ec, the L-shaped top with its eight routed lanes](doc/images/ymir_ec.png)
 
-**Status: both revisions signed off.** One `make signoff` run from an empty
-build folder (commit 0028676, `runs/make_signoff.rst`) gave SIGNOFF PASS at
-every level of both revisions, `ymir_lane` and `ymir_ec` and their
-extended-temperature revision made by the hold and transition ECO on copies
-of the routed databases (`runs/eco.rst`), and passed every own check: scan
-shift through every chain, the four-state power-up run, flat timing across
-both levels, clock-net transition, SLVT share, the ECO's change budget, the
-register port's proof, and the floorplan and scan targets. Nothing is open in
-`signoff/pending`. The layouts are those of the lane at commit 0d9924c and
-the top at commit ec84ab1. The top's own hold buffers, 9.67% of its own cell
-area in the earlier layout, are 7.43% after the ECO since the top repairs
-hold once, at global route (`runs/ymir_ec_hold_area.rst`). The RTL was frozen
-at commit 1513a80. It changed in logic once since, in 0d9924c, for the third
-review's case T4 (covered clusters measured by amplitude), and later gained
-assertions and covers only, with byte-identical netlists. The outlines are in
-`runs/outlines.rst`.
+**Release 1.0.** Both revisions are signed off and handed to chip
+integration: `ymir_lane` and `ymir_ec`, and their extended-temperature
+revision made by the hold and transition ECO on copies of the routed
+databases (`runs/eco.rst`). The release is tag `v1.0`; its figures come from
+one `make release` run on a fresh clone of commit fae66ce with an empty
+build folder (`runs/make_signoff.rst`). That run built every level from the
+RTL to GDS, gave SIGNOFF PASS with the sign-off's release bars and the record
+compared in all four configurations, and passed every own check and failed
+every planted fault. The release notes (`doc/release_notes.rst`) list the
+views and their checksums. Nothing is open in `signoff/pending`.
+
+The layouts are those of the lane at commit 0d9924c and the top at commit
+1f9cc18, whose M7 straps meet the grid's via rule
+(`runs/ymir_ec_drc_markers.rst`). The RTL was frozen at commit 1513a80 and
+changed in logic once since, in 0d9924c, for the third review's case T4
+(covered clusters measured by amplitude). It later gained assertions and
+covers only, with byte-identical netlists. The outlines are locked by goals
+of the limits (`runs/outlines.rst`), and the worst paths of every level and
+revision are in `runs/worst_paths.rst`.
 
 ## Targets
 
-Figures at SS, 0.63 V, 100 C unless noted, from the lane of commit 0d9924c
-and the top of commit ec84ab1, which the run of commit 0028676 reproduced,
-unless the last column says otherwise. "Lane run" and "top run" are the whole
-sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
-`runs/ymir_ec_signoff.rst`); "own checks" are the project's scripts run by
-`make signoff` on the same layout.
+Figures at SS, 0.63 V, 100 C unless noted, from the release run of commit
+fae66ce. "Lane run" and "top run" are the whole sign-off runs of that run
+(`runs/ymir_lane_signoff.rst`, `runs/ymir_ec_signoff.rst` describe the
+layouts); "own checks" are the project's scripts that `make release` runs on
+the same build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane throughput | 400 Msamples/s per lane, no stalls | 400.04 on the slowest lane | bench `workload`, lane run |
 | rx to out latency | at most 6 cycles | 4 | bench `workload`, lane run |
 | Error to coefficient latency | at most 5 cycles | 3 cycles from the top's pins, 2 from the lane's, in every coefficient update of every run | `make sim`, every run; `make latency-fault` |
-| Core clock | 900 MHz | lane setup +40.4 ps at SS; top +46.8 ps; flat across both levels +32.0 ps | lane run; top run; own checks |
-| Hold, 5 ps uncertainty | met at SS and FF | lane +5.1 ps at FF; top +8.1 ps; flat +5.8 ps | lane run; top run; own checks |
-| Max transition | 150 ps data, 80 ps clock | electrical checks passed at both levels; worst clock net 76.5 ps in the lane (SRAM clock buffer), 62.9 ps at the top | lane run; top run; own checks |
-| SLVT share | at most 35% of cells | lane 8.39%, top 12.14%, chip 8.47% of routed cells | own checks |
+| Core clock | 900 MHz | lane setup +40.4 ps at SS; top +116.2 ps; flat across both levels +32.0 ps | lane run; top run; own checks |
+| Hold, 5 ps uncertainty | met at SS and FF | lane +5.1 ps at FF; top +8.9 ps; flat +5.8 ps | lane run; top run; own checks |
+| Max transition | 150 ps data, 80 ps clock | electrical checks passed at both levels; worst clock net 76.5 ps in the lane (SRAM clock buffer), 63.9 ps at the top | lane run; top run; own checks |
+| SLVT share | at most 35% of cells | lane 8.39%, top 18.20%, chip 8.62% of routed cells | own checks |
 | Partition | rectangle, 52% starting utilization, M5 | 106.1 x 106.1 um, 52.2%, M2 to M5 | own checks (floorplan) |
 | Top | L-shaped, channels at most 12 um, M7 | polygon die 464.2 x 352.3 um, 10 um channels, 8 to 12 um strips | Top-level floorplan on the L-shaped die |
-| Static IR drop | 1% in a lane, 2% at the top, 2 mW a macro | lane 0.53%; top 1.55% with each lane at its own run's 35.44 mW | lane run; top run |
-| Lane cells | 28,000 (estimate) | 28,933 at synthesis, SEGMENTS = 5 | lane run |
-| Top cells | 10,000 (estimate) | 1,443 of its own at synthesis, 7,206 placed; 232,872 in all | top run |
-| DRC, LVS | clean | 0 DRC markers beyond the stock blocks', LVS passed, at both levels | lane run; top run |
+| Outline goals | lane 11,200 to 11,300 um2, top 163,500 to 163,600 um2 | 11,254 and 163,560 um2 | lane run; top run |
+| Static IR drop | 1% in a lane, 2% at the top, 2 mW a macro | lane 0.53%; top 1.90% with each lane at its own run's 35.44 mW | lane run; top run |
+| Lane cells | 28,000 (estimate) | 28,933 at synthesis, 37,453 placed, SEGMENTS = 5 | lane run |
+| Top cells | 10,000 (estimate) | 1,443 of its own at synthesis, 7,148 placed; 232,872 in all | top run |
+| DRC, LVS | clean | 0 judged DRC markers and LVS passed at both levels. The deck checks a sample of windows: 36 of the lane's 121 and 339 of the top's 1,692 (a fifth). Markers in rules that stock blocks break too, not judged: 15,882 in the lane, 254,511 at the top | lane run; top run |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | top run |
 | Mutants | 85% of 30, 70% of 20 in control | lane draw 28 of 30, 20 of 20; top draw 29 of 30, 19 of 20 | lane run; top run |
 | Scan | every chain shifts | lane 2 chains of 2,924 and 2,923 flops, top 17 chains | own checks |
-| ECO (10 ps hold, 100 ps transition) | within 3% of instances, 8% hold-buffer area; setup met | lane: 17 cells added (0.045%), hold +5.0 ps; top: 6 cells changed (0.083%), hold +5.3 ps, setup +47.8 ps, worst data net 93.7 ps; hold buffers 1.03% of a lane's area, 7.43% of the top's own, 1.15% of the design's | lane and top ECO runs (`runs/eco.rst`) |
+| ECO (10 ps hold, 100 ps transition) | within 3% of instances, 8% hold-buffer area; setup met | lane: 17 cells added (0.045%), hold +5.0 ps, setup +40.4 ps; top: 2 cells changed (0.028%), hold +5.1 ps, setup +120.9 ps, worst data net 94.8 ps; hold buffers 1.03% of a lane's area, 5.44% of the top's own, 1.11% of the design's | lane and top ECO runs (`runs/eco.rst`) |
 
 ## Known weaknesses
 
@@ -118,6 +121,29 @@ sign-off runs of that layout (`runs/ymir_lane_signoff.rst`,
   move, and the run only notes a mismatch.
 - The top's Liberty views leave out path exceptions given with -through or
   -to, so they may be tighter than the top.
+- The top's static drop is 1.90% on VDD against the 2% allowed. The M7
+  straps were narrowed to 0.288 um so that the grid's V6 cuts meet
+  V6.M7.AUX.2, which raised the drop from 1.55% (run record Stock-class DRC
+  markers at the top). A drop that counts each lane's current at its own M5
+  straps would be lower; the figure is a bound.
+- The sign-off deck does not judge 254,511 markers at the top and 15,882 in
+  the lane, in rules that stock blocks break too. Nearly all are AUX.2 via
+  rules that the kit's own VIA56 and M7 to M8 vias, and the M2 to M5 via
+  stack of the platform's grid, break on any grid (same record). The deck
+  checks a sample of windows, a fifth of the top's and 36 of the lane's 121.
+- The top's input ports have a minimum input delay of 0 against the
+  derated reference register, with no clock-to-output. 480 of the top's 587
+  hold cells serve them (run record Top hold-buffer area). A minimum of about
+  one register's clock-to-output would remove most of them, and must be
+  agreed with chip integration.
+- The lane's Liberty views are written from the flow's own extraction, while
+  sign-off and the hand-off parasitics use OpenROAD's. Timed with the flow's
+  extraction, the lane's port slacks differ from sign-off's by up to 12.8 ps
+  at SS, so the top is timed against lane views that carry that error. The
+  top's paths to and from the lane pins keep more margin than that (the
+  error distribution at least +520.6 ps of setup and +47.3 ps of hold,
+  `runs/worst_paths.rst`), and the flat timing run also reads the flow's
+  extraction.
 - The hand-off constraints come one set a corner, since no single reference
   pin kept the lane's port slacks within 1 ps of sign-off's at all three
   corners (1.9 ps off at SS). Their shift mode leaves the clock gates' scan
@@ -155,7 +181,8 @@ equivalence of the placed lane with its RTL, the four-state run from
 power-up (each of these three also on a bad input, where it must fail), the
 bench's latency check on a lane with one register too many on its error path,
 and the early sign-off of both levels. It closes with a count of passed and
-failed steps. `make signoff` builds both levels to GDS and runs the whole sign-off of
+failed steps. `make release` is `make signoff` with the sign-off command's release bars in
+each level's run, and is how release 1.0 was signed off. `make signoff` builds both levels to GDS and runs the whole sign-off of
 each and the project's own checks: the floorplan and scan targets, the
 four-state power-up run, the equivalence of the placed lane, the scan shift
 through every chain, flat timing across both levels, clock-net transition
