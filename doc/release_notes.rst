@@ -215,7 +215,7 @@ folder (run record Release run).
      - 0, 15,882
      - 0, 254,511
      - 0, 15,882
-     - 0, 254,511
+     - 0, 256,474
    * - Cells, synthesis and routed
      - 28,933 and 37,453
      - 1,443 and 7,148
