@@ -16,6 +16,7 @@ include flow/lane.mk
 include flow/top.mk
 include tools/eco.mk
 include flow/eco.mk
+include flow/search.mk
 include tools/timing.mk
 include tools/equiv.mk
 include tools/sim.mk

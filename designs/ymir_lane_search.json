@@ -1,0 +1,84 @@
+{
+  "top": "ymir_lane",
+  "files": [
+    "build/search/rtl/ymir_pkg.sv",
+    "build/search/rtl/ymir_clock_gate.sv",
+    "build/search/rtl/ymir_sram_64x64.sv",
+    "build/search/rtl/ymir_history.sv",
+    "build/search/rtl/ymir_read_sched.sv",
+    "build/search/rtl/ymir_crossbar.sv",
+    "build/search/rtl/ymir_segment.sv",
+    "build/search/rtl/ymir_tap_mult.sv",
+    "build/search/rtl/ymir_sum_tree.sv",
+    "build/search/rtl/ymir_cancel.sv",
+    "build/search/rtl/ymir_lms.sv",
+    "build/search/rtl/ymir_rank_table.sv",
+    "build/search/rtl/ymir_correlator.sv",
+    "build/search/rtl/ymir_allocator.sv",
+    "build/search/rtl/ymir_lane_regs.sv",
+    "build/search/rtl/ymir_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ymir_ec_tb",
+    "files": [
+      "rtl/ymir_sync.sv",
+      "rtl/ymir_reset_sync.sv",
+      "rtl/ymir_reset_stage.sv",
+      "rtl/ymir_port_reg.sv",
+      "rtl/ymir_reg_port.sv",
+      "rtl/ymir_regs.sv",
+      "rtl/ymir_ec.sv",
+      "tb/ymir_ec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=sweeps",
+      "+test=strobes",
+      "+test=lags",
+      "+test=manual",
+      "+test=resets",
+      "+test=reset_read",
+      "+test=registers",
+      "+test=ranking"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ymir_model.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lane/config.mk",
+    "sdc": [
+      "constraints/ymir_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,85 @@
+include = "signoff/ymir_lane.limits.toml"
+design = "designs/ymir_lane_search.json"
+
+[files]
+synth = "build/search/synth/ymir_lane.v"
+def = "build/ymir_lane_search/6_final.def"
+gds = "build/ymir_lane_search/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ymir_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ymir_lane.shift.sdc"]
+
+# Release 1.1: the search held to its window, as a functional ECO of the routed 1.0 lane.
+# New cells go into free sites; no 1.0 cell moves, and no register or clock sink is added.
+[frozen]
+start = "build/ymir_lane/6_final.def"
+keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "functional ECO of release 1.1 on the routed lane of release 1.0"
+
+# at most 0.5% of the placed cells added, removed, resized or moved
+[[goal]]
+figure = "search_changed_pct"
+value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
+max = 0.5
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/search/rtl/sim/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# partition budgets, derived in the budgets document
+[[timing.port]]
+name = "rx_*"
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "ref_*"
+input_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "err_*"
+input_ns = [0.0, 0.220]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 0.160]
+
+[[timing.port]]
+name = "cfg_rdata*"
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the 32-bit write data of the register bus is shared with the top's global registers, and no writable lane field reaches bit 28"
