@@ -76,3 +76,57 @@ $(EQUIV_BUILD)/fault.refuted: $(EQUIV_BUILD)/in/ref.v $(EQUIV_BUILD)/in/ymir_lan
 	$(call equiv_run,fault); status=$$?; grep -m1 'Verdict:' $(EQUIV_BUILD)/fault.out | sed 's/.*\] //'; \
 		if [ $$status -ne 1 ]; then echo "the equivalence check did not refute a broken netlist (exit $$status)"; exit 1; fi
 	@touch $@
+
+# Release 1.1: each ECO'd lane against a reference from the patched RTL, guided by that RTL's
+# synthesis, and the released lane against the same reference, which must fail.
+SEARCH_EQUIV_BUILD ?= $(LANE_ROOT)/build/equiv_search
+SEARCH_EQUIV_REVISIONS := search eco_search
+
+.PHONY: search-equiv search-equiv-fault
+search-equiv: $(foreach revision,$(SEARCH_EQUIV_REVISIONS),$(SEARCH_EQUIV_BUILD)/$(revision).passed)
+search-equiv-fault: $(SEARCH_EQUIV_BUILD)/released.refuted
+
+$(SEARCH_EQUIV_BUILD)/in/ref.v: $(SEARCH_LANE_RTL)
+	@mkdir -p $(@D)
+	$(SYNTH_EXE) ref --top ymir_lane $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+		--findings $(SEARCH_EQUIV_BUILD)/ref_findings.txt -o $@ $(SEARCH_LANE_RTL) > $(SEARCH_EQUIV_BUILD)/ref.log 2>&1 \
+		|| { cat $(SEARCH_EQUIV_BUILD)/ref.log; exit 1; }
+
+$(SEARCH_EQUIV_BUILD)/synth/stages: $(SEARCH_NETLIST)
+	rm -rf $@ && mkdir -p $(@D) && cp -r $(SEARCH_COPY)/synth/stages $@
+
+search_equiv_netlist_search := $(SEARCH_LANE_BUILD)/6_final.v
+search_equiv_netlist_eco_search := $(SEARCH_LANE_ECO_BUILD)/6_final.v
+search_equiv_netlist_released := $(LANE_BUILD)/6_final.v
+
+define search_equiv_input
+$(SEARCH_EQUIV_BUILD)/in/$(1).v: $(search_equiv_netlist_$(1)) $(TOOLS_DIR)/equiv.py
+	@mkdir -p $$(@D)
+	python3 $(TOOLS_DIR)/equiv.py netlist $$< $$@ --top ymir_lane --remove-port scan_out
+endef
+$(foreach name,$(SEARCH_EQUIV_REVISIONS) released,$(eval $(call search_equiv_input,$(name))))
+
+# $(call search_equiv_job,NAME) writes the job of one netlist
+search_equiv_job = python3 $(TOOLS_DIR)/equiv.py job $(SEARCH_EQUIV_BUILD)/$(1).yaml --top ymir_lane \
+	--golden in/ref.v in/ref.v.boxes --revised in/$(1).v in/ref.v.boxes --lib $(EQUIV_LIBS) \
+	--clock clk --constant scan_en=0 --hints synth/stages --budget $(EQUIV_BUDGET) \
+	--threads $(EQUIV_THREADS) --report $(1).json --log $(1).log
+search_equiv_run = (cd "$$(realpath $(SEARCH_EQUIV_BUILD))" && $(EQUIV_EXE) --config $(1).yaml > $(1).out 2>&1)
+
+$(SEARCH_EQUIV_BUILD)/%.passed: $(SEARCH_EQUIV_BUILD)/in/ref.v $(SEARCH_EQUIV_BUILD)/in/%.v \
+		$(SEARCH_EQUIV_BUILD)/synth/stages $(TOOLS_DIR)/equiv.py
+	@rm -f $@
+	$(call search_equiv_job,$*)
+	$(equiv_version)
+	$(call search_equiv_run,$*) || { tail -20 $(SEARCH_EQUIV_BUILD)/$*.out; exit 1; }
+	@grep -m1 'Verdict:' $(SEARCH_EQUIV_BUILD)/$*.out | sed 's/.*\] //'
+	@touch $@
+
+# The 1.0 netlist must be refuted (exit 1).
+$(SEARCH_EQUIV_BUILD)/released.refuted: $(SEARCH_EQUIV_BUILD)/in/ref.v $(SEARCH_EQUIV_BUILD)/in/released.v \
+		$(SEARCH_EQUIV_BUILD)/synth/stages $(TOOLS_DIR)/equiv.py
+	@rm -f $@
+	$(call search_equiv_job,released)
+	$(call search_equiv_run,released); status=$$?; grep -m1 'Verdict:' $(SEARCH_EQUIV_BUILD)/released.out | sed 's/.*\] //'; \
+		if [ $$status -ne 1 ]; then echo "the equivalence check did not refute the 1.0 netlist (exit $$status)"; exit 1; fi
+	@touch $@
