@@ -101,7 +101,7 @@ proc add_cell {master_name name inputs anchor} {
     utl::error FLW 984 "no master $master_name"
   }
   set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   foreach {pin net} $inputs {
     [$inst findITerm $pin] connect $net
   }
