@@ -244,6 +244,8 @@ handoff_build_base_ymir_ec = $(TOP_BUILD)
 handoff_build_eco_ymir_lane = $(LANE_ECO_BUILD)
 handoff_build_eco_ymir_ec = $(TOP_ECO_BUILD)
 handoff_build = $(handoff_build_$(1)_$(2))
+# the base lane's views from sign-off's extraction; the ECO lane's abstract is written from it
+handoff_views = $(if $(filter base_ymir_lane,$(1)_$(2)),views,abstract)
 handoff_lane = $(if $(filter ymir_ec,$(2)),$(abspath $(HANDOFF)/$(1)/ymir_lane))
 handoff_view = $(patsubst SS,slow,$(patsubst FF,fast,$(patsubst TT,typical,$(1))))
 # the file that a chip team reads for one revision, level, mode and corner
@@ -271,8 +273,8 @@ handoff_reference = log=$(HANDOFF_WORK)/$(1)/$(2)/$(3).$(subst $(comma),_,$(4));
 define handoff_level
 	rm -rf $(HANDOFF)/$(1)/$(2) $(HANDOFF_WORK)/$(1)/$(2)
 	mkdir -p $(HANDOFF)/$(1)/$(2) $(HANDOFF_WORK)/$(1)/$(2)
-	cp $(addprefix $(call handoff_build,$(1),$(2))/,6_final.gds 6_final.v abstract/$(2).lef \
-		$(foreach corner,slow fast typical,abstract/$(2)_$(corner).lib)) $(HANDOFF)/$(1)/$(2)/
+	cp $(addprefix $(call handoff_build,$(1),$(2))/,6_final.gds 6_final.v $(call handoff_views,$(1),$(2))/$(2).lef \
+		$(foreach corner,slow fast typical,$(call handoff_views,$(1),$(2))/$(2)_$(corner).lib)) $(HANDOFF)/$(1)/$(2)/
 	$(call handoff_parasitics_$(1),$(2))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach set,$(HANDOFF_REFERENCES),$(call handoff_reference,$(1),$(2),$(mode),$(set));))
 	python3 scripts/handoff_sdc.py $(2) $(HANDOFF)/$(1)/$(2) $(if $(filter eco,$(1)),--eco) \

@@ -13,6 +13,7 @@ LANE_SLVT_LIMIT ?= 35
 LANE_NETLIST := $(LANE_BUILD)/synth/ymir_lane.v
 LANE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 LANE_ABSTRACT := $(LANE_BUILD)/abstract
+LANE_VIEWS := $(LANE_BUILD)/views
 
 LANE_FLOORPLAN_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan
 LANE_PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_place
@@ -29,7 +30,7 @@ lane-cts: lane-place $(LANE_BUILD)/4_cts.def $(LANE_BUILD)/reports/cts_timing.tx
 lane-grt: lane-cts $(LANE_BUILD)/5_1_grt.def $(LANE_BUILD)/reports/grt_timing.txt
 lane-route: lane-grt $(LANE_BUILD)/6_final.def $(LANE_BUILD)/reports/final_timing.txt
 lane-gds: $(LANE_BUILD)/6_final.gds
-lane-abstract: $(LANE_ABSTRACT)/ymir_lane.lef
+lane-abstract: $(LANE_ABSTRACT)/ymir_lane.lef $(LANE_VIEWS)/ymir_lane.lef
 lane-image: $(LANE_BUILD)/lane.png
 FORCE:
 
@@ -167,6 +168,45 @@ $(LANE_ABSTRACT)/ymir_lane.lef: $(LANE_BUILD)/abstract.stamp
 		LAYOUT_LIB=$(LANE_ABSTRACT)/ymir_lane_$(corner).lib $(if $(filter slow,$(corner)),LAYOUT_LEF=$@.new) \
 		$(pnr_script) $(LANE_SCRIPTS)/lane_abstract.tcl > $(LANE_BUILD)/logs/abstract_$(corner).log &&) true
 	mv $@.new $@
+
+# The views that sign-off and the chip read are timed on OpenROAD's extraction of the routed
+# DEF, as sign-off extracts it. The router's own extraction put the lane's port slacks up to
+# 12.8 ps at SS from sign-off's. The top of release 1.0 was laid out over the abstract above
+# and stays as released.
+LANE_VIEW_SCRIPTS = $(LANE_SCRIPTS)/lane_abstract.tcl $(LANE_SCRIPTS)/lane_libs.tcl $(LANE_SCRIPTS)/lane_rc.tcl
+LANE_EXTRACT_INPUTS = $(LANE_LEFS) $(ECO_TECH_LEF) $(ECO_SCRIPTS)/eco_extract.tcl $(LANE_PLATFORM)/setRC.tcl \
+	$(LANE_PLATFORM)/rcx_patterns.rules
+
+# $(call lane_views,BUILD,SDC,CONSTRAINTS) gives one revision its extraction and views
+define lane_views
+$(1)/extract.stamp: $(1)/6_final.def FORCE
+	$$(call lane_stamp,$(1)/6_final.def $$(LANE_EXTRACT_INPUTS),,openroad -version)
+
+# The SPEF holds the date of its writing, so a new extraction that differs only there
+# leaves the old file, and the views are not written again.
+$(1)/extracted.spef: $(1)/extract.stamp
+	@mkdir -p $(1)/logs
+	$$(call eco_extract,$(1)/6_final.def,$$@.new,$$(LANE_LEFS),$(1)/logs/extract.log)
+	if [ -f $$@ ] && cmp -s <(grep -v '^\*DATE' $$@.new) <(grep -v '^\*DATE' $$@); then rm $$@.new; touch $$@; \
+		else mv $$@.new $$@; fi
+
+$(1)/views.stamp: $(1)/extracted.spef FORCE
+	$$(call lane_stamp,$(1)/6_final.odb $(1)/extracted.spef $(3) $$(LANE_PORTS_SDC) $$(LANE_VIEW_SCRIPTS),\
+		$$(LANE_CORNERS),$$(pnr_version))
+
+$(1)/views/ymir_lane.lef: $(1)/views.stamp
+	rm -rf $(1)/views
+	mkdir -p $(1)/views
+	sed '/set_driving_cell/d' $$(LANE_PORTS_SDC) > $(1)/views/ymir_lane.ports.sdc
+	$$(foreach corner,$$(LANE_CORNERS),PLATFORM_DIR=$$(LANE_PLATFORM) LAYOUT_CORNER=$$(corner) \
+		LAYOUT_ODB=$(1)/6_final.odb LAYOUT_SPEF=$(1)/extracted.spef \
+		LAYOUT_SDC=$(2) LANE_CONSTRAINTS=$$(abspath $(1)/views) \
+		LAYOUT_LIB=$(1)/views/ymir_lane_$$(corner).lib $$(if $$(filter slow,$$(corner)),LAYOUT_LEF=$$@.new) \
+		$$(pnr_script) $$(LANE_SCRIPTS)/lane_abstract.tcl > $(1)/logs/views_$$(corner).log &&) true
+	mv $$@.new $$@
+endef
+
+$(eval $(call lane_views,$(LANE_BUILD),$(LANE_FLOW_SDC),$(LANE_FLOW_SDC)))
 
 # timing of a stage in both modes, at one corner or more
 LANE_MODES := func shift

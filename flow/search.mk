@@ -134,13 +134,15 @@ define search_timing
 	@cat $@
 endef
 
-# $(call search_top,START,RESULTS,LANE,CONSTRAINTS) gives a top its 1.1 views: its own layout
-# as released, the revised lane's views and a GDS with the revised lane merged in
+# $(call search_top,START,RESULTS,LANE,CONSTRAINTS,SPEF) gives a top its 1.1 views: its own
+# layout as released with OpenROAD's extraction of it, the revised lane's views and a GDS with
+# the revised lane merged in
 define search_top
-$(2)/6_final.def: $(1)/6_final.def $(3)/abstract/ymir_lane.lef
+$(2)/6_final.def: $(1)/6_final.def $(5) $(3)/abstract/ymir_lane.lef
 	cmp $(TOP_LANE_LEF) $(3)/abstract/ymir_lane.lef || { echo "the revised lane's LEF differs from the one in the top"; exit 1; }
 	rm -rf $(2) && mkdir -p $(2)/logs $(2)/reports $(2)/objects
-	cp $(addprefix $(1)/6_final.,odb def v spef) $(2)/
+	cp $(addprefix $(1)/6_final.,odb def v) $(2)/
+	cp $(5) $(2)/6_final.spef
 
 $(2)/6_final.gds: $(2)/6_final.def $(3)/6_final.gds
 	rm -f $$@ $(2)/6_1_merged.gds
@@ -169,5 +171,7 @@ $(2)/reports/eco_timing.txt: $(2)/6_final.def $(3)/abstract/ymir_lane.lef $(call
 		ECO_LANE_VIEWS=$(abspath $(3))/abstract)
 endef
 
-$(eval $(call search_top,$(TOP_BUILD),$(SEARCH_TOP_BUILD),$(SEARCH_LANE_BUILD),$(abspath $(SEARCH_ROOT)/constraints)))
-$(eval $(call search_top,$(TOP_ECO_BUILD),$(SEARCH_TOP_ECO_BUILD),$(SEARCH_LANE_ECO_BUILD),$(abspath $(ECO_CONSTRAINTS))))
+$(eval $(call search_top,$(TOP_BUILD),$(SEARCH_TOP_BUILD),$(SEARCH_LANE_BUILD),$(abspath $(SEARCH_ROOT)/constraints),\
+	$(TOP_BUILD)/extracted.spef))
+$(eval $(call search_top,$(TOP_ECO_BUILD),$(SEARCH_TOP_ECO_BUILD),$(SEARCH_LANE_ECO_BUILD),$(abspath $(ECO_CONSTRAINTS)),\
+	$(TOP_ECO_BUILD)/6_final.spef))

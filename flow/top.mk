@@ -119,6 +119,11 @@ $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/5_1_grt.def $(TOP_SETTINGS)
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call top_defs,$(TOP_ROUTE_STAGES))
 
+# OpenROAD's extraction of the routed top with the lanes as their LEF, as sign-off extracts it
+$(TOP_BUILD)/extracted.spef: $(TOP_BUILD)/6_final.def $(TOP_LANE_LEF) $(TOP_FLOW_DIR)/scripts/eco_extract.tcl
+	$(call eco_extract,$<,$@.new,$(LANE_LEFS) $(TOP_LANE_LEF),$(TOP_BUILD)/logs/extract.log)
+	mv $@.new $@
+
 # stream out, with the lane's own layout merged in; the memories have none
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_LANE_GDS)
 	rm -f $@
@@ -158,19 +163,20 @@ top-clean:
 	rm -rf $(TOP_BUILD)
 
 # Views of the routed top for the chip: its LEF and one Liberty a corner, each corner in a
-# session of its own, from the functional constraints without the ports' driving cell.
+# session of its own, from the functional constraints without the ports' driving cell, on
+# OpenROAD's extraction and the lanes' sign-off views.
 TOP_ABSTRACT := $(TOP_BUILD)/abstract
 TOP_CORNERS := slow fast typical
 
-$(TOP_ABSTRACT)/ymir_ec.lef: $(TOP_BUILD)/6_final.def $(TOP_FLOW_DIR)/scripts/top_abstract.tcl \
+$(TOP_ABSTRACT)/ymir_ec.lef: $(TOP_BUILD)/extracted.spef $(TOP_FLOW_DIR)/scripts/top_abstract.tcl \
 		$(TOP_ROOT)/constraints/ymir_ec.func.sdc $(TOP_ROOT)/constraints/ymir_ec.ports.sdc
 	rm -rf $(TOP_ABSTRACT)
 	mkdir -p $(TOP_ABSTRACT)
 	cp $(TOP_ROOT)/constraints/ymir_ec.func.sdc $(TOP_ABSTRACT)/
 	sed '/set_driving_cell/d' $(TOP_ROOT)/constraints/ymir_ec.ports.sdc > $(TOP_ABSTRACT)/ymir_ec.ports.sdc
 	$(foreach corner,$(TOP_CORNERS),PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_CORNER=$(corner) \
-		TOP_LANE_LIBS=$(abspath $(TOP_LANE_LIBS)) LAYOUT_ODB=$(TOP_BUILD)/6_final.odb \
-		LAYOUT_SPEF=$(TOP_BUILD)/6_final.spef LAYOUT_SDC=$(abspath $(TOP_ABSTRACT))/ymir_ec.func.sdc \
+		TOP_LANE_LIBS=$(abspath $(LANE_VIEWS)) LAYOUT_ODB=$(TOP_BUILD)/6_final.odb \
+		LAYOUT_SPEF=$(TOP_BUILD)/extracted.spef LAYOUT_SDC=$(abspath $(TOP_ABSTRACT))/ymir_ec.func.sdc \
 		LAYOUT_LIB=$(TOP_ABSTRACT)/ymir_ec_$(corner).lib $(if $(filter slow,$(corner)),LAYOUT_LEF=$@.new) \
 		$(pnr_script) $(TOP_FLOW_DIR)/scripts/top_abstract.tcl > $(TOP_BUILD)/logs/abstract_$(corner).log &&) true
 	mv $@.new $@

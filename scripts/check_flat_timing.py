@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-PROCESS = {"slow": "SS", "fast": "FF"}
+PROCESS = {"slow": "SS", "fast": "FF", "typical": "TT"}
 NUMBER = r"-?\d+(?:\.\d+)?"
 
 LINES = {

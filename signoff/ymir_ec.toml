@@ -120,9 +120,9 @@ model = ["rtl/sim/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "ymir_lane"
-lef = "build/ymir_lane/abstract/ymir_lane.lef"
+lef = "build/ymir_lane/views/ymir_lane.lef"
 gds = "build/ymir_lane/6_final.gds"
-lib = { slow = "build/ymir_lane/abstract/ymir_lane_slow.lib", fast = "build/ymir_lane/abstract/ymir_lane_fast.lib", typical = "build/ymir_lane/abstract/ymir_lane_typical.lib" }
+lib = { slow = "build/ymir_lane/views/ymir_lane_slow.lib", fast = "build/ymir_lane/views/ymir_lane_fast.lib", typical = "build/ymir_lane/views/ymir_lane_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

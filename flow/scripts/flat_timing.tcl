@@ -95,6 +95,65 @@ foreach line [split $text \n] {
 }
 puts "unannotated [llength $unannotated] [lrange $unannotated 0 9]"
 
+# worst slack at every lane pin, and the clock's arrival at the lanes
+# Flat, a pin is timed at the leaf pins on the far side of its net: the loads inside the lane
+# for an input, the loads in the top for an output. Over the views the pin is itself a leaf.
+proc edge_leaves {lane pin} {
+  if {![get_property $pin is_hierarchical]} {
+    return $pin
+  }
+  set port [lindex [split [get_full_name $pin] /] end]
+  if {[get_property $pin direction] eq "input"} {
+    set net [get_nets -quiet $lane/$port]
+    if {$net eq ""} {
+      error "no net inside $lane for $port"
+    }
+  } else {
+    set net [get_nets -of_objects $pin]
+  }
+  if {[llength [get_ports -quiet -of_objects $net]]} {
+    error "[get_full_name $pin] shares its net with a port of the top"
+  }
+  set leaves {}
+  foreach leaf [get_pins -of_objects $net] {
+    if {[get_property $leaf is_hierarchical]} {
+      if {$leaf ne $pin} {
+        error "[get_full_name $pin] shares its net with [get_full_name $leaf]"
+      }
+    } elseif {[get_property $leaf direction] eq "input"} {
+      lappend leaves $leaf
+    }
+  }
+  return $leaves
+}
+
+proc worst_of {values} {
+  set worst "none"
+  foreach value $values {
+    if {![string is double -strict $value] || abs($value) > 1e20} continue
+    if {$worst eq "none" || $value < $worst} {
+      set worst $value
+    }
+  }
+  return [expr {$worst eq "none" ? $worst : [format %.3f $worst]}]
+}
+
+foreach lane $::lane_names {
+  foreach pin [get_pins -of_objects [get_cells $lane]] {
+    set name [get_full_name $pin]
+    set leaves [edge_leaves $lane $pin]
+    if {[llength [get_property $pin clocks]]} {
+      set late [tcl::mathfunc::max {*}[lmap leaf $leaves { get_property $leaf arrival_max_rise }]]
+      set early [tcl::mathfunc::min {*}[lmap leaf $leaves { get_property $leaf arrival_min_rise }]]
+      puts [format "arrival %s %.3f %.3f" $name $late $early]
+      continue
+    }
+    set direction [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
+    puts "pin $name $direction [worst_of [lmap leaf $leaves { get_property $leaf slack_max }]]\
+      [worst_of [lmap leaf $leaves { get_property $leaf slack_min }]]"
+  }
+}
+
 # worst paths across a lane's edge and inside each lane
 proc print_paths {check kind paths {count 5}} {
   set ranked [lsort -real -index 0 [lmap path $paths { list [get_property $path slack] $path }]]
