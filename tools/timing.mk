@@ -1,24 +1,29 @@
 # the levels and constraints that are timed flat; the ECO's revisions set their own
 FLAT_TOP_DIR ?= $(TOP_BUILD)
 FLAT_LANE_DIR ?= $(LANE_BUILD)
-FLAT_LANE_ABSTRACT ?= $(LANE_ABSTRACT)
+FLAT_LANE_ABSTRACT ?= $(LANE_VIEWS)
 FLAT_SDC_DIR ?= $(TOP_ROOT)/constraints
 FLAT_LANE_REPORT ?= $(FLAT_LANE_DIR)/reports/final_timing_func_fast.txt
 
+# Both levels are read with OpenROAD's extraction, which sign-off reads. The ECO's top was
+# extracted so in its repair.
+FLAT_TOP_SPEF ?= $(FLAT_TOP_DIR)/extracted.spef
+FLAT_LANE_SPEF ?= $(FLAT_LANE_DIR)/extracted.spef
+
 FLAT_BUILD ?= $(TOP_ROOT)/build/flat_timing
 FLAT_MODES := func shift
-FLAT_CORNERS := slow fast
+FLAT_CORNERS := slow fast typical
 FLAT_LANES := 8
 FLAT_SCRIPT := $(TOP_FLOW_DIR)/scripts/flat_timing.tcl
 FLAT_CHECK := $(TOP_ROOT)/scripts/check_flat_timing.py
 FLAT_INPUTS := $(FLAT_SCRIPT) $(TOP_FLOW_DIR)/scripts/top_libs.tcl $(TOP_ROOT)/constraints/ymir_ec.ports.sdc \
-	$(FLAT_TOP_DIR)/6_final.v $(FLAT_TOP_DIR)/6_final.spef
+	$(FLAT_TOP_DIR)/6_final.v $(FLAT_TOP_SPEF)
 
 # one session for each mode and corner
 # $(call flat_session,MODE,CORNER,LANE INPUTS,REPORT)
 flat_session = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_CORNER=$(2) \
 	LAYOUT_SDC=$(abspath $(FLAT_SDC_DIR)/ymir_ec.$(1).sdc) \
-	FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_DIR)/6_final.v) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_DIR)/6_final.spef) $(3) \
+	FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_DIR)/6_final.v) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) $(3) \
 	$(pnr_script) $(FLAT_SCRIPT) > $(4).new 2>&1 \
 	|| { tail -20 $(4).new; echo "timing session failed, log in $(4).new"; exit 1; }; mv $(4).new $(4)
 
@@ -27,9 +32,9 @@ flat_lanes = FLAT_LANE_NETLIST=$(abspath $(FLAT_LANE_DIR)/6_final.v) FLAT_LANE_S
 # both levels flat, and the top over the lanes' abstracts as sign-off times it
 define flat_timing
 $(FLAT_BUILD)/flat_$(1)_$(2).txt: $(FLAT_INPUTS) $(FLAT_SDC_DIR)/ymir_ec.$(1).sdc \
-		$(FLAT_LANE_DIR)/6_final.v $(FLAT_LANE_DIR)/6_final.spef
+		$(FLAT_LANE_DIR)/6_final.v $(FLAT_LANE_SPEF)
 	@mkdir -p $$(@D)
-	$$(call flat_session,$(1),$(2),$$(call flat_lanes,$(FLAT_LANE_DIR)/6_final.spef),$$@)
+	$$(call flat_session,$(1),$(2),$$(call flat_lanes,$(FLAT_LANE_SPEF)),$$@)
 
 $(FLAT_BUILD)/own_$(1)_$(2).txt: $(FLAT_INPUTS) $(FLAT_SDC_DIR)/ymir_ec.$(1).sdc \
 		$(FLAT_LANE_ABSTRACT)/ymir_lane_$(2).lib
@@ -58,9 +63,9 @@ FLAT_FAULT_SCALE := 100
 
 flat-timing-fault: $(FLAT_BUILD)/flat_func_slow.txt $(FLAT_BUILD)/own_func_slow.txt $(FLAT_CHECK)
 	rm -rf $(FLAT_FAULT) && mkdir -p $(FLAT_FAULT)
-	python3 $(FLAT_CHECK) plant $(FLAT_LANE_DIR)/6_final.spef $(FLAT_FAULT)/ymir_lane.spef \
+	python3 $(FLAT_CHECK) plant $(FLAT_LANE_SPEF) $(FLAT_FAULT)/ymir_lane.spef \
 		--report $(FLAT_BUILD)/flat_func_slow.txt --scale $(FLAT_FAULT_SCALE)
-	! cmp -s $(FLAT_LANE_DIR)/6_final.spef $(FLAT_FAULT)/ymir_lane.spef || { echo "fault not planted"; exit 1; }
+	! cmp -s $(FLAT_LANE_SPEF) $(FLAT_FAULT)/ymir_lane.spef || { echo "fault not planted"; exit 1; }
 	$(call flat_session,func,slow,$(call flat_lanes,$(FLAT_FAULT)/ymir_lane.spef),$(FLAT_FAULT)/flat_func_slow.txt)
 	! python3 $(FLAT_CHECK) check --flat $(FLAT_FAULT) --own $(FLAT_BUILD) --modes func --corners slow \
 		--lanes $(FLAT_LANES) --lane-report $(FLAT_LANE_REPORT) > $(FLAT_FAULT)/summary.txt 2>&1 \
@@ -77,11 +82,14 @@ CLOCK_SLEW_LIMIT := 80
 CLOCK_SCRIPTS := $(CLOCK_SCRIPT) $(foreach level,lane top,$(foreach part,libs rc,$(TOP_FLOW_DIR)/scripts/$(level)_$(part).tcl))
 CLOCK_LANE_DIR ?= $(LANE_BUILD)
 CLOCK_TOP_DIR ?= $(TOP_BUILD)
-CLOCK_LANE_ABSTRACT ?= $(LANE_ABSTRACT)
+CLOCK_LANE_ABSTRACT ?= $(LANE_VIEWS)
 CLOCK_LANE_SDC ?= $(LANE_SDC)
 CLOCK_TOP_SDC ?= $(TOP_SDC)
-CLOCK_LANE_INPUTS := $(CLOCK_LANE_DIR)/6_final.odb $(CLOCK_LANE_DIR)/6_final.spef $(CLOCK_LANE_SDC) $(LANE_PORTS_SDC)
-CLOCK_TOP_INPUTS := $(CLOCK_TOP_DIR)/6_final.odb $(CLOCK_TOP_DIR)/6_final.spef $(CLOCK_TOP_SDC) \
+# the extraction that sign-off reads; the ECO's revisions were extracted so in their repair
+CLOCK_LANE_SPEF ?= $(CLOCK_LANE_DIR)/extracted.spef
+CLOCK_TOP_SPEF ?= $(CLOCK_TOP_DIR)/extracted.spef
+CLOCK_LANE_INPUTS := $(CLOCK_LANE_DIR)/6_final.odb $(CLOCK_LANE_SPEF) $(CLOCK_LANE_SDC) $(LANE_PORTS_SDC)
+CLOCK_TOP_INPUTS := $(CLOCK_TOP_DIR)/6_final.odb $(CLOCK_TOP_SPEF) $(CLOCK_TOP_SDC) \
 	$(TOP_ROOT)/constraints/ymir_ec.ports.sdc $(CLOCK_LANE_ABSTRACT)/ymir_lane_slow.lib
 
 # $(call clock_session,LEVEL,FOLDER OF 6_final.odb,SDC,SPEF,REPORT)
@@ -92,11 +100,11 @@ clock_session = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_LEVEL=$(1) LAYO
 
 $(CLOCK_BUILD)/lane.txt: $(CLOCK_LANE_INPUTS) $(CLOCK_SCRIPTS)
 	@mkdir -p $(@D)
-	$(call clock_session,lane,$(CLOCK_LANE_DIR),$(CLOCK_LANE_SDC),$(CLOCK_LANE_DIR)/6_final.spef,$@)
+	$(call clock_session,lane,$(CLOCK_LANE_DIR),$(CLOCK_LANE_SDC),$(CLOCK_LANE_SPEF),$@)
 
 $(CLOCK_BUILD)/top.txt: $(CLOCK_TOP_INPUTS) $(CLOCK_SCRIPTS)
 	@mkdir -p $(@D)
-	$(call clock_session,top,$(CLOCK_TOP_DIR),$(CLOCK_TOP_SDC),$(CLOCK_TOP_DIR)/6_final.spef,$@)
+	$(call clock_session,top,$(CLOCK_TOP_DIR),$(CLOCK_TOP_SDC),$(CLOCK_TOP_SPEF),$@)
 
 $(CLOCK_BUILD)/lane.txt $(CLOCK_BUILD)/top.txt clock-slew-fault: PNR_THREADS := 4
 
@@ -113,11 +121,11 @@ clock-slew: $(CLOCK_BUILD)/lane.txt $(CLOCK_BUILD)/top.txt $(CLOCK_CHECK)
 CLOCK_FAULT := $(CLOCK_BUILD)/fault
 CLOCK_FAULT_SCALE := 100
 
-# $(call clock_plant,LEVEL,FOLDER OF 6_final.spef)
-clock_plant = python3 $(CLOCK_CHECK) plant $(CLOCK_BUILD)/$(1).txt $(2)/6_final.spef $(CLOCK_FAULT)/$(1).spef \
+# $(call clock_plant,LEVEL,SPEF)
+clock_plant = python3 $(CLOCK_CHECK) plant $(CLOCK_BUILD)/$(1).txt $(2) $(CLOCK_FAULT)/$(1).spef \
 	--scale $(CLOCK_FAULT_SCALE) > $(CLOCK_FAULT)/$(1).planted || { cat $(CLOCK_FAULT)/$(1).planted; exit 1; }; \
 	cat $(CLOCK_FAULT)/$(1).planted; \
-	! cmp -s $(2)/6_final.spef $(CLOCK_FAULT)/$(1).spef || { echo "fault not planted in the $(1)"; exit 1; }
+	! cmp -s $(2) $(CLOCK_FAULT)/$(1).spef || { echo "fault not planted in the $(1)"; exit 1; }
 
 # $(call clock_failed_on,LEVEL) finds the planted net among the failures
 clock_failed_on = net=$$(sed -n 's/^planted: net \([^,]*\),.*/\1/p' $(CLOCK_FAULT)/$(1).planted); \
@@ -126,8 +134,8 @@ clock_failed_on = net=$$(sed -n 's/^planted: net \([^,]*\),.*/\1/p' $(CLOCK_FAUL
 
 clock-slew-fault: $(CLOCK_BUILD)/lane.txt $(CLOCK_BUILD)/top.txt $(CLOCK_CHECK) $(CLOCK_SCRIPTS)
 	rm -rf $(CLOCK_FAULT) && mkdir -p $(CLOCK_FAULT)
-	$(call clock_plant,lane,$(CLOCK_LANE_DIR))
-	$(call clock_plant,top,$(CLOCK_TOP_DIR))
+	$(call clock_plant,lane,$(CLOCK_LANE_SPEF))
+	$(call clock_plant,top,$(CLOCK_TOP_SPEF))
 	$(call clock_session,lane,$(CLOCK_LANE_DIR),$(CLOCK_LANE_SDC),$(CLOCK_FAULT)/lane.spef,$(CLOCK_FAULT)/lane.txt)
 	$(call clock_session,top,$(CLOCK_TOP_DIR),$(CLOCK_TOP_SDC),$(CLOCK_FAULT)/top.spef,$(CLOCK_FAULT)/top.txt)
 	! python3 $(CLOCK_CHECK) check --lane $(CLOCK_FAULT)/lane.txt --top $(CLOCK_FAULT)/top.txt \
@@ -142,14 +150,58 @@ clock-slew-fault: $(CLOCK_BUILD)/lane.txt $(CLOCK_BUILD)/top.txt $(CLOCK_CHECK) 
 clock-slew-eco:
 	$(MAKE) --no-print-directory clock-slew CLOCK_BUILD=$(TOP_ROOT)/build/targets/clock_slew_eco \
 		CLOCK_LANE_DIR=$(LANE_ECO_BUILD) CLOCK_TOP_DIR=$(TOP_ECO_BUILD) CLOCK_LANE_ABSTRACT=$(LANE_ECO_ABSTRACT) \
+		CLOCK_LANE_SPEF=$(LANE_ECO_BUILD)/6_final.spef CLOCK_TOP_SPEF=$(TOP_ECO_BUILD)/6_final.spef \
 		CLOCK_LANE_SDC=$(ECO_CONSTRAINTS)/ymir_lane.func.sdc CLOCK_TOP_SDC=$(ECO_CONSTRAINTS)/ymir_ec.func.sdc
 
 # the same flat run on the ECO's revisions, with their own constraints
 .PHONY: flat-timing-eco
 flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(TOP_ROOT)/build/flat_timing_eco \
-		FLAT_TOP_DIR=$(TOP_ECO_BUILD) FLAT_LANE_DIR=$(LANE_ECO_BUILD) FLAT_LANE_ABSTRACT=$(LANE_ECO_ABSTRACT) \
+		FLAT_TOP_DIR=$(TOP_ECO_BUILD) FLAT_TOP_SPEF=$(TOP_ECO_BUILD)/6_final.spef FLAT_LANE_DIR=$(LANE_ECO_BUILD) \
+		FLAT_LANE_SPEF=$(LANE_ECO_BUILD)/6_final.spef \
+		FLAT_LANE_ABSTRACT=$(LANE_ECO_ABSTRACT) \
 		FLAT_SDC_DIR=$(TOP_ROOT)/constraints/eco FLAT_LANE_REPORT=$(LANE_ECO_BUILD)/reports/eco_timing_func_fast.txt
+
+# Every lane pin's worst slack over the views against the flat run, by pin group, in both
+# modes and at every corner of both revisions, written to the record.
+PINS_SCRIPT := $(TOP_ROOT)/scripts/lane_pin_views.py
+PINS_RECORD ?= $(TOP_ROOT)/runs/lane_pin_views.rst
+PINS_LIMIT_PS := 2
+PINS_RUNS := base=$(TOP_ROOT)/build/flat_timing eco=$(TOP_ROOT)/build/flat_timing_eco
+pins_check = python3 $(PINS_SCRIPT) check --lanes $(FLAT_LANES) --limit-ps $(PINS_LIMIT_PS)
+
+.PHONY: lane-pin-views lane-pin-views-fault
+lane-pin-views: flat-timing flat-timing-eco $(PINS_SCRIPT)
+	$(pins_check) $(addprefix --run ,$(PINS_RUNS)) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+		--out $(PINS_RECORD) > $(FLAT_BUILD)/pin_views.txt; \
+		status=$$?; cat $(FLAT_BUILD)/pin_views.txt; exit $$status
+
+# The comparison must fail on a copy of the base lane's slow view whose arcs to the out_ pins
+# are 3 ps late, and on a report with a pin line that it cannot read.
+PINS_FAULT := $(FLAT_BUILD)/pins_fault
+PINS_FAULT_PS := 3
+
+# $(call pins_fault_check,FOLDER,LOG) compares one planted run, which must fail
+pins_fault_check = ! $(pins_check) --run base=$(1) --modes func --corners slow --out $(1)/lane_pin_views.rst > $(2) 2>&1
+
+lane-pin-views-fault: $(FLAT_BUILD)/flat_func_slow.txt $(FLAT_BUILD)/own_func_slow.txt $(PINS_SCRIPT)
+	rm -rf $(PINS_FAULT) && mkdir -p $(PINS_FAULT)/views $(PINS_FAULT)/late $(PINS_FAULT)/unparsed
+	python3 $(PINS_SCRIPT) plant $(FLAT_LANE_ABSTRACT)/ymir_lane_slow.lib $(PINS_FAULT)/views/ymir_lane_slow.lib \
+		--pins out_ --ps $(PINS_FAULT_PS)
+	! cmp -s $(FLAT_LANE_ABSTRACT)/ymir_lane_slow.lib $(PINS_FAULT)/views/ymir_lane_slow.lib || { echo "fault not planted"; exit 1; }
+	cp $(FLAT_BUILD)/flat_func_slow.txt $(PINS_FAULT)/late/
+	$(call flat_session,func,slow,TOP_LANE_LIBS=$(abspath $(PINS_FAULT)/views),$(PINS_FAULT)/late/own_func_slow.txt)
+	$(call pins_fault_check,$(PINS_FAULT)/late,$(PINS_FAULT)/late.txt) \
+		|| { cat $(PINS_FAULT)/late.txt; echo "the comparison passed a view $(PINS_FAULT_PS) ps late at out_"; exit 1; }
+	grep '^FAIL  base func SS out_ setup' $(PINS_FAULT)/late.txt \
+		|| { cat $(PINS_FAULT)/late.txt; echo "the comparison failed, but not on out_"; exit 1; }
+	cp $(FLAT_BUILD)/flat_func_slow.txt $(PINS_FAULT)/unparsed/
+	sed '0,/^pin /s//pin unreadable /' $(FLAT_BUILD)/own_func_slow.txt > $(PINS_FAULT)/unparsed/own_func_slow.txt
+	$(call pins_fault_check,$(PINS_FAULT)/unparsed,$(PINS_FAULT)/unparsed.txt) \
+		|| { cat $(PINS_FAULT)/unparsed.txt; echo "the comparison passed a line it could not read"; exit 1; }
+	grep 'unparsed line' $(PINS_FAULT)/unparsed.txt
+
+lane-pin-views-fault: PNR_THREADS := 4
 
 # Worst paths of both levels and revisions, read from sign-off's own reports, with the top's
 # error distribution timed in a session a corner on sign-off's parasitics. The tables are
@@ -158,7 +210,7 @@ PATHS_BUILD ?= $(TOP_ROOT)/build/targets/worst_paths
 PATHS_SIGNOFF ?= $(TOP_ROOT)/build/signoff
 PATHS_TOP_DIR ?= $(TOP_BUILD)
 PATHS_TOP_ECO_DIR ?= $(TOP_ECO_BUILD)
-PATHS_LANE_ABSTRACT ?= $(LANE_ABSTRACT)
+PATHS_LANE_ABSTRACT ?= $(LANE_VIEWS)
 PATHS_LANE_ECO_ABSTRACT ?= $(LANE_ECO_ABSTRACT)
 PATHS_RECORD ?= $(TOP_ROOT)/runs/worst_paths.rst
 PATHS_SCRIPT := $(TOP_FLOW_DIR)/scripts/error_paths.tcl
@@ -215,7 +267,7 @@ worst-paths-fault: $(PATHS_TABLES)
 HOLD_BUILD ?= $(TOP_ROOT)/build/targets/hold_cells
 HOLD_TOP_DIR ?= $(TOP_BUILD)
 HOLD_SIGNOFF ?= $(PATHS_SIGNOFF)/ymir_ec
-HOLD_LANE_ABSTRACT ?= $(LANE_ABSTRACT)
+HOLD_LANE_ABSTRACT ?= $(LANE_VIEWS)
 HOLD_SCRIPT := $(TOP_FLOW_DIR)/scripts/hold_cells.tcl
 HOLD_SUMMARY := $(TOP_ROOT)/scripts/hold_cells.py
 hold_sdc = $(if $(filter layout,$(1)),$(TOP_FLOW_SDC),$(TOP_ROOT)/constraints/ymir_ec.$(1).sdc)
