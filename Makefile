@@ -23,7 +23,8 @@ include tools/sim.mk
 
 .PHONY: all sim latency-fault cases allocation-runs allocation-runs-fault allocation-fault pin-order handoff \
 	handoff-base handoff-eco handoff-check handoff-check-fault vt-share vt-share-fault check-floorplan \
-	check-floorplan-fault early equiv formal formal-fault ci ci-lane ci-top signoff release signoff-lane signoff-top clean
+	check-floorplan-fault early equiv formal formal-fault ci ci-lane ci-top signoff release signoff-lane signoff-top clean \
+	vt-share-search check-floorplan-search handoff-search handoff-search-base handoff-search-eco handoff-check-search
 
 all: lane-place top-place
 
@@ -151,6 +152,13 @@ check-floorplan-fault: lane-place
 		|| { cat build/check_floorplan/fault.log; echo "the floorplan check passed an unmirrored macro"; exit 1; }
 	grep 'FAIL  macros mirrored' build/check_floorplan/fault.log
 
+# The 1.1 lanes are checked on their final layouts, against the floorplan of the 1.0 lane that
+# both start from.
+check-floorplan-search:
+	$(foreach lane,$(SEARCH_LANE_BUILD) $(SEARCH_LANE_ECO_BUILD),\
+		python3 scripts/check_floorplan.py lane $(lane)/6_final.def flow/lane/config.mk \
+			--floorplan $(LANE_BUILD)/2_1_floorplan.def &&) true
+
 # constraints before routing, at every level
 early: lane-place top-synth
 	signoff run signoff/ymir_lane.toml --early $(LANE_BUILD)/3_place.def --out build/signoff/ymir_lane.early
@@ -175,7 +183,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# every level from the RTL to GDS, the sign-off command at each level, then the project's own checks
+# the own checks of release 1.1
+SEARCH_CHECKS := check-floorplan-search xcheck-search search-equiv search-equiv-fault scan-shift-search \
+	flat-timing-search flat-timing-eco-search clock-slew-search clock-slew-eco-search vt-share-search eco-budget-search \
+	worst-paths-search
+
+# every level from the RTL to GDS, the sign-off command at each level, then the project's own checks,
+# first for release 1.0 and then for release 1.1
 signoff: signoff-lane signoff-top
 	$(MAKE) signoff-top-eco
 	$(MAKE) check-floorplan check-floorplan-fault xcheck xcheck-fault equiv equiv-fault \
@@ -185,6 +199,10 @@ signoff: signoff-lane signoff-top
 	$(MAKE) handoff
 	$(MAKE) -j2 handoff-check
 	$(MAKE) handoff-check-fault
+	$(MAKE) signoff-search
+	$(MAKE) $(SEARCH_CHECKS)
+	$(MAKE) handoff-search
+	$(MAKE) -j2 handoff-check-search
 
 # the same with the sign-off's release bars in every level's run
 release:
@@ -202,11 +220,20 @@ signoff-top: signoff-lane
 VT_BUILD ?= build/targets/vt_share
 VT_SCRIPT := scripts/vt_share.py
 VT_LIMIT := 35
+VT_LANE_NETLIST ?= $(LANE_BUILD)/6_final.v
+VT_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
 
-vt-share: $(VT_SCRIPT) $(LANE_BUILD)/6_final.v $(TOP_BUILD)/6_final.v
+vt-share: $(VT_SCRIPT) $(VT_LANE_NETLIST) $(VT_TOP_NETLIST)
 	@mkdir -p $(VT_BUILD)
-	python3 $(VT_SCRIPT) $(TOP_BUILD)/6_final.v --block ymir_lane=$(LANE_BUILD)/6_final.v --limit $(VT_LIMIT) \
+	python3 $(VT_SCRIPT) $(VT_TOP_NETLIST) --block ymir_lane=$(VT_LANE_NETLIST) --limit $(VT_LIMIT) \
 		> $(VT_BUILD)/summary.txt 2>&1; status=$$?; cat $(VT_BUILD)/summary.txt; exit $$status
+
+# the same count on both revisions of release 1.1
+vt-share-search:
+	$(MAKE) --no-print-directory vt-share VT_BUILD=build/targets/vt_share_search \
+		VT_LANE_NETLIST=$(SEARCH_LANE_BUILD)/6_final.v VT_TOP_NETLIST=$(SEARCH_TOP_BUILD)/6_final.v
+	$(MAKE) --no-print-directory vt-share VT_BUILD=build/targets/vt_share_eco_search \
+		VT_LANE_NETLIST=$(SEARCH_LANE_ECO_BUILD)/6_final.v VT_TOP_NETLIST=$(SEARCH_TOP_ECO_BUILD)/6_final.v
 
 # A copy of the lane's netlist with one cell too many renamed to SLVT must fail on the lane, with
 # exit 1 and not the exit 2 of a netlist that could not be read.
@@ -243,27 +270,40 @@ handoff_build_base_ymir_lane = $(LANE_BUILD)
 handoff_build_base_ymir_ec = $(TOP_BUILD)
 handoff_build_eco_ymir_lane = $(LANE_ECO_BUILD)
 handoff_build_eco_ymir_ec = $(TOP_ECO_BUILD)
+handoff_build_search_ymir_lane = $(SEARCH_LANE_BUILD)
+handoff_build_search_ymir_ec = $(SEARCH_TOP_BUILD)
+handoff_build_eco_search_ymir_lane = $(SEARCH_LANE_ECO_BUILD)
+handoff_build_eco_search_ymir_ec = $(SEARCH_TOP_ECO_BUILD)
 handoff_build = $(handoff_build_$(1)_$(2))
 # the base lane's views from sign-off's extraction; the ECO lane's abstract is written from it
 handoff_views = $(if $(filter base_ymir_lane,$(1)_$(2)),views,abstract)
+HANDOFF_REVISIONS := base eco
+HANDOFF_SEARCH_REVISIONS := search eco_search
+# the revisions under the ECO's constraints
+handoff_eco = $(filter eco eco_search,$(1))
 handoff_lane = $(if $(filter ymir_ec,$(2)),$(abspath $(HANDOFF)/$(1)/ymir_lane))
 handoff_view = $(patsubst SS,slow,$(patsubst FF,fast,$(patsubst TT,typical,$(1))))
 # the file that a chip team reads for one revision, level, mode and corner
-handoff_sdc = $(if $(filter eco,$(1)),eco/)$(2).$(3)$(if $(word 2,$(HANDOFF_REFERENCES)),.$(4)).sdc
+handoff_sdc = $(if $(call handoff_eco,$(1)),eco/)$(2).$(3)$(if $(word 2,$(HANDOFF_REFERENCES)),.$(4)).sdc
 
 # The router's own extraction of the base layouts put the lane's port slacks up to 13 ps at SS
 # from sign-off's, which reads OpenROAD's. The base is therefore extracted again as the ECO
-# extracts it.
-handoff_parasitics_base = $(call eco_extract,$(call handoff_build,base,$(1))/6_final.def,$(HANDOFF)/base/$(1)/6_final.spef,\
-	$(LANE_LEFS) $(if $(call handoff_lane,base,$(1)),$(call handoff_lane,base,$(1))/ymir_lane.lef),$(HANDOFF_WORK)/base/$(1)/extract.log)
-handoff_parasitics_eco = cp $(call handoff_build,eco,$(1))/6_final.spef $(HANDOFF)/eco/$(1)/
+# extracts it. The 1.1 layouts carry that extraction already.
+# $(call handoff_extract,REVISION,LEVEL) and $(call handoff_copy,REVISION,LEVEL)
+handoff_extract = $(call eco_extract,$(call handoff_build,$(1),$(2))/6_final.def,$(HANDOFF)/$(1)/$(2)/6_final.spef,\
+	$(LANE_LEFS) $(if $(call handoff_lane,$(1),$(2)),$(call handoff_lane,$(1),$(2))/ymir_lane.lef),$(HANDOFF_WORK)/$(1)/$(2)/extract.log)
+handoff_copy = cp $(call handoff_build,$(1),$(2))/6_final.spef $(HANDOFF)/$(1)/$(2)/
+handoff_parasitics_base = $(call handoff_extract,base,$(1))
+handoff_parasitics_eco = $(call handoff_copy,eco,$(1))
+handoff_parasitics_search = $(call handoff_copy,search,$(1))
+handoff_parasitics_eco_search = $(call handoff_copy,eco_search,$(1))
 
 # $(call handoff_reference,REVISION,LEVEL,MODE,CORNERS) records the helper's choice on the folder's netlist
 handoff_reference = log=$(HANDOFF_WORK)/$(1)/$(2)/$(3).$(subst $(comma),_,$(4)); \
 	PLATFORM_DIR=$(HANDOFF_PLATFORM) REFERENCE_CORNERS="$(subst $(comma), ,$(4))" LAYOUT_DESIGN=$(2) \
 	LAYOUT_LEFS="$(ECO_TECH_LEF) $(LANE_LEFS) $(if $(call handoff_lane,$(1),$(2)),$(call handoff_lane,$(1),$(2))/ymir_lane.lef)" \
 	LAYOUT_NETLIST=$(abspath $(HANDOFF)/$(1)/$(2))/6_final.v LAYOUT_SPEF=$(abspath $(HANDOFF)/$(1)/$(2))/6_final.spef \
-	LAYOUT_SDC=$(abspath constraints$(if $(filter eco,$(1)),/eco))/$(2).$(3).sdc REFERENCE_OUT=$$log.txt \
+	LAYOUT_SDC=$(abspath constraints$(if $(call handoff_eco,$(1)),/eco))/$(2).$(3).sdc REFERENCE_OUT=$$log.txt \
 	$(if $(filter shift,$(3)),LAYOUT_SDC_FIRST=$(abspath $(HANDOFF_SHIFT_EXTRA))) \
 	$(if $(call handoff_lane,$(1),$(2)),TOP_LANE_LIBS=$(call handoff_lane,$(1),$(2))) \
 	openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_reference.tcl > $$log.log 2>&1 \
@@ -277,7 +317,7 @@ define handoff_level
 		$(foreach corner,slow fast typical,$(call handoff_views,$(1),$(2))/$(2)_$(corner).lib)) $(HANDOFF)/$(1)/$(2)/
 	$(call handoff_parasitics_$(1),$(2))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach set,$(HANDOFF_REFERENCES),$(call handoff_reference,$(1),$(2),$(mode),$(set));))
-	python3 scripts/handoff_sdc.py $(2) $(HANDOFF)/$(1)/$(2) $(if $(filter eco,$(1)),--eco) \
+	python3 scripts/handoff_sdc.py $(2) $(HANDOFF)/$(1)/$(2) $(if $(call handoff_eco,$(1)),--eco) \
 		--shift-extra $(HANDOFF_SHIFT_EXTRA) --references \
 		$(foreach mode,$(HANDOFF_MODES),$(foreach set,$(HANDOFF_REFERENCES),$(HANDOFF_WORK)/$(1)/$(2)/$(mode).$(subst $(comma),_,$(set)).txt))
 	cd $(HANDOFF)/$(1)/$(2) && sha256sum $$(find . -type f ! -name SHA256SUMS -printf '%P\n' | sort) > SHA256SUMS
@@ -291,7 +331,7 @@ handoff: lane-gds lane-abstract top-gds top-abstract
 
 # The folders alone, from the layouts as they stand. The extraction runs on 4 threads too, so
 # that both revisions' folders can be written side by side.
-handoff-base handoff-eco: ECO_THREADS := $(HANDOFF_THREADS)
+handoff-base handoff-eco handoff-search-base handoff-search-eco: ECO_THREADS := $(HANDOFF_THREADS)
 
 handoff-base:
 	$(call handoff_level,base,ymir_lane)
@@ -302,6 +342,23 @@ handoff-eco:
 	$(call handoff_level,eco,ymir_lane)
 	$(call handoff_level,eco,ymir_ec)
 	cp $(HANDOFF_DOCS) runs/eco.rst $(HANDOFF)/eco/
+
+# release 1.1: each revised lane, and the 1.0 top over it
+handoff-search:
+	$(MAKE) --no-print-directory search-layouts
+	$(MAKE) --no-print-directory handoff-search-base
+	$(MAKE) --no-print-directory handoff-search-eco
+	@ls -R $(HANDOFF)/search $(HANDOFF)/eco_search
+
+handoff-search-base:
+	$(call handoff_level,search,ymir_lane)
+	$(call handoff_level,search,ymir_ec)
+	cp $(HANDOFF_DOCS) $(HANDOFF)/search/
+
+handoff-search-eco:
+	$(call handoff_level,eco_search,ymir_lane)
+	$(call handoff_level,eco_search,ymir_ec)
+	cp $(HANDOFF_DOCS) runs/eco.rst $(HANDOFF)/eco_search/
 
 # The hand-off read on its own, with the kit's Liberty, one session a revision, level, mode and
 # corner. Every port's worst setup and hold slack must be within 1 ps of sign-off's.
@@ -316,8 +373,9 @@ handoff_session = PLATFORM_DIR=$(HANDOFF_PLATFORM) LAYOUT_CORNER=$(call handoff_
 	sta -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/scripts/handoff_check.tcl > $(5:.tsv=.log) 2>&1
 
 handoff_report = $(HANDOFF_CHECK)/$(1)/$(2).$(3).$(4).tsv
-handoff_signoff = $(HANDOFF_SIGNOFF)/$(2)$(if $(filter eco,$(1)),_eco)/timing/$(3)/$(4)/sta.tsv
-handoff_runs = $(foreach revision,base eco,$(foreach level,ymir_lane ymir_ec,$(foreach mode,$(HANDOFF_MODES),\
+handoff_signoff = $(HANDOFF_SIGNOFF)/$(2)$(addprefix _,$(filter-out base,$(1)))/timing/$(3)/$(4)/sta.tsv
+# $(call handoff_runs,FUNCTION,REVISIONS)
+handoff_runs = $(foreach revision,$(2),$(foreach level,ymir_lane ymir_ec,$(foreach mode,$(HANDOFF_MODES),\
 	$(foreach corner,$(HANDOFF_CORNERS),$(call $(1),$(revision),$(level),$(mode),$(corner))))))
 handoff_run = --run "$(1) $(2) $(3)" $(4) $(call handoff_report,$(1),$(2),$(3),$(4)) $(call handoff_signoff,$(1),$(2),$(3),$(4))
 
@@ -329,15 +387,25 @@ $(call handoff_report,$(1),$(2),$(3),$(4)): flow/scripts/handoff_check.tcl flow/
 		|| { rm -f $$@; tail -20 $$(@:.tsv=.log); echo "timing session failed, log in $$(@:.tsv=.log)"; exit 1; }
 endef
 handoff_check_eval = $(eval $(call handoff_check_rule,$(1),$(2),$(3),$(4)))
-$(call handoff_runs,handoff_check_eval)
+$(call handoff_runs,handoff_check_eval,$(HANDOFF_REVISIONS) $(HANDOFF_SEARCH_REVISIONS))
 
-# sessions of 4 threads, so that make -j2 stays within 8
-handoff-check: $(call handoff_runs,handoff_report) scripts/handoff_check.py
-	$(foreach folder,$(foreach revision,base eco,$(foreach level,ymir_lane ymir_ec,$(HANDOFF)/$(revision)/$(level))),\
+# $(call handoff_compare,REVISIONS,SUMMARY) checks the folders' checksums and compares every session
+define handoff_compare
+	$(foreach folder,$(foreach revision,$(1),$(foreach level,ymir_lane ymir_ec,$(HANDOFF)/$(revision)/$(level))),\
 		(cd $(folder) && sha256sum --check --quiet SHA256SUMS) || { echo "$(folder) differs from its checksums"; exit 1; };)
 	python3 scripts/handoff_check.py check --limit-ps $(HANDOFF_LIMIT_PS) --inputs $(HANDOFF_PLATFORM)/lib $(HANDOFF) \
-		$(call handoff_runs,handoff_run) > $(HANDOFF_CHECK)/summary.txt 2>&1; \
-		status=$$?; cat $(HANDOFF_CHECK)/summary.txt; exit $$status
+		$(call handoff_runs,handoff_run,$(1)) > $(2) 2>&1; \
+		status=$$?; cat $(2); exit $$status
+endef
+
+# sessions of 4 threads, so that make -j2 stays within 8
+handoff-check: $(call handoff_runs,handoff_report,$(HANDOFF_REVISIONS)) scripts/handoff_check.py
+	$(call handoff_compare,$(HANDOFF_REVISIONS),$(HANDOFF_CHECK)/summary.txt)
+
+# the 1.1 folders against the 1.1 sign-off runs
+handoff-check-search: $(SEARCH_SIGNOFF_FILES) $(call handoff_runs,handoff_report,$(HANDOFF_SEARCH_REVISIONS)) \
+		scripts/handoff_check.py
+	$(call handoff_compare,$(HANDOFF_SEARCH_REVISIONS),$(HANDOFF_CHECK)/summary_search.txt)
 
 # The session must fail on the base lane's folder without its parasitics, and again without its
 # port constraints. The comparison must fail on a copy of a report in which one port's paths are

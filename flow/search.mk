@@ -15,6 +15,13 @@ SEARCH_TOP_ECO_BUILD ?= $(SEARCH_ROOT)/build/ymir_ec_eco_search
 SEARCH_POINTS := $(SEARCH_ROOT)/scripts/search_points.py
 SEARCH_SCRIPTS := $(addprefix $(ECO_SCRIPTS)/,search_eco.tcl eco_libs.tcl eco_common.tcl eco_extract.tcl) $(SEARCH_POINTS)
 
+# The top's sources are the modules of the 1.0 design, taken from the patched copy.
+SEARCH_DESIGN_FILES := $(shell python3 -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SEARCH_ROOT)/design.json)
+SEARCH_TOP_RTL = $(SEARCH_LANE_RTL) $(addprefix $(SEARCH_COPY)/,\
+	$(filter-out $(patsubst $(SEARCH_COPY)/%,%,$(SEARCH_LANE_RTL)),$(SEARCH_DESIGN_FILES)))
+SEARCH_SIM_MODELS = $(sort $(wildcard $(SEARCH_COPY)/rtl/sim/*.sv))
+
 # the same number of threads as the lane and its first ECO
 $(SEARCH_LANE_BUILD)/% $(SEARCH_LANE_ECO_BUILD)/% $(SEARCH_TOP_BUILD)/% $(SEARCH_TOP_ECO_BUILD)/%: \
 	private PNR_THREADS := $(ECO_THREADS)
@@ -175,3 +182,60 @@ $(eval $(call search_top,$(TOP_BUILD),$(SEARCH_TOP_BUILD),$(SEARCH_LANE_BUILD),$
 	$(TOP_BUILD)/extracted.spef))
 $(eval $(call search_top,$(TOP_ECO_BUILD),$(SEARCH_TOP_ECO_BUILD),$(SEARCH_LANE_ECO_BUILD),$(abspath $(ECO_CONSTRAINTS)),\
 	$(TOP_ECO_BUILD)/6_final.spef))
+
+# The change of each 1.1 revision as the ECO's budget counts it: each lane against the 1.0 lane
+# it starts from, the extended-temperature lane also against the 1.0 base as a whole, and each
+# top, whose own cells must not change at all, over its revised lane.
+SEARCH_BUDGET := $(SEARCH_ROOT)/build/targets/eco_budget_search
+
+# $(call search_budget,NAME,BASE,REVISION,LEFS,OPTIONS)
+search_budget = python3 $(SEARCH_ROOT)/scripts/eco_budget.py $(2) $(3) $(addprefix --lef ,$(4)) $(5) \
+	> $(SEARCH_BUDGET)/$(1).txt 2>&1; status=$$?; echo "$(1): $(notdir $(patsubst %/,%,$(dir $(3))))"; \
+	cat $(SEARCH_BUDGET)/$(1).txt; exit $$status
+
+.PHONY: eco-budget-search
+eco-budget-search:
+	rm -rf $(SEARCH_BUDGET) && mkdir -p $(SEARCH_BUDGET)
+	@$(call search_budget,lane,$(LANE_BUILD)/6_final.def,$(SEARCH_LANE_BUILD)/6_final.def,$(LANE_LEFS),\
+		--changed-limit $(SEARCH_CHANGE_LIMIT))
+	@$(call search_budget,lane_eco,$(LANE_ECO_BUILD)/6_final.def,$(SEARCH_LANE_ECO_BUILD)/6_final.def,$(LANE_LEFS),\
+		--changed-limit $(SEARCH_CHANGE_LIMIT))
+	@$(call search_budget,lane_eco_whole,$(LANE_BUILD)/6_final.def,$(SEARCH_LANE_ECO_BUILD)/6_final.def,$(LANE_LEFS))
+	@$(call search_budget,top,$(TOP_BUILD)/6_final.def,$(SEARCH_TOP_BUILD)/6_final.def,\
+		$(LANE_LEFS) $(SEARCH_LANE_BUILD)/abstract/ymir_lane.lef,--changed-limit 0 --block ymir_lane=$(SEARCH_LANE_BUILD)/6_final.def)
+	@$(call search_budget,top_eco,$(TOP_ECO_BUILD)/6_final.def,$(SEARCH_TOP_ECO_BUILD)/6_final.def,\
+		$(LANE_LEFS) $(SEARCH_LANE_ECO_BUILD)/abstract/ymir_lane.lef,\
+		--changed-limit 0 --block ymir_lane=$(SEARCH_LANE_ECO_BUILD)/6_final.def)
+
+# whole sign-off of both 1.1 revisions, one run at a time, each lane ahead of its top
+SEARCH_SIGNOFF := $(SEARCH_ROOT)/build/signoff
+SEARCH_SIGNOFF_RUNS := ymir_lane_search ymir_ec_search ymir_lane_eco_search ymir_ec_eco_search
+
+.PHONY: signoff-search signoff-lane-search signoff-top-search signoff-lane-eco-search signoff-top-eco-search
+signoff-search: signoff-top-search
+	$(MAKE) signoff-top-eco-search
+
+signoff-lane-search:
+	$(MAKE) search-lane
+	signoff run signoff/ymir_lane_search.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/ymir_lane_search
+
+signoff-top-search: signoff-lane-search
+	$(MAKE) search-top
+	signoff run signoff/ymir_ec_search.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/ymir_ec_search
+
+signoff-lane-eco-search:
+	$(MAKE) search-lane-eco
+	signoff run signoff/ymir_lane_eco_search.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/ymir_lane_eco_search
+
+signoff-top-eco-search: signoff-lane-eco-search
+	$(MAKE) search-top-eco
+	signoff run signoff/ymir_ec_eco_search.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/ymir_ec_eco_search
+
+# The 1.1 checks that read these runs take the files below as prerequisites, so that they stop
+# before any session while a run is missing.
+SEARCH_SIGNOFF_FILES := $(foreach run,$(SEARCH_SIGNOFF_RUNS),$(foreach mode,func shift,$(foreach corner,SS FF TT,\
+	$(SEARCH_SIGNOFF)/$(run)/timing/$(mode)/$(corner)/sta.tsv))) \
+	$(foreach run,ymir_ec_search ymir_ec_eco_search,$(foreach corner,SS FF,$(SEARCH_SIGNOFF)/$(run)/parasitics/$(corner).spef))
+
+$(SEARCH_SIGNOFF_FILES):
+	@echo "$@ is missing: the 1.1 sign-off runs (make signoff-search) come first"; exit 1

@@ -204,6 +204,28 @@ model runs at the lowest K specified for automatic allocation, and
 the generator of the bench run `allocation` and that run itself fail when
 HYSTERESIS is too small.
 
+Release 1.1 has the same own checks, named after the 1.0 targets with
+`-search` added (the equivalence is `search-equiv`), and `make signoff` runs
+them after the 1.0 ones.
+`make signoff-search` builds the 1.1 layouts and runs the four 1.1 sign-offs
+one at a time, each lane ahead of its top. The checks cover both 1.1
+revisions: the floorplan check on each revised lane's final layout against
+the floorplan of the 1.0 lane, the four-state run on the patched RTL, the
+equivalence of both revised lanes, the scan shift, flat timing and clock-net
+transition of each revision (`flat-timing-eco-search` and
+`clock-slew-eco-search` for the extended-temperature one), the SLVT share and
+the change budget. The budget counts each revised lane against the 1.0 lane it
+starts from (at most 0.5% of the instances), the extended-temperature lane
+also against the 1.0 base (3% of the instances and 8% hold-buffer area, as for
+the 1.0 ECO), and each top, whose own cells must not change.
+`make worst-paths-search` writes `runs/worst_paths_search.rst` from the 1.1
+sign-off runs, `make handoff-search` writes the folders `build/handoff/search`
+and `build/handoff/eco_search`, and `make handoff-check-search` times them
+against the 1.1 sign-off runs. The worst paths and the hand-off check fail
+before any timing session while a 1.1 sign-off run is missing. The 1.1 checks
+run the same scripts as the 1.0 checks, so the 1.0 fault runs show that they
+fail on a bad input.
+
 Every run of `make sim` checks the error to coefficient latency of each lane. A
 checker bound into the lane's update unit pairs each error at the top's pins
 (`err_valid`) with the same error at the lane's pins and with the lane's own
