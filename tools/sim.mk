@@ -1,14 +1,16 @@
 # four-state simulation from power-up: no control output unknown after reset
 XCHECK_BENCH := tb/ymir_ec_xcheck_tb.sv
 XCHECK_DIR := build/xcheck
+XCHECK_RTL := $(RTL)
+XCHECK_MODELS := $(SIM_MODELS)
 
-.PHONY: xcheck xcheck-fault
+.PHONY: xcheck xcheck-fault xcheck-search
 
 xcheck: $(XCHECK_DIR)/pass
 
-$(XCHECK_DIR)/pass: $(RTL) $(SIM_MODELS) $(XCHECK_BENCH)
+$(XCHECK_DIR)/pass: $(XCHECK_RTL) $(XCHECK_MODELS) $(XCHECK_BENCH)
 	@mkdir -p $(@D)
-	printf '%s\n' $(RTL) $(SIM_MODELS) $(XCHECK_BENCH) > $(@D)/files.f
+	printf '%s\n' $(XCHECK_RTL) $(XCHECK_MODELS) $(XCHECK_BENCH) > $(@D)/files.f
 	$(SIM_EXE) sim -f $(@D)/files.f --top ymir_ec_xcheck_tb --threads 4 > $(@D)/run.log 2>&1 \
 		|| { tail -20 $(@D)/run.log; exit 1; }
 	grep -q '^XCHECK PASS' $(@D)/run.log || { tail -20 $(@D)/run.log; exit 1; }
@@ -23,6 +25,11 @@ xcheck-fault:
 	printf '%s\n' $(addprefix $(XCHECK_DIR)/fault/,$(RTL) $(SIM_MODELS)) $(XCHECK_BENCH) > $(XCHECK_DIR)/fault/files.f
 	! $(SIM_EXE) sim -f $(XCHECK_DIR)/fault/files.f --top ymir_ec_xcheck_tb --threads 4 > $(XCHECK_DIR)/fault/run.log 2>&1
 	grep -q '^XCHECK FAIL' $(XCHECK_DIR)/fault/run.log || { tail -20 $(XCHECK_DIR)/fault/run.log; echo "the check passed a design with an unreset pointer"; exit 1; }
+
+# the same run on the patched RTL of release 1.1
+xcheck-search:
+	$(MAKE) --no-print-directory xcheck XCHECK_DIR=build/xcheck_search XCHECK_RTL="$(SEARCH_TOP_RTL)" \
+		XCHECK_MODELS="$(SEARCH_SIM_MODELS)"
 
 # scan shift through every chain of the routed lane and top
 SCAN_BUILD := build/scan_shift
@@ -123,3 +130,11 @@ scan-shift-fault: $(SCAN_BUILD)/lane/scan_chains.svh $(SCAN_BUILD)/top/scan_chai
 	grep '^SCAN FAIL 8 of 17' $(SCAN_FAULT)/skip/top/run.log \
 		|| { tail -25 $(SCAN_FAULT)/skip/top/run.log; echo "the top's shift passed eight chains that skip a flop"; exit 1; }
 	grep -h '^SCAN FAIL' $(SCAN_FAULT)/skip/run.log $(SCAN_FAULT)/open/run.log $(SCAN_FAULT)/skip/top/run.log
+
+# the same shift on both revisions of release 1.1, each top over its own revised lane
+.PHONY: scan-shift-search
+scan-shift-search:
+	$(MAKE) --no-print-directory scan-shift SCAN_BUILD=build/scan_shift_search/search \
+		SCAN_LANE_NETLIST=$(SEARCH_LANE_BUILD)/6_final.v SCAN_TOP_NETLIST=$(SEARCH_TOP_BUILD)/6_final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_BUILD=build/scan_shift_search/eco_search \
+		SCAN_LANE_NETLIST=$(SEARCH_LANE_ECO_BUILD)/6_final.v SCAN_TOP_NETLIST=$(SEARCH_TOP_ECO_BUILD)/6_final.v

@@ -153,6 +153,20 @@ clock-slew-eco:
 		CLOCK_LANE_SPEF=$(LANE_ECO_BUILD)/6_final.spef CLOCK_TOP_SPEF=$(TOP_ECO_BUILD)/6_final.spef \
 		CLOCK_LANE_SDC=$(ECO_CONSTRAINTS)/ymir_lane.func.sdc CLOCK_TOP_SDC=$(ECO_CONSTRAINTS)/ymir_ec.func.sdc
 
+# and on both revisions of release 1.1, each with the constraints of the 1.0 revision it revises
+.PHONY: clock-slew-search clock-slew-eco-search
+clock-slew-search:
+	$(MAKE) --no-print-directory clock-slew CLOCK_BUILD=$(TOP_ROOT)/build/targets/clock_slew_search \
+		CLOCK_LANE_DIR=$(SEARCH_LANE_BUILD) CLOCK_TOP_DIR=$(SEARCH_TOP_BUILD) CLOCK_LANE_ABSTRACT=$(SEARCH_LANE_BUILD)/abstract \
+		CLOCK_LANE_SPEF=$(SEARCH_LANE_BUILD)/6_final.spef CLOCK_TOP_SPEF=$(SEARCH_TOP_BUILD)/6_final.spef
+
+clock-slew-eco-search:
+	$(MAKE) --no-print-directory clock-slew CLOCK_BUILD=$(TOP_ROOT)/build/targets/clock_slew_eco_search \
+		CLOCK_LANE_DIR=$(SEARCH_LANE_ECO_BUILD) CLOCK_TOP_DIR=$(SEARCH_TOP_ECO_BUILD) \
+		CLOCK_LANE_ABSTRACT=$(SEARCH_LANE_ECO_BUILD)/abstract \
+		CLOCK_LANE_SPEF=$(SEARCH_LANE_ECO_BUILD)/6_final.spef CLOCK_TOP_SPEF=$(SEARCH_TOP_ECO_BUILD)/6_final.spef \
+		CLOCK_LANE_SDC=$(ECO_CONSTRAINTS)/ymir_lane.func.sdc CLOCK_TOP_SDC=$(ECO_CONSTRAINTS)/ymir_ec.func.sdc
+
 # the same flat run on the ECO's revisions, with their own constraints
 .PHONY: flat-timing-eco
 flat-timing-eco:
@@ -203,6 +217,21 @@ lane-pin-views-fault: $(FLAT_BUILD)/flat_func_slow.txt $(FLAT_BUILD)/own_func_sl
 
 lane-pin-views-fault: PNR_THREADS := 4
 
+# the flat run on both revisions of release 1.1, whose lanes and tops carry OpenROAD's extraction
+.PHONY: flat-timing-search flat-timing-eco-search
+flat-timing-search:
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(TOP_ROOT)/build/flat_timing_search \
+		FLAT_TOP_DIR=$(SEARCH_TOP_BUILD) FLAT_LANE_DIR=$(SEARCH_LANE_BUILD) FLAT_LANE_ABSTRACT=$(SEARCH_LANE_BUILD)/abstract \
+		FLAT_TOP_SPEF=$(SEARCH_TOP_BUILD)/6_final.spef FLAT_LANE_SPEF=$(SEARCH_LANE_BUILD)/6_final.spef \
+		FLAT_LANE_REPORT=$(SEARCH_LANE_BUILD)/reports/eco_timing_func_fast.txt
+
+flat-timing-eco-search:
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(TOP_ROOT)/build/flat_timing_eco_search \
+		FLAT_TOP_DIR=$(SEARCH_TOP_ECO_BUILD) FLAT_LANE_DIR=$(SEARCH_LANE_ECO_BUILD) \
+		FLAT_TOP_SPEF=$(SEARCH_TOP_ECO_BUILD)/6_final.spef FLAT_LANE_SPEF=$(SEARCH_LANE_ECO_BUILD)/6_final.spef \
+		FLAT_LANE_ABSTRACT=$(SEARCH_LANE_ECO_BUILD)/abstract FLAT_SDC_DIR=$(TOP_ROOT)/constraints/eco \
+		FLAT_LANE_REPORT=$(SEARCH_LANE_ECO_BUILD)/reports/eco_timing_func_fast.txt
+
 # Worst paths of both levels and revisions, read from sign-off's own reports, with the top's
 # error distribution timed in a session a corner on sign-off's parasitics. The tables are
 # written to the record and checked against sign-off's slack of every end.
@@ -236,13 +265,31 @@ $(foreach corner,slow fast,$(eval $(call paths_rules,base,$(corner),$(PATHS_TOP_
 $(foreach corner,slow fast,$(eval $(call paths_rules,eco,$(corner),$(PATHS_TOP_ECO_DIR),$(PATHS_SIGNOFF)/ymir_ec_eco,\
 	$(ECO_CONSTRAINTS)/ymir_ec.func.sdc,$(PATHS_LANE_ECO_ABSTRACT))))
 PATHS_REPORTS := $(foreach revision,base eco,$(foreach corner,slow fast,$(PATHS_BUILD)/$(revision)_$(corner).txt))
-$(PATHS_REPORTS): PNR_THREADS := 4
 
-.PHONY: worst-paths worst-paths-fault
+# release 1.1, its top sessions named after the revisions' build folders
+PATHS_SEARCH_RECORD ?= $(TOP_ROOT)/runs/worst_paths_search.rst
+PATHS_SEARCH_RUNS := ymir_lane:base=ymir_lane_search ymir_lane:eco=ymir_lane_eco_search ymir_ec:base=ymir_ec_search \
+	ymir_ec:eco=ymir_ec_eco_search
+$(foreach corner,slow fast,$(eval $(call paths_rules,search,$(corner),$(SEARCH_TOP_BUILD),$(PATHS_SIGNOFF)/ymir_ec_search,\
+	$(TOP_SDC),$(SEARCH_LANE_BUILD)/abstract)))
+$(foreach corner,slow fast,$(eval $(call paths_rules,eco_search,$(corner),$(SEARCH_TOP_ECO_BUILD),\
+	$(PATHS_SIGNOFF)/ymir_ec_eco_search,$(ECO_CONSTRAINTS)/ymir_ec.func.sdc,$(SEARCH_LANE_ECO_BUILD)/abstract)))
+PATHS_SEARCH_REPORTS := $(foreach revision,search eco_search,$(foreach corner,slow fast,$(PATHS_BUILD)/$(revision)_$(corner).txt))
+$(PATHS_REPORTS) $(PATHS_SEARCH_REPORTS): PNR_THREADS := 4
+
+# $(call paths_tables,RUNS,REVISION=SESSIONS...,RECORD[,OPTIONS]) writes a record
+paths_tables = python3 $(PATHS_TABLES) \
+	$(foreach run,$(1),--signoff $(firstword $(subst =, ,$(run)))=$(PATHS_SIGNOFF)/$(lastword $(subst =, ,$(run)))) \
+	$(foreach pair,$(2),--errors $(firstword $(subst =, ,$(pair)))=$(PATHS_BUILD)/$(lastword $(subst =, ,$(pair)))_slow.txt,$(PATHS_BUILD)/$(lastword $(subst =, ,$(pair)))_fast.txt) \
+	--out $(3) $(4)
+
+.PHONY: worst-paths worst-paths-fault worst-paths-search
 worst-paths: $(PATHS_REPORTS) $(PATHS_TABLES)
-	python3 $(PATHS_TABLES) $(foreach run,$(PATHS_RUNS),--signoff $(firstword $(subst =, ,$(run)))=$(PATHS_SIGNOFF)/$(lastword $(subst =, ,$(run)))) \
-		$(foreach revision,base eco,--errors $(revision)=$(PATHS_BUILD)/$(revision)_slow.txt,$(PATHS_BUILD)/$(revision)_fast.txt) \
-		--out $(PATHS_RECORD)
+	$(call paths_tables,$(PATHS_RUNS),base=base eco=eco,$(PATHS_RECORD))
+
+worst-paths-search: $(SEARCH_SIGNOFF_FILES) $(PATHS_SEARCH_REPORTS) $(PATHS_TABLES)
+	$(call paths_tables,$(PATHS_SEARCH_RUNS),base=search eco=eco_search,$(PATHS_SEARCH_RECORD),\
+		--title "Worst paths of release 1.1" --target worst-paths-search)
 
 # A copy of the top's sign-off reports in which the first hold cell of the worst hold path
 # takes 10 ps more than its report adds up to must be refused.
