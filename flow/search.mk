@@ -112,8 +112,8 @@ endef
 # at most 0.5% of the lane's instances for the change
 SEARCH_CHANGE_LIMIT := 0.5
 
-$(eval $(call search_lane,$(LANE_BUILD),$(SEARCH_LANE_BUILD),$(abspath $(LANE_FLOW_SDC)),$(abspath $(SEARCH_ROOT)/constraints)))
-$(eval $(call search_lane,$(LANE_ECO_BUILD),$(SEARCH_LANE_ECO_BUILD),$(abspath $(LANE_ECO_SDC)),$(abspath $(ECO_CONSTRAINTS))))
+$(eval $(call search_lane,$(LANE_BUILD),$(SEARCH_LANE_BUILD),$(LANE_FLOW_SDC),$(abspath $(SEARCH_ROOT)/constraints)))
+$(eval $(call search_lane,$(LANE_ECO_BUILD),$(SEARCH_LANE_ECO_BUILD),$(LANE_ECO_SDC),$(abspath $(ECO_CONSTRAINTS))))
 
 # The extended-temperature revision's whole change from the 1.0 base stays within 3% of the
 # instances and 8% hold-buffer area.
