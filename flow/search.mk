@@ -239,3 +239,12 @@ SEARCH_SIGNOFF_FILES := $(foreach run,$(SEARCH_SIGNOFF_RUNS),$(foreach mode,func
 
 $(SEARCH_SIGNOFF_FILES):
 	@echo "$@ is missing: the 1.1 sign-off runs (make signoff-search) come first"; exit 1
+
+# picture of the revised base lane, the change's cells and the registers they feed highlighted
+.PHONY: search-image
+search-image: $(SEARCH_LANE_BUILD)/search.png
+
+$(SEARCH_LANE_BUILD)/search.png: $(SEARCH_LANE_BUILD)/6_final.def $(SEARCH_FLOW_DIR)/scripts/search_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ECO_PLATFORM) LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) \
+		LAYOUT_IMAGE_WIDTH=800 openroad -no_init -no_splash -exit -gui $(SEARCH_FLOW_DIR)/scripts/search_image.tcl \
+		> $(SEARCH_LANE_BUILD)/logs/image.log 2>&1
