@@ -22,8 +22,8 @@ include tools/equiv.mk
 include tools/sim.mk
 
 .PHONY: all sim latency-fault cases allocation-runs allocation-runs-fault allocation-fault pin-order handoff \
-	handoff-base handoff-eco handoff-check handoff-check-fault vt-share vt-share-fault check-floorplan \
-	check-floorplan-fault early equiv formal formal-fault ci ci-lane ci-top signoff release signoff-lane signoff-top clean \
+	handoff-base handoff-eco handoff-check handoff-check-fault reproducible-views reproducible-views-fault \
+	vt-share vt-share-fault check-floorplan check-floorplan-fault early equiv formal formal-fault ci ci-lane ci-top signoff release signoff-lane signoff-top clean \
 	vt-share-search check-floorplan-search handoff-search handoff-search-base handoff-search-eco handoff-check-search
 
 all: lane-place top-place
@@ -203,6 +203,8 @@ signoff: signoff-lane signoff-top
 	$(MAKE) $(SEARCH_CHECKS)
 	$(MAKE) handoff-search
 	$(MAKE) -j2 handoff-check-search
+	$(MAKE) reproducible-views REPRODUCIBLE_ALSO=handoff=$(HANDOFF)
+	$(MAKE) reproducible-views-fault
 
 # the same with the sign-off's release bars in every level's run
 release:
@@ -441,6 +443,90 @@ handoff-check-fault: $(HANDOFF_FAULT_REPORT) scripts/handoff_check.py
 	$(call handoff_fault_check,$(HANDOFF_FAULT)/unreadable.tsv,$(HANDOFF_FAULT)/unreadable.txt) \
 		|| { cat $(HANDOFF_FAULT)/unreadable.txt; echo "the comparison passed a line it could not read"; exit 1; }
 	grep 'unparsed line' $(HANDOFF_FAULT)/unreadable.txt
+
+# Every level and revision is streamed out and extracted twice from the build's databases, one
+# build after the other in folders of their own. Both must equal each other byte for byte, and the
+# build's own layouts and ECO parasitics too.
+REPRODUCIBLE := build/reproducible_views
+REPRODUCIBLE_VIEWS := $(foreach revision,base eco,$(foreach level,ymir_lane ymir_ec,\
+	$(revision)/$(level)/6_final.gds $(revision)/$(level)/6_final.spef))
+# further folders to compare, as NAME=FOLDER; make signoff adds the hand-off
+REPRODUCIBLE_ALSO ?=
+
+reproducible_lane_lef = $(if $(filter eco,$(1)),$(LANE_ECO_ABSTRACT),$(LANE_ABSTRACT))/ymir_lane.lef
+# the top's layout inputs, with the lane's layout from the same folder
+reproducible_top_inputs = $(filter-out TOP_LANE_GDS=%,$(if $(filter eco,$(1)),$(TOP_ECO_LAYOUT_INPUTS),$(TOP_INPUTS))) \
+	TOP_LANE_GDS=$(abspath $(2))/6_final.gds
+
+# $(call reproducible_level,FOLDER,REVISION,LEVEL) writes a level's layout and parasitics into FOLDER/REVISION/LEVEL
+reproducible_level = mkdir -p $(1)/$(2)/$(3)/logs && ln -s $(abspath $(call handoff_build,$(2),$(3)))/6_final.def $(1)/$(2)/$(3)/ \
+	&& { $(if $(filter ymir_lane,$(3)),$(call lane_stream,$(1)/$(2)/$(3)),\
+		$(call top_stream,$(1)/$(2)/$(3),$(call reproducible_top_inputs,$(2),$(1)/$(2)/ymir_lane))); } \
+	> $(1)/$(2)/$(3)/stream.log 2>&1 || { tail -20 $(1)/$(2)/$(3)/stream.log; exit 1; }; \
+	$(call eco_extract,$(call handoff_build,$(2),$(3))/6_final.def,$(1)/$(2)/$(3)/6_final.spef,\
+		$(LANE_LEFS) $(if $(filter ymir_ec,$(3)),$(call reproducible_lane_lef,$(2))),$(1)/$(2)/$(3)/extract.log)
+
+define reproducible_build
+	@echo "$(1) build from $$(date -u '+%F %T')"
+	$(call reproducible_level,$(REPRODUCIBLE)/$(1),base,ymir_lane)
+	$(call reproducible_level,$(REPRODUCIBLE)/$(1),base,ymir_ec)
+	$(call reproducible_level,$(REPRODUCIBLE)/$(1),eco,ymir_lane)
+	$(call reproducible_level,$(REPRODUCIBLE)/$(1),eco,ymir_ec)
+	@echo "$(1) build until $$(date -u '+%F %T')"
+endef
+
+# $(call reproducible_compare,FOLDERS,SUMMARY) compares the views of NAME=FOLDER pairs, the reference first
+reproducible_compare = python3 scripts/compare_views.py $(addprefix --folder ,$(1)) --partial build $(REPRODUCIBLE_VIEWS) \
+	> $(2) 2>&1
+
+reproducible-views reproducible-views-fault: ECO_THREADS := $(HANDOFF_THREADS)
+
+reproducible-views: lane-abstract lane-gds top-gds lane-eco top-eco scripts/compare_views.py
+	rm -rf $(REPRODUCIBLE) && mkdir -p $(REPRODUCIBLE)
+	$(call reproducible_build,first)
+	$(call reproducible_build,second)
+	$(foreach revision,base eco,$(foreach level,ymir_lane ymir_ec,mkdir -p $(REPRODUCIBLE)/build/$(revision)/$(level) && \
+		ln -s $(abspath $(call handoff_build,$(revision),$(level)))/6_final.gds $(REPRODUCIBLE)/build/$(revision)/$(level)/ &&)) \
+		$(foreach level,ymir_lane ymir_ec,ln -s $(abspath $(call handoff_build,eco,$(level)))/6_final.spef \
+			$(REPRODUCIBLE)/build/eco/$(level)/ &&) true
+	$(call reproducible_compare,first=$(REPRODUCIBLE)/first second=$(REPRODUCIBLE)/second \
+		build=$(REPRODUCIBLE)/build $(REPRODUCIBLE_ALSO),$(REPRODUCIBLE)/summary.txt); \
+		status=$$?; cat $(REPRODUCIBLE)/summary.txt; exit $$status
+
+# The comparison must fail on a copy of the first build whose base lane is written again by the
+# flow's own stream-out and extraction, without the dates cleared, and must stop when a view is
+# missing. The clearing must stop on a cut GDS and on a SPEF without a date, leaving both as they were.
+REPRODUCIBLE_FAULT := $(REPRODUCIBLE)/fault
+REPRODUCIBLE_DATED := $(REPRODUCIBLE_FAULT)/dated/base/ymir_lane
+
+reproducible-views-fault: lane-gds scripts/compare_views.py scripts/clear_dates.py
+	test -d $(REPRODUCIBLE)/first || { echo "no build in $(REPRODUCIBLE): make reproducible-views"; exit 1; }
+	rm -rf $(REPRODUCIBLE_FAULT) && mkdir -p $(REPRODUCIBLE_FAULT)
+	cp -al $(REPRODUCIBLE)/first $(REPRODUCIBLE_FAULT)/dated
+	rm -rf $(REPRODUCIBLE_DATED) && mkdir -p $(REPRODUCIBLE_DATED)/logs && ln -s $(abspath $(LANE_BUILD))/6_final.def $(REPRODUCIBLE_DATED)/
+	$(call layout,$(LANE_CONFIG),$(REPRODUCIBLE_DATED),SYNTH_NETLIST_FILES=$(abspath $(LANE_NETLIST)) do-gds) \
+		> $(REPRODUCIBLE_DATED)/stream.log 2>&1 || { tail -20 $(REPRODUCIBLE_DATED)/stream.log; exit 1; }
+	$(call eco_extract_session,$(LANE_BUILD)/6_final.def,$(REPRODUCIBLE_DATED)/6_final.spef,$(LANE_LEFS),\
+		$(REPRODUCIBLE_DATED)/extract.log) || { tail -20 $(REPRODUCIBLE_DATED)/extract.log; exit 1; }
+	! $(call reproducible_compare,first=$(REPRODUCIBLE)/first \
+		dated=$(REPRODUCIBLE_FAULT)/dated,$(REPRODUCIBLE_FAULT)/dated.txt) \
+		|| { cat $(REPRODUCIBLE_FAULT)/dated.txt; echo "the comparison passed views written with their dates"; exit 1; }
+	grep -E '^base/ymir_lane/6_final\.gds: dated differs from first at byte [0-9]+, in record BGNLIB' $(REPRODUCIBLE_FAULT)/dated.txt \
+		&& grep -E '^base/ymir_lane/6_final\.spef: dated differs from first at line [0-9]+: .\*DATE "' $(REPRODUCIBLE_FAULT)/dated.txt \
+		&& grep '^VIEWS FAIL 2 of 8 ' $(REPRODUCIBLE_FAULT)/dated.txt \
+		|| { cat $(REPRODUCIBLE_FAULT)/dated.txt; echo "the comparison failed, but not on the dates of the base lane alone"; exit 1; }
+	rm $(REPRODUCIBLE_FAULT)/dated/eco/ymir_ec/6_final.spef
+	$(call reproducible_compare,first=$(REPRODUCIBLE)/first \
+		dated=$(REPRODUCIBLE_FAULT)/dated,$(REPRODUCIBLE_FAULT)/missing.txt); status=$$?; \
+		[ $$status -eq 2 ] || { cat $(REPRODUCIBLE_FAULT)/missing.txt; echo "the comparison gave exit $$status without a view"; exit 1; }
+	grep '^ERROR missing view dated: eco/ymir_ec/6_final.spef' $(REPRODUCIBLE_FAULT)/missing.txt
+	head -c 100000 $(REPRODUCIBLE)/first/base/ymir_lane/6_final.gds > $(REPRODUCIBLE_FAULT)/cut.gds
+	head -100 $(REPRODUCIBLE)/first/base/ymir_lane/6_final.spef | sed '/^\*DATE/d' \
+		> $(REPRODUCIBLE_FAULT)/undated.spef
+	$(foreach file,cut.gds undated.spef,cp $(REPRODUCIBLE_FAULT)/$(file) $(REPRODUCIBLE_FAULT)/$(file).before && \
+		{ python3 scripts/clear_dates.py $(REPRODUCIBLE_FAULT)/$(file) > $(REPRODUCIBLE_FAULT)/$(file).txt 2>&1; status=$$?; \
+		cat $(REPRODUCIBLE_FAULT)/$(file).txt; [ $$status -eq 2 ] || { echo "the clearing gave exit $$status on $(file)"; exit 1; }; } && \
+		{ cmp $(REPRODUCIBLE_FAULT)/$(file) $(REPRODUCIBLE_FAULT)/$(file).before || { echo "the clearing changed $(file)"; exit 1; }; } &&) true
 
 # pin order of both levels for integration, from the routed layouts
 pin-order: lane-abstract top-route

@@ -38,7 +38,9 @@ Views
      - checksums of the folder
 
 The interface specification, the budgets and the pin order go with each
-revision. Each timing view is written in a session with that corner alone,
+revision. The GDS structures carry zero dates and the SPEF an empty ``*DATE``,
+so that the layout and parasitics written again from the same database have
+the same checksums. Each timing view is written in a session with that corner alone,
 from the functional constraints without the ports' driving cell, so that a
 view's clock-to-output is its own corner's. A view carries the level's own
 clock tree from its ``clk`` pin, and its clock source latency is zero. The

@@ -47,8 +47,12 @@ eco_setting = $$($(1) print-$(2) | sed -n 's/^$(2): //p')
 # faster than sign-off, whose extraction is OpenROAD's. Both sides of the ECO are therefore
 # extracted by OpenROAD.
 # $(call eco_extract,DEF,SPEF,LEFS,LOG)
-eco_extract = PLATFORM_DIR=$(ECO_PLATFORM) LAYOUT_DEF=$(1) LAYOUT_SPEF=$(2) LAYOUT_LEFS="$(ECO_TECH_LEF) $(3)" \
-	openroad -no_init -no_splash -threads $(ECO_THREADS) -exit $(ECO_SCRIPTS)/eco_extract.tcl > $(4) 2>&1 \
+# The extraction writes the time into the SPEF's *DATE, which is cleared, so that an
+# extraction of the same layout gives the same file.
+ECO_CLEAR_DATES := $(ECO_ROOT)/scripts/clear_dates.py
+eco_extract_session = PLATFORM_DIR=$(ECO_PLATFORM) LAYOUT_DEF=$(1) LAYOUT_SPEF=$(2) LAYOUT_LEFS="$(ECO_TECH_LEF) $(3)" \
+	openroad -no_init -no_splash -threads $(ECO_THREADS) -exit $(ECO_SCRIPTS)/eco_extract.tcl > $(4) 2>&1
+eco_extract = $(call eco_extract_session,$(1),$(2),$(3),$(4)) && python3 $(ECO_CLEAR_DATES) $(2) >> $(4) 2>&1 \
 	|| { tail -20 $(4); exit 1; }
 
 # $(call eco_repair,BASE,RESULTS,SDC,RC,LAYOUT,LEFS,MORE) repairs a copy of the routed base
@@ -120,11 +124,11 @@ $(LANE_ECO_BUILD)/6_final.def: $(LANE_ECO_BUILD)/eco.stamp
 		$(call lane_layout,),$(LANE_LEFS),LANE_CONSTRAINTS=$(abspath $(ECO_ROOT)/constraints))
 
 $(LANE_ECO_BUILD)/gds.stamp: $(LANE_ECO_BUILD)/6_final.def FORCE
-	$(call lane_stamp,$(LANE_ECO_BUILD)/6_final.def $(LANE_CONFIG),,$(pnr_version))
+	$(call lane_stamp,$(LANE_ECO_BUILD)/6_final.def $(LANE_CONFIG) $(ECO_CLEAR_DATES),,$(pnr_version))
 
 $(LANE_ECO_BUILD)/6_final.gds: $(LANE_ECO_BUILD)/gds.stamp
 	rm -f $@ $(LANE_ECO_BUILD)/6_1_merged.gds
-	$(call layout,$(LANE_CONFIG),$(LANE_ECO_BUILD),SYNTH_NETLIST_FILES=$(abspath $(LANE_NETLIST)) do-gds)
+	$(call lane_stream,$(LANE_ECO_BUILD))
 
 # The views are written as the base's are, one corner a session, from the revision's
 # constraints without the port drivers.
@@ -175,11 +179,12 @@ $(TOP_ECO_BUILD)/6_final.def: $(TOP_ECO_BUILD)/eco.stamp
 		$(call top_eco_layout,),$(TOP_ECO_LEFS),$(TOP_ECO_VIEWS))
 
 $(TOP_ECO_BUILD)/gds.stamp: $(TOP_ECO_BUILD)/6_final.def $(LANE_ECO_BUILD)/6_final.gds FORCE
-	$(call lane_stamp,$(TOP_ECO_BUILD)/6_final.def $(LANE_ECO_BUILD)/6_final.gds $(TOP_CONFIG),,$(pnr_version))
+	$(call lane_stamp,$(TOP_ECO_BUILD)/6_final.def $(LANE_ECO_BUILD)/6_final.gds $(TOP_CONFIG) $(ECO_CLEAR_DATES),,\
+		$(pnr_version))
 
 $(TOP_ECO_BUILD)/6_final.gds: $(TOP_ECO_BUILD)/gds.stamp
 	rm -f $@ $(TOP_ECO_BUILD)/6_1_merged.gds
-	$(call top_eco_layout,do-gds)
+	$(call top_stream,$(TOP_ECO_BUILD),$(TOP_ECO_LAYOUT_INPUTS))
 
 # Views of the revised top for the chip, as the base top's are written, from a copy of the
 # revision's functional constraints whose port constraints have no driving cell.

@@ -142,12 +142,18 @@ $(LANE_BUILD)/6_final.def: $(LANE_BUILD)/route.stamp
 	$(call lane_defs,$(LANE_ROUTE_STAGES))
 
 # stream out; the macros have no layout of their own
+# The merge writes the time into every structure, so the dates are cleared to keep a
+# stream-out of the same database byte for byte the same.
+LANE_CLEAR_DATES := $(LANE_ROOT)/scripts/clear_dates.py
+lane_stream = $(call layout,$(LANE_CONFIG),$(1),SYNTH_NETLIST_FILES=$(abspath $(LANE_NETLIST)) do-gds) \
+	&& python3 $(LANE_CLEAR_DATES) $(1)/6_final.gds
+
 $(LANE_BUILD)/gds.stamp: $(LANE_BUILD)/6_final.def FORCE
-	$(call lane_stamp,$(LANE_BUILD)/6_final.def $(LANE_CONFIG),,$(pnr_version))
+	$(call lane_stamp,$(LANE_BUILD)/6_final.def $(LANE_CONFIG) $(LANE_CLEAR_DATES),,$(pnr_version))
 
 $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/gds.stamp
 	rm -f $@ $(LANE_BUILD)/6_1_merged.gds
-	$(call lane_layout,do-gds)
+	$(call lane_stream,$(LANE_BUILD))
 
 # Abstract views for the top: the LEF, and a Liberty view for each corner in a session of
 # its own. The views take the flow's constraints without the port drivers, which the model

@@ -13,7 +13,8 @@ SEARCH_LANE_ECO_BUILD ?= $(SEARCH_ROOT)/build/ymir_lane_eco_search
 SEARCH_TOP_BUILD ?= $(SEARCH_ROOT)/build/ymir_ec_search
 SEARCH_TOP_ECO_BUILD ?= $(SEARCH_ROOT)/build/ymir_ec_eco_search
 SEARCH_POINTS := $(SEARCH_ROOT)/scripts/search_points.py
-SEARCH_SCRIPTS := $(addprefix $(ECO_SCRIPTS)/,search_eco.tcl eco_libs.tcl eco_common.tcl eco_extract.tcl) $(SEARCH_POINTS)
+SEARCH_SCRIPTS := $(addprefix $(ECO_SCRIPTS)/,search_eco.tcl eco_libs.tcl eco_common.tcl eco_extract.tcl) $(SEARCH_POINTS) \
+	$(ECO_CLEAR_DATES)
 
 # The top's sources are the modules of the 1.0 design, taken from the patched copy.
 SEARCH_DESIGN_FILES := $(shell python3 -c \
@@ -73,11 +74,11 @@ $(2)/6_final.def: $(2)/search.stamp
 	$$(call search_eco,$(1),$(2),$(3))
 
 $(2)/gds.stamp: $(2)/6_final.def FORCE
-	$$(call lane_stamp,$(2)/6_final.def $(LANE_CONFIG),,$$(pnr_version))
+	$$(call lane_stamp,$(2)/6_final.def $(LANE_CONFIG) $(LANE_CLEAR_DATES),,$$(pnr_version))
 
 $(2)/6_final.gds: $(2)/gds.stamp
 	rm -f $$@ $(2)/6_1_merged.gds
-	$$(call layout,$(LANE_CONFIG),$(2),SYNTH_NETLIST_FILES=$(abspath $(LANE_NETLIST)) do-gds)
+	$$(call lane_stream,$(2))
 
 # views as the 1.0 lanes' are written, one corner a session, without the port drivers
 $(2)/abstract.stamp: $(2)/6_final.def FORCE
@@ -151,11 +152,11 @@ $(2)/6_final.def: $(1)/6_final.def $(5) $(3)/abstract/ymir_lane.lef
 	cp $(addprefix $(1)/6_final.,odb def v) $(2)/
 	cp $(5) $(2)/6_final.spef
 
-$(2)/6_final.gds: $(2)/6_final.def $(3)/6_final.gds
+$(2)/6_final.gds: $(2)/6_final.def $(3)/6_final.gds $(TOP_CLEAR_DATES)
 	rm -f $$@ $(2)/6_1_merged.gds
-	$$(call layout,$(TOP_CONFIG),$(2),TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
+	$$(call top_stream,$(2),TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
 		TOP_LANE_LEF=$(abspath $(3))/abstract/ymir_lane.lef TOP_LANE_LIBS=$(abspath $(3))/abstract \
-		TOP_LANE_GDS=$(abspath $(3))/6_final.gds do-gds)
+		TOP_LANE_GDS=$(abspath $(3))/6_final.gds)
 
 $(2)/abstract/ymir_ec.lef: $(2)/6_final.def $(3)/abstract/ymir_lane.lef $(call top_hooks,abstract libs rc) \
 		$(4)/ymir_ec.func.sdc $(TOP_ROOT)/constraints/ymir_ec.func.sdc $(TOP_ROOT)/constraints/ymir_ec.ports.sdc

@@ -125,9 +125,14 @@ $(TOP_BUILD)/extracted.spef: $(TOP_BUILD)/6_final.def $(TOP_LANE_LEF) $(TOP_FLOW
 	mv $@.new $@
 
 # stream out, with the lane's own layout merged in; the memories have none
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_LANE_GDS)
+# The merge writes the time into every structure, and the dates are cleared as the lane's are.
+# $(call top_stream,RESULTS,INPUTS)
+TOP_CLEAR_DATES := $(TOP_ROOT)/scripts/clear_dates.py
+top_stream = $(call layout,$(TOP_CONFIG),$(1),$(2) do-gds) && python3 $(TOP_CLEAR_DATES) $(1)/6_final.gds
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_LANE_GDS) $(TOP_CLEAR_DATES)
 	rm -f $@
-	$(call top_layout,do-gds)
+	$(call top_stream,$(TOP_BUILD),$(TOP_INPUTS))
 
 # timing of a stage in both modes, each corner in a session of its own
 TOP_MODES := func shift

@@ -262,3 +262,14 @@ means the run did not reach the stage that gives the figure.
      - 0
      - 5,268 lane, 785.5 top
      - Whole sign-off by make (Release run)
+   * - GDS and SPEF written twice
+     - working tree of fc4b3f4
+     - both levels, both revisions
+     - GDS and SPEF written twice from the routed and ECO databases, equal byte for byte to each other, the build's and the hand-off's
+     - -
+     - -
+     - -
+     - -
+     - 0 (lane)
+     - -
+     - Reproducible layout and parasitics views

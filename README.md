@@ -189,11 +189,15 @@ through every chain, flat timing across both levels, clock-net transition
 and the SLVT share, each also on a bad input where it must fail, the proof
 of the register port's read data with its fault run, the latency fault run,
 and the worst-path tables of both levels and revisions (`runs/worst_paths.rst`),
-checked against sign-off's slacks. `make hold-cells` sorts the top's hold cells
+checked against sign-off's slacks. It closes with the hand-off, its timing
+check and the reproducibility of its GDS and SPEF. `make hold-cells` sorts the top's hold cells
 by the path each one serves. `make handoff`
 gathers the views for chip integration (GDS, LEF, Liberty at three corners,
 netlist, SPEF and stand-alone constraints of each level), `make handoff-check`
-times each hand-off folder on its own against sign-off's port slacks, and
+times each hand-off folder on its own against sign-off's port slacks,
+`make reproducible-views` writes the GDS and SPEF of both levels and revisions
+twice from the same databases and requires every byte to match between the two
+and with the build's own files (`runs/reproducible_views.rst`), and
 `make pin-order` writes
 `doc/pin_order.rst`. `make` builds the lane and
 top through placement, `make sim` runs the bench, `make formal` proves the
