@@ -116,6 +116,116 @@ allocation-fault: $(RTL) $(SIM_MODELS) $(BENCH) tests/cases/allocation.hex
 	grep -q '^BENCH FAIL' $(ALLOCATION_FAULT)/run.log \
 		|| { tail -20 $(ALLOCATION_FAULT)/run.log; echo "the bench passed an allocator with a sixteenth of HYSTERESIS"; exit 1; }
 
+# Release 1.1: eco/search.patch applied to a copy of the sources. The copy is made again only when
+# the content of the patch or of a copied file changes.
+SEARCH := build/search
+SEARCH_PATCH := eco/search.patch
+SEARCH_SOURCES := rtl tb model tests/cases
+SEARCH_STAMP := $(SEARCH)/sources.sha256
+SEARCH_DESIGN := designs/ymir_ec_search.json
+SEARCH_RTL := $(addprefix $(SEARCH)/,$(RTL) $(SIM_MODELS))
+SEARCH_BENCH := $(addprefix $(SEARCH)/,$(BENCH))
+SEARCH_JOBS := 6
+
+.PHONY: search-sources search-sim search-fault search-manual search-allocation-runs
+
+search-sources: $(SEARCH_STAMP)
+
+# the sum of the patch and the copied files by name, without the model's byte code
+search_sum = { sha256sum $(SEARCH_PATCH) && find $(SEARCH_SOURCES) -type f ! -name '*.pyc' | LC_ALL=C sort \
+	| xargs sha256sum; } | sha256sum | cut -d ' ' -f 1
+
+$(SEARCH_STAMP): FORCE
+	@sum=$$($(search_sum)); \
+	if [ "$$(cat $@ 2> /dev/null)" = "$$sum" ]; then echo "$(SEARCH) holds the patched sources"; exit 0; fi; \
+	rm -rf $(SEARCH) && mkdir -p $(SEARCH) && cp -r --parents $(SEARCH_SOURCES) $(SEARCH)/ \
+		&& find $(SEARCH) -name __pycache__ -prune -exec rm -rf {} + \
+		&& patch -p1 -s -d $(SEARCH) < $(SEARCH_PATCH) \
+		|| { rm -rf $(SEARCH); echo "$(SEARCH_PATCH) does not apply"; exit 1; }; \
+	echo "$$sum" > $@; echo "$(SEARCH) copied and patched, sum $$sum"
+
+# $(call search_bench,DIR,SOURCES) builds the bench as DIR/Vymir_ec_tb
+search_bench = mkdir -p $(1) && verilator --binary --timing -j $(SEARCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	--top-module ymir_ec_tb -DYMIR_LATENCY_CHECK -Mdir $(1)/obj -o ../Vymir_ec_tb $(2) > $(1)/build.log 2>&1 \
+	&& touch $(1)/Vymir_ec_tb || { tail -30 $(1)/build.log; exit 1; }
+
+# $(call search_runs,DIR,RUNS) runs each run of the bench in DIR, which must pass with its latency line
+search_runs = rm -rf $(1)/runs && mkdir -p $(1)/runs && for args in $(2); do \
+	log=$(1)/runs/$${args\#+test=}.log; echo "== $$args"; \
+	$(1)/Vymir_ec_tb $$args +period_ns=1.111 > $$log 2>&1; status=$$?; grep -E '$(LATENCY_LINE)|^BENCH' $$log; \
+	[ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '$(LATENCY_LINE) [0-9]' $$log \
+		|| { tail -20 $$log; echo "run $$args failed with exit $$status"; exit 1; }; \
+	done
+
+# Every run of the patched bench on the patched sources. The sign-off's bench takes twelve runs at
+# most, so the 1.1 configuration leaves out allocation, whose search short_windows and sweeps
+# repeat in part, and it runs here only.
+SEARCH_SIM := build/search_sim
+SEARCH_EXTRA_RUNS := +test=allocation
+
+search-sim: $(SEARCH_SIM)/Vymir_ec_tb
+	@runs=$$(python3 scripts/bench_runs.py $(SEARCH_DESIGN)) || exit 1; \
+	$(call search_runs,$(SEARCH_SIM),$$runs $(SEARCH_EXTRA_RUNS))
+
+$(SEARCH_SIM)/Vymir_ec_tb: $(SEARCH_STAMP)
+	$(call search_bench,$(SEARCH_SIM),$(SEARCH_RTL) $(SEARCH_BENCH))
+
+# The run short_windows must fail on the 1.0 RTL, first on a register read, since 1.0 integrates
+# automatic windows over 2^K errors. It must fail too on a 1.1 copy whose allocator keeps no record
+# of short windows, first on a placement of lane 3, which then moves at a sweep end of 16-error
+# windows, and its generator must fail on a model without the record. The patched sources pass.
+SEARCH_FAULT := build/search_fault
+SEARCH_RUN := +test=short_windows
+
+# $(call search_fault_run,DIR,FIRST MISMATCH) runs short_windows in DIR, which must fail there first
+search_fault_run = ! $(1)/Vymir_ec_tb $(SEARCH_RUN) +period_ns=1.111 > $(1)/run.log 2>&1 \
+	|| { tail -20 $(1)/run.log; echo "$(1): the bench passed $(SEARCH_RUN)"; exit 1; }; \
+	grep -m1 -E '%Error|MISMATCH|BENCH FAIL|watchdog expired' $(1)/run.log | grep -E '^MISMATCH cycle [0-9]+: $(2)' \
+	|| { grep -m3 -E '%Error|MISMATCH|BENCH FAIL|watchdog expired' $(1)/run.log; \
+		echo "$(1): $(SEARCH_RUN) failed, but not first on $(2)"; exit 1; }
+
+search-fault: $(SEARCH_SIM)/Vymir_ec_tb
+	@rm -rf $(SEARCH_FAULT) && mkdir -p $(SEARCH_FAULT)/release $(SEARCH_FAULT)/record/rtl/sim
+	$(SEARCH_SIM)/Vymir_ec_tb $(SEARCH_RUN) +period_ns=1.111 > $(SEARCH_FAULT)/clean.log 2>&1 \
+		&& grep '^BENCH PASS' $(SEARCH_FAULT)/clean.log \
+		|| { tail -20 $(SEARCH_FAULT)/clean.log; echo "the patched sources failed $(SEARCH_RUN)"; exit 1; }
+	$(call search_bench,$(SEARCH_FAULT)/release,$(RTL) $(SIM_MODELS) $(SEARCH_BENCH))
+	@$(call search_fault_run,$(SEARCH_FAULT)/release,read [1-4]0[05]:)
+	cp $(SEARCH)/rtl/*.sv $(SEARCH_FAULT)/record/rtl/ && cp $(SEARCH)/rtl/sim/*.sv $(SEARCH_FAULT)/record/rtl/sim/
+	sed -i '/end else if (short_window) begin/,+1d' $(SEARCH_FAULT)/record/rtl/ymir_allocator.sv
+	! cmp -s $(SEARCH)/rtl/ymir_allocator.sv $(SEARCH_FAULT)/record/rtl/ymir_allocator.sv || { echo "fault not planted"; exit 1; }
+	$(call search_bench,$(SEARCH_FAULT)/record,$(addprefix $(SEARCH_FAULT)/record/,$(RTL) $(SIM_MODELS)) $(SEARCH_BENCH))
+	@$(call search_fault_run,$(SEARCH_FAULT)/record,read 41[0-7]:)
+	cp -r $(SEARCH)/model $(SEARCH_FAULT)/model
+	sed -i 's/if not self.manual and not self.short_window:/if not self.manual:/' $(SEARCH_FAULT)/model/ymir_model.py
+	! cmp -s $(SEARCH)/model/ymir_model.py $(SEARCH_FAULT)/model/ymir_model.py || { echo "fault not planted"; exit 1; }
+	! python3 $(SEARCH_FAULT)/model/gen_cases.py --only short_windows --package $(SEARCH)/rtl/ymir_pkg.sv \
+		--out $(SEARCH_FAULT)/cases > $(SEARCH_FAULT)/cases.log 2>&1 \
+		|| { cat $(SEARCH_FAULT)/cases.log; echo "the generator passed a model without the record"; exit 1; }
+	grep 'AssertionError: lane [0-9]: a move after short windows' $(SEARCH_FAULT)/cases.log \
+		|| { tail -5 $(SEARCH_FAULT)/cases.log; echo "the generator failed, but not on a move after short windows"; exit 1; }
+
+# The 1.0 runs whose windows all end their fill in manual mode, with the released bench and
+# vectors, on the patched RTL. The others run automatic mode with traffic.
+SEARCH_MANUAL := build/search_manual
+SEARCH_MANUAL_RUNS := strobes lags manual reset_read registers ranking
+
+search-manual: $(SEARCH_MANUAL)/Vymir_ec_tb
+	@$(call search_runs,$(SEARCH_MANUAL),$(addprefix +test=,$(SEARCH_MANUAL_RUNS)))
+
+$(SEARCH_MANUAL)/Vymir_ec_tb: $(SEARCH_STAMP) $(BENCH)
+	$(call search_bench,$(SEARCH_MANUAL),$(SEARCH_RTL) $(BENCH))
+
+# the allocation record's runs at K = 7, repeated at K = 4 to 6 with the patched model, one lane
+# at a time unless SEARCH_MODEL_JOBS is raised
+SEARCH_MODEL_JOBS ?= 1
+
+search-allocation-runs: $(SEARCH_STAMP)
+	@mkdir -p build/search_allocation
+	python3 $(SEARCH)/model/allocation_runs.py search --k 4 5 6 --seeds 1 2 3 4 --sweeps 8 --settle-within 4 \
+		--jobs $(SEARCH_MODEL_JOBS) --json build/search_allocation/lanes.json | tee build/search_allocation/runs.log; \
+		exit $${PIPESTATUS[0]}
+
 # register port's read-data rule, proved and covered
 FORMAL_BUILD := build/formal
 FORMAL_SBY := tests/formal/reg_port_reload.sby

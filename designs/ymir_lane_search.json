@@ -34,18 +34,18 @@
   "bench": {
     "top": "ymir_ec_tb",
     "files": [
-      "rtl/ymir_sync.sv",
-      "rtl/ymir_reset_sync.sv",
-      "rtl/ymir_reset_stage.sv",
-      "rtl/ymir_port_reg.sv",
-      "rtl/ymir_reg_port.sv",
-      "rtl/ymir_regs.sv",
-      "rtl/ymir_ec.sv",
-      "tb/ymir_ec_tb.sv"
+      "build/search/rtl/ymir_sync.sv",
+      "build/search/rtl/ymir_reset_sync.sv",
+      "build/search/rtl/ymir_reset_stage.sv",
+      "build/search/rtl/ymir_port_reg.sv",
+      "build/search/rtl/ymir_reg_port.sv",
+      "build/search/rtl/ymir_regs.sv",
+      "build/search/rtl/ymir_ec.sv",
+      "build/search/tb/ymir_ec_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/search/tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_lane0",
@@ -58,11 +58,12 @@
       "+test=resets",
       "+test=reset_read",
       "+test=registers",
-      "+test=ranking"
+      "+test=ranking",
+      "+test=short_windows"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/ymir_model.py",
+  "model": "build/search/model/ymir_model.py",
   "macros": [
     "fakeregfile_64x64"
   ],

@@ -182,3 +182,46 @@ held against the plan; their outcomes:
      - medium
      - A covered cluster's energy is measured with the segment's coefficients, scaled by 43/64, added to the averages tap by tap, and the rating is the larger of that and the halved coefficient energy, which is steady once the segment has converged (Specification, Correlator and Allocator). The lane's correlator and allocator changed with it.
      - Model checks: a half-converged cluster reads its full energy and keeps its segment against a weaker one (fails under the old rule); the bench checks every energy and rating against the model.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 holds automatic allocation to windows of at least 2^7 errors
+(Specification, Window length and Short windows). A review of the change
+found the cases below, and the last column names the run or check that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Taking the length when a fill starts would change manual mode: a run that writes MANUAL = 1 and K = 4 after a reset would integrate its first window over the reset K of 8. It would also change the shift of the window before while that window is still in its energy step.
+     - high
+     - The length is taken where release 1.0 takes it, in the lane cycle of the 56th fill strobe, from K and MANUAL as visible there. The window in its energy step keeps its own length.
+     - ``make search-manual``: the release 1.0 runs that end every fill in manual mode pass on the 1.1 RTL with their released vectors. Bench run ``short_windows``: INTEG_LOG2 and MANUAL written in the energy step of the window before, after 0, 1, 28, 54 and 55 fill strobes, after the 56th and while the window integrates, in four combinations of the two modes, with CONTROL, CORRELATOR and the ranked table read against the model.
+   * - E2
+     - The 1.1 bench fails on the 1.0 vectors, and the new vectors break 1.0, because ``workload`` and ``sweep_ends`` run automatic mode at K = 4.
+     - high
+     - The model, the generator, the vectors that change and the new run are held with the RTL change in one patch, and the 1.1 configurations read a patched copy of the sources. The released sources stay as they are.
+     - ``make search-sim``: every run of the patched bench on the patched copy. The sign-off command's design and bench checks of the 1.1 configuration on the copy and of the 1.0 configuration on the released files.
+   * - E3
+     - Synthesizing the 1.1 RTL again and comparing two netlists would not give a change to the routed layout.
+     - high
+     - The ECO edits the routed netlist.
+     - Equivalence of the ECO'd netlist with the 1.1 RTL, a failing run on the 1.0 netlist, and the change's instance count against 0.5%.
+   * - E4
+     - With K = 4 in manual mode and a MANUAL = 0 write just before a sweep applies, moves chosen from 16-error windows would be released. A separate flop for the record would add a clock sink.
+     - medium
+     - The record of short windows decides whether the walk starts, whatever MANUAL reads at the apply. It is held in the allocator's ``walking`` flop, which is idle from a sweep's apply to its walk, so no register, port or clock sink is added.
+     - Bench run ``short_windows``: lane 3 in manual mode at K = 4 to its sweep end, switched to automatic mode between u_e and u_e + 32, and nothing moves. ``make search-fault``: the run fails on a copy whose allocator keeps no record. The sign-off command's frozen check of both 1.1 lane configurations.
+   * - E5
+     - A spare segment's residual from a 16-error window can out-rate a converged segment after a switch to automatic mode, which then moves onto noise.
+     - medium
+     - Covered by E4's rule: no move at the end of a sweep with a short window.
+     - Bench run ``short_windows``: manual placement at K = 4 with a spare segment, lanes switched to automatic mode at K = 4, 5 and 6 in mid-sweep, no move at that sweep end although the walk would have moved a converged segment of the spare's lane, and moves only after a whole sweep of long windows.

@@ -286,7 +286,7 @@ Lane l is at 0x100 + 0x100 l.
      - rw
      - 11:8
      - 8
-     - INTEG_LOG2 (K), written values below 4 are stored as 4 and above 12 as 12; automatic allocation is specified for 7 to 12 (see Automatic allocation)
+     - INTEG_LOG2 (K), written values below 4 are stored as 4 and above 12 as 12. In release 1.1 a window that ends its fill with MANUAL = 0 integrates over 2^max(K, 7) errors, and K reads back as written (see Automatic allocation).
    * - 0x01
      - HYSTERESIS
      - rw
@@ -365,21 +365,40 @@ Registers for segments at or above SEGMENTS read 0.
 Automatic allocation
 ~~~~~~~~~~~~~~~~~~~~
 
-Automatic allocation (MANUAL = 0) is specified for INTEG_LOG2 from 7 to 12,
-with HYSTERESIS at 4096, its reset value. In this range the segments of a
-lane settle on its strongest clusters within four sweeps from the reset
-placement and do not move after that. This holds for channels like those of
-the bench runs, with echo and NEXT clusters of about 6,400 to 63,000 in
-RANK_ENERGY units and up to 2 LSB of noise on ``rx_sample``, as the model runs
-``search-7`` to ``search-12`` and ``hold-8-9`` show (run record Automatic
-allocation against INTEG_LOG2).
+Automatic allocation (MANUAL = 0) is specified for correlator windows of 2^7
+to 2^12 errors, with HYSTERESIS at 4096, its reset value. In release 1.0 a
+window integrates over 2^K errors, so INTEG_LOG2 must be 7 to 12. In release
+1.1 a window that ends its fill in automatic mode integrates over at least
+2^7, so every INTEG_LOG2 may be used and 4 to 6 act as 7. In this range the
+segments of a lane settle on its strongest clusters within four sweeps from
+the reset placement and do not move after that. This holds for channels like
+those of the bench runs, with echo and NEXT clusters of about 6,400 to 63,000
+in RANK_ENERGY units and up to 2 LSB of noise on ``rx_sample``, as the model
+runs ``search-7`` to ``search-12`` and ``hold-8-9`` show (run record
+Automatic allocation against INTEG_LOG2).
 
-INTEG_LOG2 values of 4 to 6 are accepted, and the allocator keeps the rules of
-the specification at them, but only manual allocation (MANUAL = 1, segments
-placed through PLACEMENT) is specified there. The noise of a correlator window
-is then too large for the search. In the model runs ``search-4-5`` and
-``search-6`` no lane settled within 12 sweeps at 4, 27 of 80 settled at 5, and
-at 6 one lane took 16 sweeps.
+Below K = 7 the noise of a correlator window is too large for the search. In
+the model runs ``search-4-5`` and ``search-6`` of release 1.0 no lane settled
+within 12 sweeps at 4, 27 of 80 settled at 5, and at 6 one lane took 16
+sweeps. Release 1.0 accepts INTEG_LOG2 values of 4 to 6 in both modes and
+keeps the rules of the specification at them, but only manual allocation
+(MANUAL = 1, segments placed through PLACEMENT) is specified there.
+
+Release 1.1 holds the search to windows of at least 2^7 errors, with two
+rules of the specification (Window length and Short windows):
+
+- A window whose fill ends with MANUAL = 0 integrates over 2^max(K, 7)
+  errors. Manual allocation keeps 2^K, as in release 1.0.
+- A sweep end moves nothing if any window of its sweep integrated over fewer
+  than 2^7 errors, for example in a sweep begun in manual mode at K = 4, even
+  when MANUAL reads 0 at the sweep end. The next whole sweep decides.
+
+At K = 4 to 6 in automatic mode a lane of release 1.1 therefore searches as at
+K = 7, and in the model runs ``search-4-6`` every lane settled within four
+sweeps (run record Automatic allocation against INTEG_LOG2, Release 1.1). A
+lane switched in mid-sweep from manual mode at K = 4 to 6 to automatic mode
+makes its first moves at the end of the first sweep that it runs whole in
+automatic mode, so up to two sweeps after the switch.
 
 HYSTERESIS must cover the noise excess of a settled lane, which is the energy
 of the strongest ranked entry less the smallest rating at a sweep end. It must
@@ -522,7 +541,7 @@ Requests that meet
    * - Two register accesses
      - The four-phase handshake admits one access at a time, so they are ordered by the master.
    * - Register write to CONTROL or HYSTERESIS during traffic
-     - STEP takes effect for updates from the cycle after the lane performs the write. INTEG_LOG2 takes effect for the next window whose fill has not yet ended. HYSTERESIS and MANUAL take effect at the next sweep end.
+     - STEP takes effect for updates from the cycle after the lane performs the write. INTEG_LOG2 takes effect for the next window whose fill has not yet ended, and in release 1.1 MANUAL does too for the window's length. HYSTERESIS and MANUAL take effect at the next sweep end. The specification gives each phase of a window and a sweep (Writes of CONTROL during traffic).
    * - Register write to PLACEMENT during traffic
      - The segment moves in the cycle in which the lane performs the write, as any move. Estimates whose taps were read before that cycle keep the old coefficients, and a strobe whose two tap cycles straddle it uses old coefficients for even taps and zero for odd ones.
    * - Register write to PLACEMENT and an allocator move of the same segment in one cycle

@@ -332,10 +332,11 @@ Each window passes through three states:
 1. Fill: the window starts in a lane cycle. Strobes in later lane cycles are
    counted, and errors up to the lane cycle of the 56th of them, that one
    included, are not integrated.
-2. Integrate: the next 2^K applied errors add e times x[q][m - D - k] to
-   accumulator k, k = 0 to 15. K is the field INTEG_LOG2 as visible in the
-   lane cycle of the 56th fill strobe.
-3. Energy: the averages are a[k] = acc[k] >>> K. The lower cluster (offset D)
+2. Integrate: the next 2^L applied errors add e times x[q][m - D - k] to
+   accumulator k, k = 0 to 15. The window's length L is set in the lane
+   cycle of the 56th fill strobe from INTEG_LOG2 (K) and MANUAL as visible
+   in that cycle (see Window length below).
+3. Energy: the averages are a[k] = acc[k] >>> L. The lower cluster (offset D)
    takes k = 0 to 7 and the upper cluster (offset D + 8) takes k = 8 to 15, so
    tap j of a cluster has the average a[j] or a[8 + j]. Window 28 reports only
    its upper cluster, offset 480, since window 27 reported offset 472.
@@ -371,6 +372,24 @@ entry, and the last entry falls out. An entry is not inserted when the table
 is full and its energy is not larger than that of the last entry, so among
 equal energies the earlier cluster ranks higher.
 
+Window length
+~~~~~~~~~~~~~
+
+In release 1.0 the length is L = K in both allocation modes. In release 1.1
+a window whose fill ends in automatic mode integrates over at least 2^7
+errors:
+
+.. code-block:: text
+
+   L = K              MANUAL = 1
+   L = max(K, 7)      MANUAL = 0
+
+INTEG_LOG2 keeps the value written, so CONTROL reads back K. A write of
+INTEG_LOG2 or MANUAL therefore changes only windows whose 56th fill strobe
+comes in a later lane cycle than the write. A window that is integrating or
+in its energy step keeps its length, and the next window, whose fill overlaps
+that energy step, takes the values visible at its own 56th fill strobe.
+
 Allocator
 ~~~~~~~~~
 
@@ -403,7 +422,8 @@ that error's update and no later one. The residuals are those of the whole
 sweep.
 
 In automatic mode (MANUAL = 0) the allocator then walks the ranked table from
-the strongest entry. For each valid entry, let s be the segment with the
+the strongest entry, except after a sweep with a short window in release 1.1
+(see Short windows below). For each valid entry, let s be the segment with the
 smallest rating, the lowest index among equals. If the entry's energy exceeds rating[s] + HYSTERESIS, a 29-bit sum that
 cannot overflow, segment s moves to the entry's cluster and its rating
 becomes the entry's energy. Otherwise the walk stops. All moves of a sweep
@@ -424,6 +444,51 @@ specification, Automatic allocation.
 A register write to a placement moves the segment in the cycle in which the
 lane performs the write. If it meets a move of the allocator on the same
 segment in the same cycle, the register write wins.
+
+Short windows
+~~~~~~~~~~~~~
+
+In release 1.1 a sweep end makes no move if any window of its sweep
+integrated over fewer than 2^7 errors, whatever MANUAL reads in cycle
+u_e + 32. Such windows are those whose fill ended in manual mode with K below
+7, for example in a sweep begun in manual mode. Their energies reach neither
+the walk nor the moved segments' ratings, and the next whole sweep decides.
+The ratings are loaded, the ranked table and residuals cleared and the sweep
+counter advanced as at any other sweep end.
+
+The lane keeps one record bit for this. A core reset sets it, and so does
+every sweep's apply in cycle u_e + 32. It is cleared in every cycle in which a
+window integrates with L below 7. At a sweep end the walk starts only if the
+bit is set. A window cannot integrate between u_e and u_e + 32, since the
+next fill needs 56 strobes, so every window of a sweep falls between two
+applies. Release 1.0 has no record and walks after every sweep.
+
+Writes of CONTROL during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the effect of a write of INTEG_LOG2 or MANUAL by the lane
+cycle in which the lane performs it. A write performed in cycle c is visible
+from cycle c + 1. The window is the correlator window in progress, and u_e is
+the lane cycle of its sweep's last integrated error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Performed in
+     - INTEG_LOG2
+     - MANUAL
+   * - A fill, before the lane cycle of its 56th strobe, from the window's first cycle on (which may fall in the energy step of the window before)
+     - sets this window's length
+     - sets this window's length with K in release 1.1, and has no effect on the window in release 1.0
+   * - From the lane cycle of the 56th fill strobe to the window's last integrated error
+     - no effect on this window, sets the next window's length
+     - no effect on this window, sets the next window's length in release 1.1
+   * - u_e + 1 to u_e + 31 (walk)
+     - sets the length of the next sweep's first window, which starts in u_e + 1 and cannot end its fill before u_e + 32
+     - decides whether the walk's moves apply in u_e + 32, where they apply if it reads 0. In release 1.1 nothing moves after a short window in either mode.
+   * - u_e + 32 or later
+     - as in a fill or integration above
+     - takes effect at the next sweep end, and in release 1.1 for the length of windows whose fill ends later
 
 Registers
 ~~~~~~~~~
@@ -628,7 +693,10 @@ of the routed netlist. Nothing was added to meet either figure.
 The RTL is frozen at commit 1513a80. A later change to it needs a reason
 from a report, a review or a failing test. One such change has been made, in
 commit 0d9924c: the covered-cluster measurement of the correlator and the
-rating of the allocator, for the third review's case T4.
+rating of the allocator, for the third review's case T4. Release 1.1 changes
+the correlator and the allocator again, for the window length and short
+windows of automatic allocation (design review, Review of release 1.1). It
+adds no register, port, pin or clock gate.
 
 ``SEGMENTS`` is set after the first synthesis to the value in 4 to 8 that comes
 nearest 28,000 cells per lane. Throughput does not depend on it. The first

@@ -29,9 +29,9 @@ $(SEARCH_LANE_BUILD)/% $(SEARCH_LANE_ECO_BUILD)/% $(SEARCH_TOP_BUILD)/% $(SEARCH
 
 .PHONY: search-synth search-lane search-lane-eco search-top search-top-eco search-layouts
 search-synth: $(SEARCH_NETLIST)
-search-lane: $(foreach file,reports/search_budget.txt reports/eco_timing.txt 6_final.gds abstract/ymir_lane.lef,\
+search-lane: $(SEARCH_NETLIST) $(foreach file,reports/search_budget.txt reports/eco_timing.txt 6_final.gds abstract/ymir_lane.lef,\
 	$(SEARCH_LANE_BUILD)/$(file))
-search-lane-eco: $(foreach file,reports/search_budget.txt reports/eco_budget.txt reports/eco_timing.txt 6_final.gds \
+search-lane-eco: $(SEARCH_NETLIST) $(foreach file,reports/search_budget.txt reports/eco_budget.txt reports/eco_timing.txt 6_final.gds \
 	abstract/ymir_lane.lef,$(SEARCH_LANE_ECO_BUILD)/$(file))
 search-top: $(SEARCH_TOP_BUILD)/6_final.gds $(SEARCH_TOP_BUILD)/abstract/ymir_ec.lef $(SEARCH_TOP_BUILD)/reports/eco_timing.txt
 search-top-eco: $(SEARCH_TOP_ECO_BUILD)/6_final.gds $(SEARCH_TOP_ECO_BUILD)/abstract/ymir_ec.lef \
@@ -39,7 +39,7 @@ search-top-eco: $(SEARCH_TOP_ECO_BUILD)/6_final.gds $(SEARCH_TOP_ECO_BUILD)/abst
 search-layouts: search-lane search-lane-eco search-top search-top-eco
 
 # synthesis of the patched lane, with the inner stages that guide the equivalence proof
-$(SEARCH_COPY)/synth/synth.stamp: $(SEARCH_COPY)/sources.stamp FORCE
+$(SEARCH_COPY)/synth/synth.stamp: $(SEARCH_COPY)/sources.sha256 FORCE
 	$(call lane_stamp,$(SEARCH_LANE_RTL) $(LANE_SDC) $(LANE_PORTS_SDC) $(TOOLS_DIR)/synth.tcl,ymir_lane,$(synth_version))
 
 $(SEARCH_NETLIST): $(SEARCH_COPY)/synth/synth.stamp
@@ -217,7 +217,7 @@ signoff-search: signoff-top-search
 	$(MAKE) signoff-top-eco-search
 
 signoff-lane-search:
-	$(MAKE) search-lane
+	$(MAKE) search-sources search-lane
 	signoff run signoff/ymir_lane_search.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/ymir_lane_search
 
 signoff-top-search: signoff-lane-search
@@ -225,7 +225,7 @@ signoff-top-search: signoff-lane-search
 	signoff run signoff/ymir_ec_search.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/ymir_ec_search
 
 signoff-lane-eco-search:
-	$(MAKE) search-lane-eco
+	$(MAKE) search-sources search-lane-eco
 	signoff run signoff/ymir_lane_eco_search.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/ymir_lane_eco_search
 
 signoff-top-eco-search: signoff-lane-eco-search

@@ -252,11 +252,141 @@ The first is the ``hold`` run at HYSTERESIS 0, the second the generator of
 allocator that adds a sixteenth of HYSTERESIS, where segment 4 of lane 2
 moves at the first sweep end.
 
+Release 1.1
+-----------
+
+Release 1.1 integrates every window whose fill ends in automatic mode over at
+least 2^7 errors and moves nothing after a sweep with a shorter window
+(Specification, Window length and Short windows). The run ``search-4-6``
+repeats ``make allocation-runs`` (four seeds, eight sweeps, settled within
+four sweeps and no move after) at K = 4, 5 and 6 with the release 1.1 model,
+on the working tree of fc4b3f4 with ``eco/search.patch``
+(``make search-allocation-runs``). The K = 7 rows are ``make allocation-runs``
+with the release 1.0 model on the same tree, one process for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - K
+     - Channel
+     - Lanes settled
+     - Sweeps to settle
+     - Stray moves before settling
+     - Moves after settling
+     - Excess
+   * - 1.0
+     - 7
+     - ``spread``
+     - 32 of 32
+     - 1 to 4
+     - 66
+     - 0
+     - -2,750
+   * - 1.0
+     - 7
+     - ``sweeps``
+     - 16 of 16
+     - 1 to 2
+     - 1
+     - 0
+     - -16,698
+   * - 1.0
+     - 7
+     - ``workload``
+     - 32 of 32
+     - 1
+     - 9
+     - 0
+     - 254
+   * - 1.1
+     - 4
+     - ``spread``
+     - 32 of 32
+     - 1 to 4
+     - 66
+     - 0
+     - -2,750
+   * - 1.1
+     - 4
+     - ``sweeps``
+     - 16 of 16
+     - 1 to 2
+     - 1
+     - 0
+     - -16,698
+   * - 1.1
+     - 4
+     - ``workload``
+     - 32 of 32
+     - 1
+     - 9
+     - 0
+     - 254
+   * - 1.1
+     - 5
+     - ``spread``
+     - 32 of 32
+     - 1 to 4
+     - 66
+     - 0
+     - -2,750
+   * - 1.1
+     - 5
+     - ``sweeps``
+     - 16 of 16
+     - 1 to 2
+     - 1
+     - 0
+     - -16,698
+   * - 1.1
+     - 5
+     - ``workload``
+     - 32 of 32
+     - 1
+     - 9
+     - 0
+     - 254
+   * - 1.1
+     - 6
+     - ``spread``
+     - 32 of 32
+     - 1 to 4
+     - 66
+     - 0
+     - -2,750
+   * - 1.1
+     - 6
+     - ``sweeps``
+     - 16 of 16
+     - 1 to 2
+     - 1
+     - 0
+     - -16,698
+   * - 1.1
+     - 6
+     - ``workload``
+     - 32 of 32
+     - 1
+     - 9
+     - 0
+     - 254
+
+Every lane settled within four sweeps and made no move after settling, 240
+of 240 at K = 4 to 6 as 80 of 80 at K = 7. The figures are the same at every
+K, since a lane of release 1.1 integrates over 2^7 errors at K = 7 or below in
+automatic mode and each lane's channel comes from the same seed. The model
+runs of release 1.0 at K = 4 to 6 above keep their figures for release 1.0.
+In the RTL the bench run ``short_windows`` runs the search at K = 4, 5 and 6
+(run record Release 1.1 function).
+
 Not covered
 -----------
 
 - The runs are of the model. The RTL is held to the model by the bench runs,
-  which run the search at K = 7 only (``sweeps`` and ``allocation``).
+  which run the search at K = 7 only in release 1.0 (``sweeps`` and
+  ``allocation``). In release 1.1 the bench run ``short_windows`` runs it at
+  K = 4, 5 and 6 as well, in four lanes.
 - K = 10 to 12 had two seeds, one at K = 12, and five sweeps or fewer,
   because a sweep takes 125,000 to 482,000 symbols. Their excess stayed below
   zero.
@@ -318,4 +448,6 @@ machine with 8 processes.
 
 ``make allocation-runs`` repeats the first four seeds of ``search-7`` with
 eight sweeps and fails unless every lane settles within four sweeps and then
-stays (80 of 80, 116 s).
+stays (80 of 80, 116 s). ``make search-allocation-runs`` does the same at
+K = 4, 5 and 6 with the release 1.1 model (``search-4-6``, 240 of 240, 1,503 s
+in one process).

@@ -208,6 +208,17 @@ model runs at the lowest K specified for automatic allocation, and
 the generator of the bench run `allocation` and that run itself fail when
 HYSTERESIS is too small.
 
+Release 1.1 holds automatic allocation to correlator windows of at least 2^7
+errors (specification, Window length and Short windows). Its RTL change, model,
+generator and vectors are one patch, `eco/search.patch`, on the released
+sources. `make search-sources` applies it to a copy in `build/search`, which
+`designs/ymir_ec_search.json` and `designs/ymir_lane_search.json` describe.
+`make search-sim` runs every run of the patched bench on the copy,
+`make search-fault` shows its run `short_windows` failing on the 1.0 RTL and on
+a copy without the record of short windows, `make search-manual` runs the
+release 1.0 manual-mode runs on the 1.1 RTL, and `make search-allocation-runs`
+repeats the model runs at K = 4 to 6 (`runs/search_function.rst`).
+
 Release 1.1 has the same own checks, named after the 1.0 targets with
 `-search` added (the equivalence is `search-equiv`), and `make signoff` runs
 them after the 1.0 ones.
