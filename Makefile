@@ -23,7 +23,7 @@ include tools/sim.mk
 
 .PHONY: all sim latency-fault cases allocation-runs allocation-runs-fault allocation-fault pin-order handoff \
 	handoff-base handoff-eco handoff-check handoff-check-fault reproducible-views reproducible-views-fault \
-	vt-share vt-share-fault check-floorplan check-floorplan-fault early equiv formal formal-fault ci ci-lane ci-top signoff release signoff-lane signoff-top clean \
+	vt-share vt-share-fault check-floorplan check-floorplan-fault early equiv formal formal-fault ci ci-lane ci-top ci-search signoff release signoff-lane signoff-top clean \
 	vt-share-search check-floorplan-search handoff-search handoff-search-base handoff-search-eco handoff-check-search
 
 all: lane-place top-place
@@ -205,6 +205,37 @@ search-fault: $(SEARCH_SIM)/Vymir_ec_tb
 	grep 'AssertionError: lane [0-9]: a move after short windows' $(SEARCH_FAULT)/cases.log \
 		|| { tail -5 $(SEARCH_FAULT)/cases.log; echo "the generator failed, but not on a move after short windows"; exit 1; }
 
+# Mutants of the changed logic, planted one at a time in a copy of the patched sources. Each must
+# fail a run of the patched bench, all of which pass on the patched sources (search-sim).
+SEARCH_MUTANTS := build/search_mutants
+SEARCH_MUTANT_NAMES := length_ignores_manual length_floor_6 short_below_4 no_rearm reset_clear
+search_mutant_file_length_ignores_manual := ymir_correlator.sv
+search_mutant_edit_length_ignores_manual := s/assign integ_length = !manual \&\& integ_log2/assign integ_length = integ_log2/
+search_mutant_file_length_floor_6 := ymir_correlator.sv
+search_mutant_edit_length_floor_6 := s/integ_log2 < AUTO_LOG2_MIN ? AUTO_LOG2_MIN/integ_log2 < 4'\''d6 ? 4'\''d6/
+search_mutant_file_short_below_4 := ymir_correlator.sv
+search_mutant_edit_short_below_4 := s/average_shift < AUTO_LOG2_MIN;/average_shift < 4'\''d4;/
+search_mutant_file_no_rearm := ymir_allocator.sv
+search_mutant_edit_no_rearm := /end else if (short_window) begin/,/end else if (walk_check) begin/s/walking <= 1'\''b1;/walking <= walking;/
+search_mutant_file_reset_clear := ymir_allocator.sv
+search_mutant_edit_reset_clear := /if (!rst_n) begin/{n;s/walking <= 1'\''b1;/walking <= 1'\''b0;/}
+
+.PHONY: search-mutants
+search-mutants: $(SEARCH_STAMP)
+	@rm -rf $(SEARCH_MUTANTS) && mkdir -p $(SEARCH_MUTANTS)
+	$(foreach name,$(SEARCH_MUTANT_NAMES),mkdir -p $(SEARCH_MUTANTS)/$(name)/rtl/sim && \
+		cp $(SEARCH)/rtl/*.sv $(SEARCH_MUTANTS)/$(name)/rtl/ && cp $(SEARCH)/rtl/sim/*.sv $(SEARCH_MUTANTS)/$(name)/rtl/sim/ && \
+		sed -i '$(search_mutant_edit_$(name))' $(SEARCH_MUTANTS)/$(name)/rtl/$(search_mutant_file_$(name)) && \
+		{ ! cmp -s $(SEARCH)/rtl/$(search_mutant_file_$(name)) $(SEARCH_MUTANTS)/$(name)/rtl/$(search_mutant_file_$(name)) \
+			|| { echo "$(name): mutant not planted"; exit 1; }; } && \
+		$(call search_bench,$(SEARCH_MUTANTS)/$(name),$(addprefix $(SEARCH_MUTANTS)/$(name)/,$(RTL) $(SIM_MODELS)) $(SEARCH_BENCH)) && \
+		{ caught=; for args in $$(python3 scripts/bench_runs.py $(SEARCH_DESIGN)) $(SEARCH_EXTRA_RUNS); do \
+			$(SEARCH_MUTANTS)/$(name)/Vymir_ec_tb $$args +period_ns=1.111 > $(SEARCH_MUTANTS)/$(name)/run.log 2>&1 \
+				&& grep -q '^BENCH PASS' $(SEARCH_MUTANTS)/$(name)/run.log || { caught=$$args; break; }; done; \
+		[ -n "$$caught" ] || { echo "$(name): every run passed the mutant"; exit 1; }; \
+		echo "$(name): caught by $$caught, $$(grep -m1 -E '^MISMATCH|^BENCH FAIL|%Error|Assertion failed' \
+			$(SEARCH_MUTANTS)/$(name)/run.log)"; } &&) true
+
 # The 1.0 runs whose windows all end their fill in manual mode, with the released bench and
 # vectors, on the patched RTL. The others run automatic mode with traffic.
 SEARCH_MANUAL := build/search_manual
@@ -275,7 +306,7 @@ early: lane-place top-synth
 	signoff run signoff/ymir_ec.toml --early build/ymir_ec/synth/ymir_ec.v --out build/signoff/ymir_ec.early
 
 # what CI runs on every landing, one step at a time
-CI_STEPS := ci-lane ci-top lane-place lane-timing check-floorplan check-floorplan-fault \
+CI_STEPS := ci-lane ci-top ci-search lane-place lane-timing check-floorplan check-floorplan-fault \
 	equiv equiv-fault xcheck xcheck-fault latency-fault early
 
 ci-lane:
@@ -283,6 +314,10 @@ ci-lane:
 
 ci-top:
 	signoff run signoff/ymir_ec.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top
+
+# the bench of release 1.1 on the patched copy of the sources
+ci-search: search-sources
+	signoff run signoff/ymir_ec_search.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_search
 
 ci:
 	@passed=0; failed=0; \

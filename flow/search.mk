@@ -142,15 +142,17 @@ define search_timing
 	@cat $@
 endef
 
-# $(call search_top,START,RESULTS,LANE,CONSTRAINTS,SPEF) gives a top its 1.1 views: its own
-# layout as released with OpenROAD's extraction of it, the revised lane's views and a GDS with
-# the revised lane merged in
+# $(call search_top,START,RESULTS,LANE,CONSTRAINTS,SPEF) gives a top its 1.1 views: a copy of its
+# database as released, written out again, with OpenROAD's extraction of it, the revised lane's
+# views and a GDS with the revised lane merged in
 define search_top
 $(2)/6_final.def: $(1)/6_final.def $(5) $(3)/abstract/ymir_lane.lef
 	cmp $(TOP_LANE_LEF) $(3)/abstract/ymir_lane.lef || { echo "the revised lane's LEF differs from the one in the top"; exit 1; }
 	rm -rf $(2) && mkdir -p $(2)/logs $(2)/reports $(2)/objects
-	cp $(addprefix $(1)/6_final.,odb def v) $(2)/
+	cp $(addprefix $(1)/6_final.,odb v) $(2)/
 	cp $(5) $(2)/6_final.spef
+	LAYOUT_ODB=$(2)/6_final.odb LAYOUT_DEF=$(2)/6_final.def $$(pnr_script) $(LANE_SCRIPTS)/odb_to_def.tcl \
+		> $(2)/logs/6_final_def.log 2>&1 || { cat $(2)/logs/6_final_def.log; exit 1; }
 
 $(2)/6_final.gds: $(2)/6_final.def $(3)/6_final.gds $(TOP_CLEAR_DATES)
 	rm -f $$@ $(2)/6_1_merged.gds
