@@ -173,7 +173,8 @@ $(SEARCH_SIM)/Vymir_ec_tb: $(SEARCH_STAMP)
 # The run short_windows must fail on the 1.0 RTL, first on a register read, since 1.0 integrates
 # automatic windows over 2^K errors. It must fail too on a 1.1 copy whose allocator keeps no record
 # of short windows, first on a placement of lane 3, which then moves at a sweep end of 16-error
-# windows, and its generator must fail on a model without the record. The patched sources pass.
+# windows. Its generator must fail on a model without the record, and on one that applies the walk
+# with MANUAL = 1 at the sweep end. The patched sources pass.
 SEARCH_FAULT := build/search_fault
 SEARCH_RUN := +test=short_windows
 
@@ -204,11 +205,19 @@ search-fault: $(SEARCH_SIM)/Vymir_ec_tb
 		|| { cat $(SEARCH_FAULT)/cases.log; echo "the generator passed a model without the record"; exit 1; }
 	grep 'AssertionError: lane [0-9]: a move after short windows' $(SEARCH_FAULT)/cases.log \
 		|| { tail -5 $(SEARCH_FAULT)/cases.log; echo "the generator failed, but not on a move after short windows"; exit 1; }
+	cp -r $(SEARCH)/model $(SEARCH_FAULT)/apply
+	sed -i 's/if not self.manual and not self.short_window:/if not self.short_window:/' $(SEARCH_FAULT)/apply/ymir_model.py
+	! cmp -s $(SEARCH)/model/ymir_model.py $(SEARCH_FAULT)/apply/ymir_model.py || { echo "fault not planted"; exit 1; }
+	! python3 $(SEARCH_FAULT)/apply/gen_cases.py --only short_windows --package $(SEARCH)/rtl/ymir_pkg.sv \
+		--out $(SEARCH_FAULT)/apply_cases > $(SEARCH_FAULT)/apply.log 2>&1 \
+		|| { cat $(SEARCH_FAULT)/apply.log; echo "the generator passed a model that moves in manual mode"; exit 1; }
+	grep 'AssertionError: lanes \[0, 2\]: MANUAL did not hold back the walk' $(SEARCH_FAULT)/apply.log \
+		|| { tail -5 $(SEARCH_FAULT)/apply.log; echo "the generator failed, but not on lanes 0 and 2 moving in manual mode"; exit 1; }
 
 # Mutants of the changed logic, planted one at a time in a copy of the patched sources. Each must
 # fail a run of the patched bench, all of which pass on the patched sources (search-sim).
 SEARCH_MUTANTS := build/search_mutants
-SEARCH_MUTANT_NAMES := length_ignores_manual length_floor_6 short_below_4 no_rearm reset_clear
+SEARCH_MUTANT_NAMES := length_ignores_manual length_floor_6 short_below_4 no_rearm reset_clear apply_any_cycle
 search_mutant_file_length_ignores_manual := ymir_correlator.sv
 search_mutant_edit_length_ignores_manual := s/assign integ_length = !manual \&\& integ_log2/assign integ_length = integ_log2/
 search_mutant_file_length_floor_6 := ymir_correlator.sv
@@ -219,6 +228,10 @@ search_mutant_file_no_rearm := ymir_allocator.sv
 search_mutant_edit_no_rearm := /end else if (short_window) begin/,/end else if (walk_check) begin/s/walking <= 1'\''b1;/walking <= walking;/
 search_mutant_file_reset_clear := ymir_allocator.sv
 search_mutant_edit_reset_clear := /if (!rst_n) begin/{n;s/walking <= 1'\''b1;/walking <= 1'\''b0;/}
+# Planted in lane 2 only, as the sign-off's mutation run draws it. In every lane it would be caught
+# by lanes 0 and 3 of short_windows whether or not lane 2 holds a walk in manual mode.
+search_mutant_file_apply_any_cycle := ymir_allocator.sv
+search_mutant_edit_apply_any_cycle := s/assign allocator_move = sweep_apply \&\& !manual ? pending : '\''0;/logic planted;\n  initial planted = $$sformatf("%m") == "ymir_ec_tb.dut.u_lane2.u_allocator";\n  assign allocator_move = planted || sweep_apply \&\& !manual ? pending : '\''0;/
 
 .PHONY: search-mutants
 search-mutants: $(SEARCH_STAMP)

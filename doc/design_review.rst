@@ -211,15 +211,15 @@ covers each.
      - The model, the generator, the vectors that change and the new run are held with the RTL change in one patch, and the 1.1 configurations read a patched copy of the sources. The released sources stay as they are.
      - ``make search-sim``: every run of the patched bench on the patched copy. The sign-off command's design and bench checks of the 1.1 configuration on the copy and of the 1.0 configuration on the released files.
    * - E3
-     - Synthesizing the 1.1 RTL again and comparing two netlists would not give a change to the routed layout.
+     - Two syntheses share only their register names, so an ECO taken as their difference would remove and add nearly every gate and know nothing of the routed database's scan flops, hold and repair buffers.
      - high
-     - The ECO edits the routed netlist.
-     - Equivalence of the ECO'd netlist with the 1.1 RTL, a failing run on the 1.0 netlist, and the change's instance count against 0.5%.
+     - The ECO stage edits the routed netlist of each 1.0 lane revision at the three places the change touches, with nets found by their function, and keeps every other cell: 8 cells added, none removed, resized or moved (record Release 1.1 ECO).
+     - ``make search-equiv``: both ECO'd lanes EQUIVALENT to the patched RTL. ``make search-equiv-fault``: the 1.0 lane NOT-EQUIVALENT. The sign-off command's equivalence check of both 1.1 lane configurations against the synthesis of the patched RTL. The change's count, 0.02% of the instances against 0.5%, in the configurations' goal and ``make eco-budget-search``.
    * - E4
      - With K = 4 in manual mode and a MANUAL = 0 write just before a sweep applies, moves chosen from 16-error windows would be released. A separate flop for the record would add a clock sink.
      - medium
      - The record of short windows decides whether the walk starts, whatever MANUAL reads at the apply. It is held in the allocator's ``walking`` flop, which is idle from a sweep's apply to its walk, so no register, port or clock sink is added.
-     - Bench run ``short_windows``: lane 3 in manual mode at K = 4 to its sweep end, switched to automatic mode between u_e and u_e + 32, and nothing moves. ``make search-fault``: the run fails on a copy whose allocator keeps no record. The sign-off command's frozen check of both 1.1 lane configurations.
+     - Bench run ``short_windows``: lane 3 in manual mode at K = 4 to its sweep end, switched to automatic mode between u_e and u_e + 32, and nothing moves. Lanes 0 and 2 in manual mode at the end of a sweep of long windows whose walk would move a segment, and nothing moves until the next sweep end. ``make search-fault``: the run fails on a copy whose allocator keeps no record. The sign-off command's frozen check of both 1.1 lane configurations (clock tree, placement, pins and outline unchanged). ``make search-mutants``: the run fails on a lane 2 that applies its walk in manual mode.
    * - E5
      - A spare segment's residual from a 16-error window can out-rate a converged segment after a switch to automatic mode, which then moves onto noise.
      - medium

@@ -54,7 +54,7 @@ because they run automatic mode at K = 4 with traffic.
      - A sweep takes about 21,300 strobes at a length of 2^7, so each sweep is driven with up to 25,000 (before, 20,000). Its checks and reports are unchanged.
    * - ``short_windows``
      - -
-     - 174,423
+     - 174,427
      - new
 
 How each release 1.0 run ends its fills was counted in the model, with the
@@ -89,28 +89,32 @@ one more cluster elsewhere, lane 1 none.
 3. Lane 3 stays in manual mode to its sweep end. Its last error is sent in a
    known cycle u_e and a write of MANUAL = 0 is pushed so that the lane takes
    it between u_e + 13 and u_e + 21, before the apply in u_e + 32.
-4. Lane 0 is switched to manual mode in the same way just before its
-   second sweep end, the first after a whole sweep of long windows, and back
-   to automatic mode after it, so its move waits for the third sweep end.
+4. Lanes 0 to 2 are switched to manual mode just before their second sweep
+   end, the first after a whole sweep of long windows, and back to automatic
+   mode after it, so the moves of lanes 0 and 2 wait for the third sweep end.
+   Lane 0 takes its write during the walk, as lane 3 does, and lanes 1 and
+   2 take theirs while their last window integrates. Lane 1 has nothing to
+   move.
    Sweeps run until every lane has covered its clusters for one further
    sweep end, with SWEEPS, PLACEMENT and RATING read after each. The bench
    run ``allocation`` and the model runs hold a settled lane for two.
 
 The generator asserts that each window written before its 56th fill strobe
 has the length written and the others keep theirs, that no lane moves at its
-first sweep end, that lanes 2 and 3 move at the end of their first whole
-sweep of long windows and lane 0 only at the next, that no lane moves after
+first sweep end, that lane 3 moves at the end of its first whole sweep of
+long windows, that the walks of lanes 0 and 2 would move a segment there and
+that both lanes move nothing until the next sweep end, that no lane moves after
 settling, and that without the rule the walk at lane 1's first sweep end
 would have moved a converged segment and not only the spare. The report
 lists the walk of every sweep end, applied or not:
 
 .. code-block:: text
 
-   short_windows  174423 tokens   2882142 bytes  175212 cycles  77852 strobes  311396 errors
+   short_windows  174427 tokens   2882243 bytes  175212 cycles  77852 strobes  311396 errors
                windows 1 to 32: INTEG_LOG2 and MANUAL written in every phase, lengths as written before the 56th fill strobe
                lane 0: K = 4, walks [[(4, 0, 17), (3, 1, 25), (1, 2, 28)], [(4, 1, 30)], [(4, 1, 30)], []], moves [[], [], [(4, 1, 30)], []], covered from sweep 3
                lane 1: K = 5, walks [[(4, 0, 4), (1, 0, 1)], [], [], []], moves [[], [], [], []], covered from sweep 1
-               lane 2: K = 6, walks [[(4, 0, 15), (1, 1, 10), (3, 0, 16)], [(4, 3, 20)], [], []], moves [[], [(4, 3, 20)], [], []], covered from sweep 2
+               lane 2: K = 6, walks [[(4, 0, 15), (1, 1, 10), (3, 0, 16)], [(4, 3, 20)], [(4, 3, 20)], []], moves [[], [], [(4, 3, 20)], []], covered from sweep 3
                lane 3: K = 4, walks [[(3, 0, 4), (1, 2, 49), (4, 1, 22), (0, 2, 21), (2, 2, 18)], [(4, 1, 50)], [], []], moves [[], [(4, 1, 50)], [], []], covered from sweep 2
 
 The walks of the first sweep end show the hazard of the review's cases E4
@@ -146,11 +150,13 @@ where it moves every segment onto noise:
 The target requires each fault to fail first on a read of the expected
 registers (a lane's CONTROL or CORRELATOR, and lane 3's PLACEMENT). It also
 runs the generator of ``short_windows`` on a copy of the model that walks
-after short windows, which must fail on its own check:
+after short windows, and on one that applies the walk in manual mode. Each
+must fail on its own check:
 
 .. code-block:: text
 
    AssertionError: lane 3: a move after short windows
+   AssertionError: lanes [0, 2]: MANUAL did not hold back the walk
 
 .. list-table::
    :header-rows: 1
@@ -162,8 +168,8 @@ after short windows, which must fail on its own check:
      - the 12 runs of the patched configuration and ``allocation`` on the patched copy
      - all BENCH PASS, latency 3 cycles at the top's pins and 2 at the lane's in every run
    * - ``make search-fault``
-     - ``short_windows`` on the patched copy, on the 1.0 RTL, on the copy without the record, and its generator on a model without the record
-     - pass, MISMATCH, MISMATCH and AssertionError, each as required
+     - ``short_windows`` on the patched copy, on the 1.0 RTL, on the copy without the record, and its generator on a model without the record and on one that moves in manual mode
+     - pass, MISMATCH, MISMATCH and two AssertionErrors, each as required
    * - ``make search-manual``
      - ``strobes``, ``lags``, ``manual``, ``reset_read``, ``registers``, ``ranking`` with the released bench and vectors on the 1.1 RTL
      - all BENCH PASS
@@ -251,6 +257,56 @@ The sign-off command's bench gave 25.2 s of simulation for the 1.0
 configuration, so about 33 s is to be expected for 1.1. Times moved by up to
 a fifth between repeats of the same run.
 
+Mutants
+-------
+
+``make search-mutants`` plants mutants of the changed logic one at a time in
+a copy of the patched RTL and runs the configuration's twelve runs and
+``allocation`` until one fails. The sign-off command's mutation run of the
+1.1 top left one alive in ``u_lane2``, the allocator's apply condition
+(``sweep_apply && !manual``) stuck at 1. The lane then applies its pending
+moves in every cycle from the walk on, in manual mode too. A sweep of short
+windows leaves nothing pending, and lane 2 was never in manual mode at the
+end of a sweep of long windows with a walk that would move a segment, so
+every run passed.
+
+Lane 2 is now held in manual mode at its second sweep end with lane 0, as
+under Bench run short_windows. Its walk would move segment 4 to reference 3,
+offset 192, and PLACEMENT and RATING read after the apply must show no move.
+The vectors of the other runs came out unchanged, and ``short_windows`` has
+four more tokens and the same 175,212 cycles. The sixth mutant,
+``apply_any_cycle``, is planted in lane 2 only, as drawn. In every lane it is
+caught even without the new case, by lane 0's PLACEMENT and lane 3's samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+     - First mismatch
+   * - ``length_ignores_manual``
+     - ``workload``
+     - ``read 104: 00000000, expected 00000001``
+   * - ``length_floor_6``
+     - ``workload``
+     - ``read 118: 80001302, expected 80003200``
+   * - ``short_below_4``
+     - ``short_windows``
+     - ``read 410: 00001502, expected 80000000``
+   * - ``no_rearm``
+     - ``workload``
+     - ``lane 4: out_sample -6, expected -10``
+   * - ``reset_clear``
+     - ``sweeps``
+     - ``read 112: 80000002, expected 00003402``
+   * - ``apply_any_cycle``
+     - ``short_windows``
+     - ``read 314: 00001403, expected 80002402``
+
+With the vectors before the change the lane 2 mutant passed all thirteen
+runs. The twelve runs of the configuration took 26.0 s one at a time with
+the new vectors, and ``short_windows`` 5.7 s against 5.6 s before.
+
 Model runs
 ----------
 
@@ -305,6 +361,11 @@ Not covered
   apply reads MANUAL, are not run. For lane 3 the outcome would be the same
   under the rule, since a short sweep moves nothing in either mode.
 - Only port 0 runs ``short_windows``. Lanes 4 to 7 carry no traffic in it.
+- A walk held back by MANUAL = 1 is run in lanes 0 and 2 only. Lane 1 has
+  nothing to move at that sweep end, and lane 3 moves in automatic mode.
+  The cycle in which a move takes effect is not read, so a lane that
+  applies its moves a few cycles early in automatic mode is seen only
+  through its samples, as lane 3 showed with the mutant in every lane.
 - The sign-off's coverage, mutants, gate-level and equivalence checks were
   not run on the patched sources. The frozen check of the 1.1 lane
   configurations belongs to the sign-off of the release.
