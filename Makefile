@@ -342,7 +342,7 @@ ci:
 	test $$failed -eq 0
 
 # the own checks of release 1.1
-SEARCH_CHECKS := check-floorplan-search xcheck-search search-equiv search-equiv-fault scan-shift-search \
+SEARCH_CHECKS := check-floorplan-search xcheck-search search-equiv search-equiv-fault search-top-same search-top-same-fault scan-shift-search \
 	flat-timing-search flat-timing-eco-search clock-slew-search clock-slew-eco-search vt-share-search eco-budget-search \
 	worst-paths-search
 

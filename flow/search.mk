@@ -143,16 +143,14 @@ define search_timing
 endef
 
 # $(call search_top,START,RESULTS,LANE,CONSTRAINTS,SPEF) gives a top its 1.1 views: a copy of its
-# database as released, written out again, with OpenROAD's extraction of it, the revised lane's
-# views and a GDS with the revised lane merged in
+# database as released with OpenROAD's extraction of it, the revised lane's views and a GDS with
+# the revised lane merged in
 define search_top
 $(2)/6_final.def: $(1)/6_final.def $(5) $(3)/abstract/ymir_lane.lef
 	cmp $(TOP_LANE_LEF) $(3)/abstract/ymir_lane.lef || { echo "the revised lane's LEF differs from the one in the top"; exit 1; }
 	rm -rf $(2) && mkdir -p $(2)/logs $(2)/reports $(2)/objects
-	cp $(addprefix $(1)/6_final.,odb v) $(2)/
+	cp $(addprefix $(1)/6_final.,odb def v) $(2)/
 	cp $(5) $(2)/6_final.spef
-	LAYOUT_ODB=$(2)/6_final.odb LAYOUT_DEF=$(2)/6_final.def $$(pnr_script) $(LANE_SCRIPTS)/odb_to_def.tcl \
-		> $(2)/logs/6_final_def.log 2>&1 || { cat $(2)/logs/6_final_def.log; exit 1; }
 
 $(2)/6_final.gds: $(2)/6_final.def $(3)/6_final.gds $(TOP_CLEAR_DATES)
 	rm -f $$@ $(2)/6_1_merged.gds
@@ -251,3 +249,23 @@ $(SEARCH_LANE_BUILD)/search.png: $(SEARCH_LANE_BUILD)/6_final.def $(SEARCH_FLOW_
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ECO_PLATFORM) LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) \
 		LAYOUT_IMAGE_WIDTH=800 openroad -no_init -no_splash -exit -gui $(SEARCH_FLOW_DIR)/scripts/search_image.tcl \
 		> $(SEARCH_LANE_BUILD)/logs/image.log 2>&1
+
+# The 1.1 tops' DEF must equal the 1.0 tops' byte for byte: the sign-off's frozen check refuses a
+# start equal to the final layout, so it compares the tops' netlists, and this compares the rest.
+SEARCH_SAME := $(SEARCH_ROOT)/build/targets/search_top_same
+
+.PHONY: search-top-same search-top-same-fault
+search-top-same: $(SEARCH_TOP_BUILD)/6_final.def $(SEARCH_TOP_ECO_BUILD)/6_final.def
+	cmp $(TOP_BUILD)/6_final.def $(SEARCH_TOP_BUILD)/6_final.def
+	cmp $(TOP_ECO_BUILD)/6_final.def $(SEARCH_TOP_ECO_BUILD)/6_final.def
+	@echo "both 1.1 tops have the layout of their 1.0 tops"
+
+# A copy of the 1.1 base top with one component moved by a site must fail the comparison.
+search-top-same-fault: $(SEARCH_TOP_BUILD)/6_final.def
+	rm -rf $(SEARCH_SAME) && mkdir -p $(SEARCH_SAME)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+		inside && !moved && / PLACED \( / { for (i = 1; i < NF; i++) if ($$i == "PLACED") { $$(i + 2) += 54; moved = 1; break } } 1' \
+		$(SEARCH_TOP_BUILD)/6_final.def > $(SEARCH_SAME)/moved.def
+	! cmp -s $(TOP_BUILD)/6_final.def $(SEARCH_SAME)/moved.def \
+		|| { echo "the comparison passed a top with a moved component"; exit 1; }
+	@echo "the comparison fails on a top with one component moved, as it must"
