@@ -513,12 +513,12 @@ handoff-search:
 handoff-search-base:
 	$(call handoff_level,search,ymir_lane)
 	$(call handoff_level,search,ymir_ec)
-	cp $(HANDOFF_DOCS) $(HANDOFF)/search/
+	cp $(HANDOFF_DOCS) runs/search_eco.rst $(HANDOFF)/search/
 
 handoff-search-eco:
 	$(call handoff_level,eco_search,ymir_lane)
 	$(call handoff_level,eco_search,ymir_ec)
-	cp $(HANDOFF_DOCS) runs/eco.rst $(HANDOFF)/eco_search/
+	cp $(HANDOFF_DOCS) runs/eco.rst runs/search_eco.rst $(HANDOFF)/eco_search/
 
 # The hand-off read on its own, with the kit's Liberty, one session a revision, level, mode and
 # corner. Every port's worst setup and hold slack must be within 1 ps of sign-off's.

@@ -11,7 +11,12 @@ Views
 -----
 
 ``make handoff`` writes one folder a revision (``build/handoff/base`` and
-``build/handoff/eco``), with one folder a level in each:
+``build/handoff/eco``), with one folder a level in each. ``make
+handoff-search`` writes the folders of release 1.1 in the same form
+(``build/handoff/search`` and ``build/handoff/eco_search``). Release 1.1 keeps
+the outline, pins, LEF, clock trees and scan chains of release 1.0 at both
+levels, and the tops' own layout and netlist; the lanes' netlist, layout,
+parasitics and timing views change.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,386 @@
-Release notes, Ymir-EC 1.0
-==========================
+Release notes, Ymir-EC
+======================
 
 Ymir-EC is the sparse echo and NEXT canceller of two 5GBASE-T ports, in ASAP7
 at 900 MHz. The top level ``ymir_ec`` holds the port registers, the register
 port and the distribution of references and errors around eight copies of the
 hardened lane ``ymir_lane``, each with four ``fakeregfile_64x64`` macros.
+Releases
+--------
+
+The repository holds no tags. Each release is named by its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Contents
+     - Status
+   * - 1.1
+     - not yet cut; sources, flow and configurations of commit 57677a5
+     - the automatic search held to its window, a functional ECO of both 1.0
+       revisions; the 1.0 views written again from sign-off's extraction and
+       without time stamps
+     - all four 1.1 configurations SIGNOFF PASS on one build of that commit;
+       the release run of ``make release`` is still to be made
+   * - 1.0
+     - fc4b3f4 (sources, flow and scripts of fae66ce)
+     - base and extended-temperature revisions, both levels
+     - released; SIGNOFF PASS with the release bars in all four
+       configurations, one ``make release`` on a fresh clone of fae66ce
+
+Release 1.1
+-----------
+
+Release 1.1 holds automatic allocation to the integration lengths it is
+specified for. Release 1.0 accepts INTEG_LOG2 from 4 to 12 in both allocation
+modes, but in the closed-loop model runs no lane settled at K = 4, 27 of 80 did
+at K = 5 and one took 16 sweeps at K = 6, so a setting of 4 to 6 with MANUAL at
+0 left segments moving on noise with nothing at the pins to show it.
+
+The change
+~~~~~~~~~~
+
+The integration length is taken, as in release 1.0, at the end of a window's
+fill: max(K, 7) when MANUAL reads 0 then, and K otherwise. A sweep end makes no
+automatic move if any window of its sweep integrated fewer than 2^7 errors.
+Manual allocation behaves exactly as in release 1.0, INTEG_LOG2 reads back as
+written, and no register, port, pin or clock sink is added: the record of short
+windows is held in the allocator's ``walking`` flop, which is otherwise idle
+from a sweep's apply to its walk. The specification (Window length, Short
+windows, Writes of CONTROL during traffic) and the Interface specification
+(Automatic allocation) give the rule and what a write of INTEG_LOG2 or MANUAL
+does in every phase of a fill and of a sweep. The design review's section
+Review of release 1.1 lists the cases E1 to E5 and the run that covers each.
+
+The RTL change, the model, the vector generator, the regenerated vectors and
+the new bench run ``short_windows`` are one patch, ``eco/search.patch``, which
+``make search-sources`` applies to a copy of the released sources in
+``build/search``. The released ``rtl/``, ``tb/``, ``model/`` and
+``tests/cases/`` are unchanged, so make still rebuilds and signs off both 1.0
+revisions.
+
+Verification
+~~~~~~~~~~~~
+
+- ``short_windows`` fails on the 1.0 RTL (first mismatch a CORRELATOR read of
+  lane 1, whose window 1.0 ends after 16 errors) and passes on the 1.1 RTL,
+  with every other run of the patched bench (``make search-fault``,
+  ``make search-sim``).
+- The 1.0 runs that end every fill in manual mode pass unchanged on the 1.1
+  RTL with their released vectors (``make search-manual``).
+- The model runs of the allocation record, repeated at K = 4, 5 and 6 in
+  automatic mode, settle all 240 lanes within four sweeps, as at K = 7
+  (``make search-allocation-runs``, ``runs/search_function.rst``).
+- Five mutants of the changed logic are each caught by a bench run
+  (``make search-mutants``).
+- Both ECO'd lanes are proved equal to the patched RTL, and the 1.0 lane is
+  refuted (``make search-equiv``, ``make search-equiv-fault``).
+
+The ECO
+~~~~~~~
+
+``make search-lane search-lane-eco`` takes the routed lane of each 1.0
+revision to the patched RTL by editing its netlist at the three places that
+the change touches (record Release 1.1 ECO). New cells go into free sites
+beside the cells they serve, no other cell moves, and only the 23 nets whose
+pins changed are routed again. No timing repair was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Added
+     - Removed
+     - Resized or moved
+     - Share of the 1.0 revision's instances
+     - Whole change from the 1.0 base
+   * - base
+     - 8
+     - 0
+     - 0
+     - 0.02% (limit 0.5%)
+     -
+   * - extended temperature
+     - 8
+     - 0
+     - 0
+     - 0.02% (limit 0.5%)
+     - 25 instances, 0.06% (limit 3%); hold buffers 1.03% of the cell area (limit 8%)
+
+The tops keep the layout of release 1.0 and are signed off again over the
+revised lanes' views and GDS, with nothing of their own changed.
+
+Figures
+~~~~~~~
+
+From the four 1.1 sign-off runs (``runs/search_signoff.rst``), at SS (0.63 V,
+100 C) unless noted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane, base
+     - Top, base
+     - Lane, extended temperature
+     - Top, extended temperature
+   * - Setup WNS
+     - +40.4 ps
+     - +121.1 ps
+     - +40.4 ps
+     - +121.0 ps
+   * - Hold WNS at FF
+     - +5.1 ps
+     - +8.9 ps
+     - +5.0 ps (10 ps uncertainty)
+     - +5.1 ps (10 ps uncertainty)
+   * - Workload power
+     - 36.83 mW
+     - 296.7 mW
+     - 36.83 mW
+     - 296.7 mW
+   * - Static drop
+     - 0.53%
+     - 1.97%
+     - 0.53%
+     - 1.97%
+   * - Judged DRC markers
+     - 0
+     - 0
+     - 0
+     - 0
+
+The lanes' workload power rose from 35.44 mW because the patched ``workload``
+run moves segments at other sweep ends, and the top's drop, which counts each
+lane at its own run's power, rose from 1.90% to 1.97% of the 2% allowed.
+
+Views
+~~~~~
+
+``make handoff-search`` writes ``build/handoff/search`` and
+``build/handoff/eco_search``, one folder a level, with the same files as
+release 1.0's folders, and ``make handoff-check-search`` times each on its own
+against the 1.1 sign-off runs. The GDS and SPEF carry no time stamps, so a
+rebuild reproduces every file (``runs/reproducible_views.rst``). The 1.0
+folders, ``build/handoff/base`` and ``build/handoff/eco``, are written by the
+same commit with the base lane's Liberty views from sign-off's extraction
+(``runs/lane_views.rst``) and the top's views on the same extraction.
+
+Checksums
+^^^^^^^^^
+
+The ``SHA256SUMS`` of the hand-off folders of the 1.1 build, the 1.1 folders
+first and then the 1.0 folders as that commit writes them. The GDS and SPEF of
+the 1.0 folders equal those of a second build written separately from the same
+databases, byte for byte (``runs/reproducible_views.rst``).
+
+.. code-block:: text
+
+   search/ymir_lane
+   e9b78eb72a92af11ee0f25f377953b1dcc6e8ffde2e896f1cd7de986d0b6cdc3  6_final.gds
+   dbadfaeda0a6c2bdf45570229954e20d5f1ef4c6b6814f0072c1d1c490f6bd5b  6_final.spef
+   56591f961a7d67463e3d9b018df71530a12646ff7f1938d699fd1312446ef1b4  6_final.v
+   79ea53474ba3c1f2a9c072a6f596240c0e79d065e411dd3ecc6c0cc8284f166b  ymir_lane.func.FF.sdc
+   21602ef1da76dfe9fb6168351bb3409cb94861da0f48d501e8233befd9207993  ymir_lane.func.SS.sdc
+   927ecaa1f1b40e6053f4520bc078b2445db3af7f3e2b69c3c2a35caf3fee08c1  ymir_lane.func.TT.sdc
+   7f2d6c8758ed8b57018952490f92a3cd4be2a0ba344860bd250a940e8bbc59d1  ymir_lane.lef
+   38d6e52b55f5913f58d3cb0df7fbb11472b3b1b933f137d74444176b40d70b05  ymir_lane.ports.FF.sdc
+   8c71e5553b0f4048281d98197193ff0bbb6601ce663b8f9f867804346f869e7e  ymir_lane.ports.SS.sdc
+   b232dfdff8a0a2e11465afa2fd018cf702f056c3ced8674f77f371cc096e9ef1  ymir_lane.ports.TT.sdc
+   0e337a427f0a2e0609dcf89a7b650e66ba50e9323cdff9bd3d7afeb7cd69bdb4  ymir_lane.shift.FF.sdc
+   d16b55fe6701e1fad4e3f5601fc4e8ac87a776fc5cf0ae7e2b2878f7dfff1159  ymir_lane.shift.SS.sdc
+   6dcddf28bee77b2387d03acc2b37653d9f349d9e57732fad0c4439a19258752f  ymir_lane.shift.TT.sdc
+   aec474990bc7efea20b604fa23b216a9eb0c4e4f50d472dda048d094a4406cf1  ymir_lane_fast.lib
+   c2479e50b688d9ab633c7a7b12b37df4f613c00b3badfa44afab253a3db727b8  ymir_lane_slow.lib
+   8d21da7d66f8d60298bfb90a7c469d74fbd55d1a7722c5e8bb9763e7d7325387  ymir_lane_typical.lib
+
+   search/ymir_ec
+   0d3e4ce1a9a462f74c1e0c783a0c27855046eab9119f98e93dd806c89365cf93  6_final.gds
+   e5d9b404961269c73f2899d475324cf89e0e1ba1264af1b6f606b8ca64ef043e  6_final.spef
+   7e59aebefe43bcfffcd1f68e32d58b020f7b7aecbd60c19f72ace0ec588a9a2e  6_final.v
+   a4afa91356acf1e5fbe140d179487d3d2fe6e0108b170a8a46124028003b3165  ymir_ec.func.FF.sdc
+   45d675a0fd43afdf92f65fcd2a7c60426bb4c79b4736afc14489abb9d3f29aff  ymir_ec.func.SS.sdc
+   8f9f4103f5d10f4f9898bfd98c74b1167e5e67097d57ce7b45d81473178231d6  ymir_ec.func.TT.sdc
+   6b20a65ddf3f30dd5ee40b387a83661189cddc599b943352a7d265c0cda55e70  ymir_ec.lef
+   5085cfebcd0dd97daa511966919d04c133d08cb3aab19f109e3df7338015a585  ymir_ec.ports.FF.sdc
+   b67f6711fb4d80c3aaef9259ab40ebf90029c55d5e68b89d6012e30bbd74e489  ymir_ec.ports.SS.sdc
+   367e98eafaacf531f58ac68e5b0e5f3b605c2914889d08f4165298d313ee5c4d  ymir_ec.ports.TT.sdc
+   4e400966215f7191ba708b16faa1e96433b6585009ca6d41d04df63e17941b16  ymir_ec.shift.FF.sdc
+   3062302891f017da304a6340927e66ab09a63358b9cc31f6e92d6f01882193c2  ymir_ec.shift.SS.sdc
+   f22f6e98f7f6d90dc97239e1c78efa190d70fa01b9fd7d604d1e997350740a7d  ymir_ec.shift.TT.sdc
+   2c546a1784c2a9248be9259be60de43df6d18cf4f0efc67043829c9f0ef143e2  ymir_ec_fast.lib
+   56913ff0c9f28d294c4e450128f61f00cf9d6d3ab9094206938d51b486cb2dff  ymir_ec_slow.lib
+   1870f2865ae645e40aca04992acb594bfab46557af551e727bdb915d09c83bfd  ymir_ec_typical.lib
+
+   eco_search/ymir_lane
+   8244bb45796e3c2a2ed5c6b056234cede40c84e889479285d6821d6fa8c87e18  6_final.gds
+   cb5bafb727d50b1e27ba2e19832058aaeae34caff024c6bb8784dad5d2d776ed  6_final.spef
+   d83ec2645c20c82edc8b99179d7edd384d9f21c72652dd81061866d4fe4c911a  6_final.v
+   e12701fe0c90f1d1d626d02b5065fbbe6c5b1266bca40273bfe1ea3f4e25aaa8  eco/ymir_lane.func.FF.sdc
+   6620c633d29a98219cc821b118e3d9cf2a79b399aefe1aa3d1e165b494898d7d  eco/ymir_lane.func.SS.sdc
+   5193e9cadfa457b2ae386730a5a80d351f6a3a7ab17f5538fcc5a7b8bdaa6037  eco/ymir_lane.func.TT.sdc
+   530cb86746132d38832fdca73fc40aef6c267cbd2f9d4f77e248f9c818805752  eco/ymir_lane.shift.FF.sdc
+   03366b0b1788b77647f535194b8572f76dfe9273ce74bf8e89fb0541e4d0058e  eco/ymir_lane.shift.SS.sdc
+   6673a68460d219530fb1b700c7f2eb06eea537f4ce526fa151cb82c7e8729d94  eco/ymir_lane.shift.TT.sdc
+   79ea53474ba3c1f2a9c072a6f596240c0e79d065e411dd3ecc6c0cc8284f166b  ymir_lane.func.FF.sdc
+   21602ef1da76dfe9fb6168351bb3409cb94861da0f48d501e8233befd9207993  ymir_lane.func.SS.sdc
+   927ecaa1f1b40e6053f4520bc078b2445db3af7f3e2b69c3c2a35caf3fee08c1  ymir_lane.func.TT.sdc
+   7f2d6c8758ed8b57018952490f92a3cd4be2a0ba344860bd250a940e8bbc59d1  ymir_lane.lef
+   d2bf79d8c6b2950d231ccc7a5ba491b8adb7d5988533f15cac9e4fc01bb23153  ymir_lane.ports.FF.sdc
+   50285083260f26a0c863248c9f6a5c286fbde61c2cfde3657cc55daeb20bd0a3  ymir_lane.ports.SS.sdc
+   49f4bdf55ce086c0652969ba73ac2cc8519c9d6e986fc01148403fb7ce62bd59  ymir_lane.ports.TT.sdc
+   0e337a427f0a2e0609dcf89a7b650e66ba50e9323cdff9bd3d7afeb7cd69bdb4  ymir_lane.shift.FF.sdc
+   d16b55fe6701e1fad4e3f5601fc4e8ac87a776fc5cf0ae7e2b2878f7dfff1159  ymir_lane.shift.SS.sdc
+   6dcddf28bee77b2387d03acc2b37653d9f349d9e57732fad0c4439a19258752f  ymir_lane.shift.TT.sdc
+   eebbbc9e98575dd05b4bc454b7f74b916111cc1407fa90f53f459805f316a464  ymir_lane_fast.lib
+   853cf18bd9dbcada7b3ba95330407063444df58cae084bc97782930db190954f  ymir_lane_slow.lib
+   4dd8de52b70fddfefb03500e932325a62adff11768a66d548b10346823ac4537  ymir_lane_typical.lib
+
+   eco_search/ymir_ec
+   b8a9809844d7c938bec58b29e0c455b7f3767836c29aeda3a5a8e990ca17965a  6_final.gds
+   44718913bdc30a526ca565d46b78d8087c25ddb254f2d3a93e307544cdee5da5  6_final.spef
+   70248236673cc0cd5ca2f4a29981cbac5a5cbf89512da7b1f9c513c369202cf3  6_final.v
+   ea1fb131772b8b5294f4bdb651f6ab1d5e8b96c2e43a440260f80517ccee3ee2  eco/ymir_ec.func.FF.sdc
+   01aef5546b7f2a2a42e5805b0bde445ab662647fe005e13a98622977561441bf  eco/ymir_ec.func.SS.sdc
+   ffd62ef0c35ef9e51edf9f90be9a65d3259cd71d347c1c31c3131d70c9cbb606  eco/ymir_ec.func.TT.sdc
+   459137e520001831e38e5b0a3032c900236de4c63cbd381b9e5975ecf2eec0b6  eco/ymir_ec.shift.FF.sdc
+   3969c9669e58b128a1479da2e57aefcb6897314cfd0b0898871e4591d4d21d71  eco/ymir_ec.shift.SS.sdc
+   7ec48c5563011102618f3c663adf01bc7aaa577e5cd37e6decc2b32f04cd0f0c  eco/ymir_ec.shift.TT.sdc
+   a4afa91356acf1e5fbe140d179487d3d2fe6e0108b170a8a46124028003b3165  ymir_ec.func.FF.sdc
+   45d675a0fd43afdf92f65fcd2a7c60426bb4c79b4736afc14489abb9d3f29aff  ymir_ec.func.SS.sdc
+   8f9f4103f5d10f4f9898bfd98c74b1167e5e67097d57ce7b45d81473178231d6  ymir_ec.func.TT.sdc
+   6b20a65ddf3f30dd5ee40b387a83661189cddc599b943352a7d265c0cda55e70  ymir_ec.lef
+   79db99f690a0d9db4a901def87729b7cb49bab550c22c7649ba3bcbfc411dc5c  ymir_ec.ports.FF.sdc
+   2027979fcaf6a47df775e71b34902184300f3e3a66982211cec90904610d48ec  ymir_ec.ports.SS.sdc
+   81cd9222328cea8b4298af23e909cd22de3e9766dd90e29ff516f347620380d2  ymir_ec.ports.TT.sdc
+   4e400966215f7191ba708b16faa1e96433b6585009ca6d41d04df63e17941b16  ymir_ec.shift.FF.sdc
+   3062302891f017da304a6340927e66ab09a63358b9cc31f6e92d6f01882193c2  ymir_ec.shift.SS.sdc
+   f22f6e98f7f6d90dc97239e1c78efa190d70fa01b9fd7d604d1e997350740a7d  ymir_ec.shift.TT.sdc
+   6852ee73cb2b7428c2e01b92e2bf4cdf2c4230123fb1eeb97f9d51687c64f13a  ymir_ec_fast.lib
+   9057335a49ce448349a663f645dc038c34d2276b3f8e05eb494056e36ce3e780  ymir_ec_slow.lib
+   3dbed985a92091e046ef3b1ceb8a17d1e4baae97d3a27f6b20f3e493bdcc78a8  ymir_ec_typical.lib
+
+   base/ymir_lane
+   6cd39d44469fb69a93408216abbdd4203f369b324cc9f2d343380932df1a674e  6_final.gds
+   4c16fcf5fe5f6bc6c6400e04d0aa6cc36884f6175177a4b5492fab6b665895d4  6_final.spef
+   93d3bd5980761dafb165cb5b168670013af2a5c2149df0b1c833eee473e87652  6_final.v
+   79ea53474ba3c1f2a9c072a6f596240c0e79d065e411dd3ecc6c0cc8284f166b  ymir_lane.func.FF.sdc
+   21602ef1da76dfe9fb6168351bb3409cb94861da0f48d501e8233befd9207993  ymir_lane.func.SS.sdc
+   927ecaa1f1b40e6053f4520bc078b2445db3af7f3e2b69c3c2a35caf3fee08c1  ymir_lane.func.TT.sdc
+   7f2d6c8758ed8b57018952490f92a3cd4be2a0ba344860bd250a940e8bbc59d1  ymir_lane.lef
+   38d6e52b55f5913f58d3cb0df7fbb11472b3b1b933f137d74444176b40d70b05  ymir_lane.ports.FF.sdc
+   663fe6ee8077550f9fe708e2532839877eee49a5955618d1c42feaec0945a42b  ymir_lane.ports.SS.sdc
+   23def2151e18354f18da0b64b465bd461a1d9b38da6bdfe48b61dac5f6d2e2fb  ymir_lane.ports.TT.sdc
+   0e337a427f0a2e0609dcf89a7b650e66ba50e9323cdff9bd3d7afeb7cd69bdb4  ymir_lane.shift.FF.sdc
+   d16b55fe6701e1fad4e3f5601fc4e8ac87a776fc5cf0ae7e2b2878f7dfff1159  ymir_lane.shift.SS.sdc
+   6dcddf28bee77b2387d03acc2b37653d9f349d9e57732fad0c4439a19258752f  ymir_lane.shift.TT.sdc
+   a8a636da087e23ff3dcb1e9ab0ca8c9604a68a94367fb36b1804cbd2440d021a  ymir_lane_fast.lib
+   4d215aaa5c2d280025ec9c16699121b1ca4c916869e322e83eecae6836173185  ymir_lane_slow.lib
+   22e6b5a0d195bcccee8f71de765638a791e43c63849e7540d0e8369d21c27b9e  ymir_lane_typical.lib
+
+   base/ymir_ec
+   90ab6e2f13ca64fa1828e4ca65821029d18be44043516586d7a4c158a6f7cdf3  6_final.gds
+   e5d9b404961269c73f2899d475324cf89e0e1ba1264af1b6f606b8ca64ef043e  6_final.spef
+   7e59aebefe43bcfffcd1f68e32d58b020f7b7aecbd60c19f72ace0ec588a9a2e  6_final.v
+   a4afa91356acf1e5fbe140d179487d3d2fe6e0108b170a8a46124028003b3165  ymir_ec.func.FF.sdc
+   45d675a0fd43afdf92f65fcd2a7c60426bb4c79b4736afc14489abb9d3f29aff  ymir_ec.func.SS.sdc
+   8f9f4103f5d10f4f9898bfd98c74b1167e5e67097d57ce7b45d81473178231d6  ymir_ec.func.TT.sdc
+   6b20a65ddf3f30dd5ee40b387a83661189cddc599b943352a7d265c0cda55e70  ymir_ec.lef
+   5085cfebcd0dd97daa511966919d04c133d08cb3aab19f109e3df7338015a585  ymir_ec.ports.FF.sdc
+   b67f6711fb4d80c3aaef9259ab40ebf90029c55d5e68b89d6012e30bbd74e489  ymir_ec.ports.SS.sdc
+   367e98eafaacf531f58ac68e5b0e5f3b605c2914889d08f4165298d313ee5c4d  ymir_ec.ports.TT.sdc
+   4e400966215f7191ba708b16faa1e96433b6585009ca6d41d04df63e17941b16  ymir_ec.shift.FF.sdc
+   3062302891f017da304a6340927e66ab09a63358b9cc31f6e92d6f01882193c2  ymir_ec.shift.SS.sdc
+   f22f6e98f7f6d90dc97239e1c78efa190d70fa01b9fd7d604d1e997350740a7d  ymir_ec.shift.TT.sdc
+   e35c6cc5276b1bdacd43a907bc56ead0542bdc8d1e34bae17e6a61dfa56c140a  ymir_ec_fast.lib
+   9ac738b937bac9f7190427aa35809fb34f77fce8488cffeec4b28258546a7d32  ymir_ec_slow.lib
+   1dc86d9474646d793721d2a810cb7ba6bb78c717dd9ff014bb2b1960ff18cd86  ymir_ec_typical.lib
+
+   eco/ymir_lane
+   af8a48ecb200090d4966e3c9b537ea169910e934da5439de0692c0d94ffc37da  6_final.gds
+   287a11d2a6a444d04630765ea1f1430b1601bbafa2a39c8ce8a204c01b13e60e  6_final.spef
+   6fa1129ea3b10810ed2ce1b59817be260f8dae3c88d15fe6c6ecab22235e0d97  6_final.v
+   e12701fe0c90f1d1d626d02b5065fbbe6c5b1266bca40273bfe1ea3f4e25aaa8  eco/ymir_lane.func.FF.sdc
+   6620c633d29a98219cc821b118e3d9cf2a79b399aefe1aa3d1e165b494898d7d  eco/ymir_lane.func.SS.sdc
+   5193e9cadfa457b2ae386730a5a80d351f6a3a7ab17f5538fcc5a7b8bdaa6037  eco/ymir_lane.func.TT.sdc
+   530cb86746132d38832fdca73fc40aef6c267cbd2f9d4f77e248f9c818805752  eco/ymir_lane.shift.FF.sdc
+   03366b0b1788b77647f535194b8572f76dfe9273ce74bf8e89fb0541e4d0058e  eco/ymir_lane.shift.SS.sdc
+   6673a68460d219530fb1b700c7f2eb06eea537f4ce526fa151cb82c7e8729d94  eco/ymir_lane.shift.TT.sdc
+   79ea53474ba3c1f2a9c072a6f596240c0e79d065e411dd3ecc6c0cc8284f166b  ymir_lane.func.FF.sdc
+   21602ef1da76dfe9fb6168351bb3409cb94861da0f48d501e8233befd9207993  ymir_lane.func.SS.sdc
+   927ecaa1f1b40e6053f4520bc078b2445db3af7f3e2b69c3c2a35caf3fee08c1  ymir_lane.func.TT.sdc
+   7f2d6c8758ed8b57018952490f92a3cd4be2a0ba344860bd250a940e8bbc59d1  ymir_lane.lef
+   d2bf79d8c6b2950d231ccc7a5ba491b8adb7d5988533f15cac9e4fc01bb23153  ymir_lane.ports.FF.sdc
+   663fe6ee8077550f9fe708e2532839877eee49a5955618d1c42feaec0945a42b  ymir_lane.ports.SS.sdc
+   23def2151e18354f18da0b64b465bd461a1d9b38da6bdfe48b61dac5f6d2e2fb  ymir_lane.ports.TT.sdc
+   0e337a427f0a2e0609dcf89a7b650e66ba50e9323cdff9bd3d7afeb7cd69bdb4  ymir_lane.shift.FF.sdc
+   d16b55fe6701e1fad4e3f5601fc4e8ac87a776fc5cf0ae7e2b2878f7dfff1159  ymir_lane.shift.SS.sdc
+   6dcddf28bee77b2387d03acc2b37653d9f349d9e57732fad0c4439a19258752f  ymir_lane.shift.TT.sdc
+   23f786d48e771aa90c964b5263c215d5b000a0a779d07b9c6b289fbea6e51f05  ymir_lane_fast.lib
+   54d6d392211c66dc15416a60c23ab35f7ab95f285ab415701b9f12181f044a85  ymir_lane_slow.lib
+   7ddec98ab7854175e7fa47b0e603fe9e55b06e8a8d093846fc96de3ce3b103b1  ymir_lane_typical.lib
+
+   eco/ymir_ec
+   11f9f3bbedf1e3853223757ab94a902da63cd7fc097e02dd57d255e827840413  6_final.gds
+   44718913bdc30a526ca565d46b78d8087c25ddb254f2d3a93e307544cdee5da5  6_final.spef
+   70248236673cc0cd5ca2f4a29981cbac5a5cbf89512da7b1f9c513c369202cf3  6_final.v
+   ea1fb131772b8b5294f4bdb651f6ab1d5e8b96c2e43a440260f80517ccee3ee2  eco/ymir_ec.func.FF.sdc
+   01aef5546b7f2a2a42e5805b0bde445ab662647fe005e13a98622977561441bf  eco/ymir_ec.func.SS.sdc
+   ffd62ef0c35ef9e51edf9f90be9a65d3259cd71d347c1c31c3131d70c9cbb606  eco/ymir_ec.func.TT.sdc
+   459137e520001831e38e5b0a3032c900236de4c63cbd381b9e5975ecf2eec0b6  eco/ymir_ec.shift.FF.sdc
+   3969c9669e58b128a1479da2e57aefcb6897314cfd0b0898871e4591d4d21d71  eco/ymir_ec.shift.SS.sdc
+   7ec48c5563011102618f3c663adf01bc7aaa577e5cd37e6decc2b32f04cd0f0c  eco/ymir_ec.shift.TT.sdc
+   a4afa91356acf1e5fbe140d179487d3d2fe6e0108b170a8a46124028003b3165  ymir_ec.func.FF.sdc
+   45d675a0fd43afdf92f65fcd2a7c60426bb4c79b4736afc14489abb9d3f29aff  ymir_ec.func.SS.sdc
+   8f9f4103f5d10f4f9898bfd98c74b1167e5e67097d57ce7b45d81473178231d6  ymir_ec.func.TT.sdc
+   6b20a65ddf3f30dd5ee40b387a83661189cddc599b943352a7d265c0cda55e70  ymir_ec.lef
+   79db99f690a0d9db4a901def87729b7cb49bab550c22c7649ba3bcbfc411dc5c  ymir_ec.ports.FF.sdc
+   2027979fcaf6a47df775e71b34902184300f3e3a66982211cec90904610d48ec  ymir_ec.ports.SS.sdc
+   81cd9222328cea8b4298af23e909cd22de3e9766dd90e29ff516f347620380d2  ymir_ec.ports.TT.sdc
+   4e400966215f7191ba708b16faa1e96433b6585009ca6d41d04df63e17941b16  ymir_ec.shift.FF.sdc
+   3062302891f017da304a6340927e66ab09a63358b9cc31f6e92d6f01882193c2  ymir_ec.shift.SS.sdc
+   f22f6e98f7f6d90dc97239e1c78efa190d70fa01b9fd7d604d1e997350740a7d  ymir_ec.shift.TT.sdc
+   82a5e7a95bfb488dab61a26693ddf03bc11c5ed8c4feb06da7dbca0e6ea55e4f  ymir_ec_fast.lib
+   210bb5e68b4f4695a37b7fa3d65e7f871fc46b113863934145d98833440a73df  ymir_ec_slow.lib
+   63bc79b6cb8a5f536b3abc0293143c20f0ccd0885577cfc6590bb0b6956b902e  ymir_ec_typical.lib
+
+
+Open
+~~~~
+
+Nothing is open in ``signoff/pending``. What stays open or weak:
+
+- Release 1.1 is not yet cut. Its four sign-off runs and own checks were made
+  on one working build; the release run of ``make release`` on a fresh clone,
+  with the release bars and the records compared, is still to be made, and its
+  commit will name the release. The lanes' whole runs were made before the
+  added case of ``short_windows``, and their function checks again after it;
+  the tops' whole runs were made after it.
+- The four 1.0 configurations were not run again in full after the lane views
+  and the time stamps changed. Sign-off's timing checks of the base top over
+  the new views passed (setup +121.1 ps, hold +8.9 ps), and the release run
+  judges all eight configurations.
+- ``make handoff-check`` of the 1.0 folders needs the 1.0 sign-off runs on the
+  new views, and was not run; ``make handoff-check-search`` compares the 1.1
+  folders (Views above).
+- The sign-off's mutation draw of the 1.1 tops left alive an inverted
+  ``place_write`` condition of lane 0's ``place_idx_q``. The same change made by
+  hand in every lane fails all thirteen runs of the patched bench; why the
+  draw's mutant is not seen was not found.
+- The top's static drop is 1.97% against 2%.
+- ``short_windows`` writes CONTROL at the resolution of the fill strobes, not
+  in the very cycle of the 56th strobe, runs no MANUAL write in the cycles
+  around a sweep's apply, and drives traffic on port 0 only.
+- ``make reproducible-views`` writes the 1.0 views twice; the 1.1 views come
+  from the same stream-out and extraction steps but were written once.
+- The weaknesses of release 1.0 below still hold for release 1.1, but for the
+  lane views, which 1.1 writes from sign-off's extraction.
+
+Release 1.0
+-----------
+
 Release 1.0 is its first hand-off to chip integration. It holds two
 revisions, each at both levels:
 
@@ -28,14 +404,14 @@ revisions, each at both levels:
      - the hold and transition ECO on copies of the routed base
 
 Both revisions have the same outline, pins, clock trees and macros. The
-release is tag ``v1.0``. Its RTL, constraints, flow and scripts are those of
+release is commit fc4b3f4. Its RTL, constraints, flow and scripts are those of
 commit fae66ce, which the release run built from the RTL and judged; the
-commits up to the tag add only these notes and the records of that run. The
+commits up to fc4b3f4 add only these notes and the records of that run. The
 layouts are those of the lane at commit 0d9924c and the top at commit
 1f9cc18.
 
 Views
------
+~~~~~
 
 ``make handoff`` writes one folder a revision, ``build/handoff/base`` and
 ``build/handoff/eco``, with one folder a level in each. The Integration notes
@@ -81,9 +457,13 @@ sign-off's. On the release build every port of both levels and revisions matched
 0.001 ps, in both modes at SS, FF and TT.
 
 Checksums
-~~~~~~~~~
+^^^^^^^^^
 
-The ``SHA256SUMS`` of the hand-off folders of the release build:
+The ``SHA256SUMS`` of the hand-off folders of the release build. They
+identify the files delivered. The GDS and SPEF of that build carried the time
+they were written, so a rebuild cannot reproduce those eight checksums; a
+rebuild of a later commit writes both without time stamps, and the lane's
+Liberty views from sign-off's extraction (Release 1.1, Views).
 
 .. code-block:: text
 
@@ -172,7 +552,7 @@ The ``SHA256SUMS`` of the hand-off folders of the release build:
    63bc79b6cb8a5f536b3abc0293143c20f0ccd0885577cfc6590bb0b6956b902e  ymir_ec_typical.lib
 
 Figures
--------
+~~~~~~~
 
 Figures at SS (0.63 V, 100 C) unless noted, from the release run of
 ``make release`` on a fresh clone of commit fae66ce with an empty build
@@ -230,7 +610,7 @@ its hold buffers are 1.03% of a lane's area, 5.44% of the top's own and 1.11%
 of the design's. The README's targets table gives every target with its run.
 
 Tools
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +647,7 @@ The synthesis, layout, simulation and equivalence tools, with their versions
 and the steps each runs, are listed in ``tools/README.rst``.
 
 Open items and known weaknesses
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing is open in ``signoff/pending``. The README lists the known
 weaknesses, each with its reason:
@@ -287,7 +667,7 @@ weaknesses, each with its reason:
 - The scan shift run has no cell delays.
 - The flat timing run and the lane's Liberty views read the flow's own
   extraction, which differs from sign-off's by up to 12.8 ps at the lane's
-  ports.
+  ports (fixed in release 1.1's rebuild of the 1.0 views).
 - The top's Liberty views leave out exceptions given with -through or -to.
 - The hand-off constraints come one set a corner, and their shift mode leaves
   the clock gates' scan enable undetermined.
@@ -300,9 +680,9 @@ weaknesses, each with its reason:
   be agreed with chip integration.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
-A chip team rebuilds both revisions from a checkout of tag ``v1.0``:
+A chip team rebuilds both revisions from a checkout of commit fc4b3f4:
 
 #. Install the tools above and those in ``tools/README.rst``, with
    ``$FLOW_HOME`` and ``$PDK_ROOT`` set.
@@ -312,7 +692,7 @@ A chip team rebuilds both revisions from a checkout of tag ``v1.0``:
    whole sign-off of all four configurations, the project's own checks with
    their planted faults, ``make handoff`` and the hand-off check. On 15 cores
    it took 104 minutes for the release run.
-#. The views are then in ``build/handoff``. Their checksums must equal those
-   above.
+#. The views are then in ``build/handoff``. Their checksums equal those above
+   but for the GDS and SPEF of each folder, which carry the time of writing.
 
 ``make ci`` runs the shorter checks of every change (about 20 minutes).

@@ -183,6 +183,15 @@ and the ECO revisions' GDS and the top's whole ``drc`` were not judged by
 sign-off. ``make handoff-check`` was not run again on the new hand-off, whose
 SPEF differ from the timed ones in their ``*DATE`` alone. The merge's
 intermediate ``6_1_merged.gds`` in each build folder keeps its dates, since
-nothing reads it but the copy to ``6_final.gds``. The checksums of the GDS and
-SPEF in the release notes are those of the dated release files and differ from
-the ones above.
+nothing reads it but the copy to ``6_final.gds``. The release notes give the checksums of the dated 1.0 release files and,
+for release 1.1, those of the dateless files.
+
+A third build
+-------------
+
+The 1.0 hand-off folders written by ``make handoff`` in a separate build of
+commit 3b782ea, an hour and a half later and from its own copies of the
+databases, gave the same eight checksums as the two builds above, and the 1.1
+folders use the same stream-out and extraction steps (release notes, Release
+1.1, Checksums). ``make reproducible-views`` compares only the 1.0 views; the
+1.1 views were written once.

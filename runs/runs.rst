@@ -273,3 +273,36 @@ means the run did not reach the stage that gives the figure.
      - 0 (lane)
      - -
      - Reproducible layout and parasitics views
+   * - Lane views on sign-off's extraction
+     - 946d218
+     - both levels, base revision
+     - views from OpenROAD's extraction; sign-off's timing checks of the 1.0 top over them
+     - 0 (+121.1 top)
+     - 0
+     - +8.9 top
+     - -
+     - -
+     - -
+     - Lane views on sign-off's extraction; Lane pin timing through the views
+   * - 1.1 ECO stage
+     - a2be1a2
+     - ``ymir_lane``, both revisions
+     - 8 cells added in free sites, 23 nets routed again, extracted, equivalence with the patched RTL
+     - 0 (+39.6)
+     - 0
+     - +5.1 (+5.1 at 10 ps)
+     - 0
+     - -
+     - 5,269 base, 5,270 extended temperature
+     - Release 1.1 ECO
+   * - 1.1 sign-off
+     - 3b782ea
+     - both levels, both revisions
+     - SIGNOFF PASS in all four 1.1 configurations with records written; own checks of the 1.1 databases
+     - 0 (+40.4 lane, +121.1 top)
+     - 0
+     - +5.1 lane, +8.9 top; +5.0 and +5.1 at 10 ps
+     - 0
+     - 0
+     - 5,269 lane, 785.5 top
+     - Release 1.1 sign-off

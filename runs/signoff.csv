@@ -30,6 +30,37 @@ ymir_ec_eco,setup_slack_ns,0.120945
 ymir_ec_eco,synth_cells,1443
 ymir_ec_eco,timed_endpoints,3872
 ymir_ec_eco,wire_length_um,182933
+ymir_ec_eco_search,bench_lane_msps,400.04
+ymir_ec_eco_search,bench_rx_latency_cycles,4
+ymir_ec_eco_search,cell_area_um2,785.585
+ymir_ec_eco_search,core_area_um2,163305
+ymir_ec_eco_search,die_area_um2,163560
+ymir_ec_eco_search,excepted_endpoints,714
+ymir_ec_eco_search,exceptions,14
+ymir_ec_eco_search,hold_slack_ns,0.005148
+ymir_ec_eco_search,max_delays_ns,1.111
+ymir_ec_eco_search,period_ns,1.111
+ymir_ec_eco_search,power_mw,296.74
+ymir_ec_eco_search,setup_slack_ns,0.120956
+ymir_ec_eco_search,synth_cells,1443
+ymir_ec_eco_search,timed_endpoints,3872
+ymir_ec_eco_search,wire_length_um,182933
+ymir_ec_search,bench_lane_msps,400.04
+ymir_ec_search,bench_rx_latency_cycles,4
+ymir_ec_search,cell_area_um2,785.527
+ymir_ec_search,core_area_um2,163305
+ymir_ec_search,die_area_um2,163560
+ymir_ec_search,excepted_endpoints,714
+ymir_ec_search,exceptions,14
+ymir_ec_search,hold_slack_ns,0.008945
+ymir_ec_search,max_delays_ns,1.111
+ymir_ec_search,period_ns,1.111
+ymir_ec_search,power_mw,296.737
+ymir_ec_search,search_top_changed_cells,0
+ymir_ec_search,setup_slack_ns,0.121099
+ymir_ec_search,synth_cells,1443
+ymir_ec_search,timed_endpoints,3872
+ymir_ec_search,wire_length_um,182698
 ymir_lane,bench_lane_msps,400.04
 ymir_lane,bench_rx_latency_cycles,4
 ymir_lane,cell_area_um2,5268.12
@@ -59,3 +90,33 @@ ymir_lane_eco,setup_slack_ns,0.040361
 ymir_lane_eco,synth_cells,28933
 ymir_lane_eco,timed_endpoints,24000
 ymir_lane_eco,wire_length_um,205449
+ymir_lane_eco_search,bench_lane_msps,400.04
+ymir_lane_eco_search,bench_rx_latency_cycles,4
+ymir_lane_eco_search,cell_area_um2,5269.98
+ymir_lane_eco_search,core_area_um2,10800
+ymir_lane_eco_search,die_area_um2,11253.6
+ymir_lane_eco_search,excepted_endpoints,0
+ymir_lane_eco_search,exceptions,4
+ymir_lane_eco_search,hold_slack_ns,0.005032
+ymir_lane_eco_search,period_ns,1.111
+ymir_lane_eco_search,power_mw,36.8302
+ymir_lane_eco_search,search_changed_pct,0.0213459
+ymir_lane_eco_search,setup_slack_ns,0.040361
+ymir_lane_eco_search,synth_cells,28776
+ymir_lane_eco_search,timed_endpoints,24000
+ymir_lane_eco_search,wire_length_um,205672
+ymir_lane_search,bench_lane_msps,400.04
+ymir_lane_search,bench_rx_latency_cycles,4
+ymir_lane_search,cell_area_um2,5268.99
+ymir_lane_search,core_area_um2,10800
+ymir_lane_search,die_area_um2,11253.6
+ymir_lane_search,excepted_endpoints,0
+ymir_lane_search,exceptions,4
+ymir_lane_search,hold_slack_ns,0.005083
+ymir_lane_search,period_ns,1.111
+ymir_lane_search,power_mw,36.8296
+ymir_lane_search,search_changed_pct,0.0213555
+ymir_lane_search,setup_slack_ns,0.040365
+ymir_lane_search,synth_cells,28776
+ymir_lane_search,timed_endpoints,24000
+ymir_lane_search,wire_length_um,205657

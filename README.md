@@ -11,16 +11,38 @@ around eight copies of the hardened lane `ymir_lane`, each with four
 
 ![ymir_ec, the L-shaped top with its eight routed lanes](doc/images/ymir_ec.png)
 
+## Releases
+
+The repository holds no tags. Each release is named by its commit.
+
+| Release | Commit | Contents | Signed off by |
+|---|---|---|---|
+| 1.1 | not yet cut; sources, flow and configurations of commit 57677a5 | the automatic search held to its specified window, a functional ECO of both 1.0 revisions; the 1.0 views written again from sign-off's extraction and without time stamps | the four 1.1 sign-off runs and the own checks on one build of this commit (`runs/search_signoff.rst`); the release run of `make release` is still to be made |
+| 1.0 | fc4b3f4 (sources, flow and scripts of fae66ce) | base and extended-temperature revisions, both levels | one `make release` on a fresh clone of fae66ce (`runs/make_signoff.rst`) |
+
+**Release 1.1.** Automatic allocation now integrates every correlator window
+over at least 2^7 errors, and a sweep with a shorter window moves nothing
+(specification, Window length and Short windows). The change is a patch,
+`eco/search.patch`, on the released sources, and a scripted ECO on the routed
+1.0 lanes of both revisions: 8 cells added in each lane (0.02% of its
+instances), no 1.0 cell moved, no register, pin or clock sink added
+(`runs/search_eco.rst`). The tops keep their 1.0 layout. All four 1.1
+configurations gave SIGNOFF PASS with their `[frozen]` tables against the 1.0
+databases (`runs/search_signoff.rst`), and the ECO'd lanes are proved equal to
+the patched RTL while the 1.0 lane is refuted. The release notes
+(`doc/release_notes.rst`) give the views, checksums and what is open.
+
 **Release 1.0.** Both revisions are signed off and handed to chip
 integration: `ymir_lane` and `ymir_ec`, and their extended-temperature
 revision made by the hold and transition ECO on copies of the routed
-databases (`runs/eco.rst`). The release is tag `v1.0`; its figures come from
-one `make release` run on a fresh clone of commit fae66ce with an empty
-build folder (`runs/make_signoff.rst`). That run built every level from the
-RTL to GDS, gave SIGNOFF PASS with the sign-off's release bars and the record
-compared in all four configurations, and passed every own check and failed
-every planted fault. The release notes (`doc/release_notes.rst`) list the
-views and their checksums. Nothing is open in `signoff/pending`.
+databases (`runs/eco.rst`). Its figures below come from one `make release`
+run on a fresh clone of commit fae66ce with an empty build folder
+(`runs/make_signoff.rst`). That run built every level from the RTL to GDS,
+gave SIGNOFF PASS with the sign-off's release bars and the record compared in
+all four configurations, and passed every own check and failed every planted
+fault. Since then the lane's views for sign-off and hand-off are written from
+sign-off's extraction (`runs/lane_views.rst`), and the GDS and SPEF carry no
+time stamps (`runs/reproducible_views.rst`). Neither changes a layout.
 
 The layouts are those of the lane at commit 0d9924c and the top at commit
 1f9cc18, whose M7 straps meet the grid's via rule
@@ -60,6 +82,24 @@ the same build.
 | Scan | every chain shifts | lane 2 chains of 2,924 and 2,923 flops, top 17 chains | own checks |
 | ECO (10 ps hold, 100 ps transition) | within 3% of instances, 8% hold-buffer area; setup met | lane: 17 cells added (0.045%), hold +5.0 ps, setup +40.4 ps; top: 2 cells changed (0.028%), hold +5.1 ps, setup +120.9 ps, worst data net 94.8 ps; hold buffers 1.03% of a lane's area, 5.44% of the top's own, 1.11% of the design's | lane and top ECO runs (`runs/eco.rst`) |
 
+### Release 1.1
+
+Figures of the four 1.1 sign-off runs (`runs/search_signoff.rst`) and the own
+checks on the same build.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Automatic windows | at least 2^7 errors; no move after a short window | bench run `short_windows` against the model; fails on the 1.0 RTL | `make search-sim`, `make search-fault`, 1.1 sign-off bench |
+| Manual allocation | as in 1.0 | the six 1.0 manual-mode runs pass on the 1.1 RTL with their released vectors | `make search-manual` |
+| Model runs, K = 4 to 6 | every lane settles as at K = 7 | 240 of 240 lanes within 4 sweeps | `make search-allocation-runs` |
+| Change | at most 0.5% of the lane's instances | 8 cells added in each lane (0.021%), none removed, resized or moved; the tops unchanged | lane and top 1.1 runs (frozen, goals), `make eco-budget-search`, `make search-top-same` |
+| Extended-temperature revision from the 1.0 base | 3% of instances, 8% hold-buffer area | 25 instances (0.06%), 1.03% | `make eco-budget-search` |
+| Equivalence | ECO'd lanes equal to the patched RTL | both EQUIVALENT; the 1.0 lane NOT-EQUIVALENT | `make search-equiv`, `make search-equiv-fault`, sign-off equiv |
+| Core clock | 900 MHz | lane +40.4 ps, top +121.1 ps (both revisions within 0.2 ps) | 1.1 runs |
+| Hold | met; 10 ps uncertainty in the extended-temperature revision | lane +5.1 ps (+5.0 at 10 ps), top +8.9 ps (+5.1 at 10 ps) | 1.1 runs |
+| Static IR drop | 1% lane, 2% top | lane 0.53%, top 1.97% | 1.1 runs |
+| Coverage, mutants | 90%; 85% and 70% | top 99.7% lines, 98.5% branches; 29 of 30 and 19 of 20 | 1.1 top run |
+
 ## Known weaknesses
 
 - Four mutants survive the sign-off's two draws, and none can be seen at the
@@ -75,8 +115,10 @@ the same build.
   ``ymir_history`` and ``ymir_correlator`` catch these two in every bench run,
   but the sign-off's mutation run leaves assertions out, so they stay
   survivors there.
-- Automatic allocation is specified for K = 7 to 12 only (Interface
-  specification, Automatic allocation). In closed-loop model runs on the
+- In release 1.0, automatic allocation is specified for K = 7 to 12 only and
+  the hardware accepts K = 4 to 6 in it as well (Interface specification,
+  Automatic allocation); release 1.1 holds the search to 2^7 errors a window.
+  In closed-loop model runs on the
   channel types of the bench runs (run record Automatic allocation against
   INTEG_LOG2), no lane settled from the reset placement within 12 sweeps at
   K = 4 and 27 of 80 did at K = 5. At K = 6 every lane settled, but one took
@@ -87,6 +129,26 @@ the same build.
   the bench runs ``sweeps`` and ``allocation``. The runs ``workload``,
   ``resets`` and ``sweep_ends`` still use automatic mode at K = 4, where they
   check the allocator's rules but not its search.
+- Release 1.1's run ``short_windows`` writes INTEG_LOG2 and MANUAL in each
+  phase of a fill at the resolution of the fill strobes: a write that reaches
+  the lane in the very cycle of the 56th strobe, or the cycle before, is not
+  run, since the bench's register writes land 8 to 16 cycles after they are
+  issued. MANUAL writes in the cycles around a sweep's apply are not run
+  either, and the run drives traffic on port 0 only. The six mutants of the
+  changed logic that `make search-mutants` plants are all caught.
+- The sign-off's mutation draw of the 1.1 tops leaves an inverted
+  ``place_write`` condition of lane 0's ``place_idx_q`` alive (19 of 20 in
+  control). The same change made by hand in every lane fails all thirteen runs
+  of the patched bench, and why the draw's mutant is not seen was not found
+  (`runs/search_signoff.rst`). A second survivor of its first run, an
+  allocator that applied pending moves in any cycle, is now caught by
+  ``short_windows``.
+- The sign-off's frozen check refuses a start layout equal to the final one,
+  and the 1.1 tops' DEF is a byte copy of the 1.0 tops'. Their `[frozen]`
+  tables therefore start from the 1.0 tops' netlists (ports, netlist, clock
+  tree and logic unchanged), and `make search-top-same` compares the DEF byte
+  for byte with release 1.0's, which covers placement, wires, pins and
+  outline.
 - The bench runs ``sweep_ends`` and ``windows`` reach two coincidences that
   depend on the register port's latency: a register move in the cycle of an
   allocator move (one of 11 attempts) and a CORRELATOR read in a window's
@@ -136,14 +198,14 @@ the same build.
   hold cells serve them (run record Top hold-buffer area). A minimum of about
   one register's clock-to-output would remove most of them, and must be
   agreed with chip integration.
-- The lane's Liberty views are written from the flow's own extraction, while
-  sign-off and the hand-off parasitics use OpenROAD's. Timed with the flow's
-  extraction, the lane's port slacks differ from sign-off's by up to 12.8 ps
-  at SS, so the top is timed against lane views that carry that error. The
-  top's paths to and from the lane pins keep more margin than that (the
-  error distribution at least +520.6 ps of setup and +47.3 ps of hold,
-  `runs/worst_paths.rst`), and the flat timing run also reads the flow's
-  extraction.
+- The top of release 1.0 was laid out and repaired over lane views written
+  from the router's own extraction, which put the lane's port slacks up to
+  12.8 ps at SS from sign-off's. It is now signed off and handed off over views
+  from sign-off's extraction, but was not laid out again, since a top rebuilt
+  over the new views took its extended-temperature ECO over the hold-buffer
+  budget (`runs/lane_views.rst`). At ``rst_n`` the views differ from flat
+  timing by design: pessimistic in the functional mode, and in shift mode the
+  reset's maximum delay is timed only by the flat run (+99.6 ps at SS).
 - The hand-off constraints come one set a corner, since no single reference
   pin kept the lane's port slacks within 1 ps of sign-off's at all three
   corners (1.9 ps off at SS). Their shift mode leaves the clock gates' scan
@@ -175,7 +237,9 @@ The test command, which CI runs, is
     make ci
 
 It runs, one step at a time, the sign-off command's lock, design and bench
-checks at both levels with coverage and mutants at the top, the lane's flow
+checks at both levels with coverage and mutants at the top, the same lock,
+design and bench checks of release 1.1 on the patched copy of the sources, the
+lane's flow
 through detailed placement, the project's floorplan and scan check, the
 equivalence of the placed lane with its RTL, the four-state run from
 power-up (each of these three also on a bad input, where it must fail), the
