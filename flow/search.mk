@@ -7,7 +7,9 @@ SEARCH_COPY := $(SEARCH_ROOT)/build/search
 SEARCH_LANE_JSON := $(SEARCH_ROOT)/designs/ymir_lane_search.json
 SEARCH_LANE_RTL = $(addprefix $(SEARCH_ROOT)/,$(shell python3 -c \
 	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SEARCH_LANE_JSON)))
-SEARCH_NETLIST := $(SEARCH_COPY)/synth/ymir_lane.v
+# outside the patched copy, which is made again whenever the patch changes
+SEARCH_SYNTH := $(SEARCH_ROOT)/build/search_synth
+SEARCH_NETLIST := $(SEARCH_SYNTH)/ymir_lane.v
 SEARCH_LANE_BUILD ?= $(SEARCH_ROOT)/build/ymir_lane_search
 SEARCH_LANE_ECO_BUILD ?= $(SEARCH_ROOT)/build/ymir_lane_eco_search
 SEARCH_TOP_BUILD ?= $(SEARCH_ROOT)/build/ymir_ec_search
@@ -39,10 +41,10 @@ search-top-eco: $(SEARCH_TOP_ECO_BUILD)/6_final.gds $(SEARCH_TOP_ECO_BUILD)/abst
 search-layouts: search-lane search-lane-eco search-top search-top-eco
 
 # synthesis of the patched lane, with the inner stages that guide the equivalence proof
-$(SEARCH_COPY)/synth/synth.stamp: $(SEARCH_COPY)/sources.sha256 FORCE
+$(SEARCH_SYNTH)/synth.stamp: $(SEARCH_COPY)/sources.sha256 FORCE
 	$(call lane_stamp,$(SEARCH_LANE_RTL) $(LANE_SDC) $(LANE_PORTS_SDC) $(TOOLS_DIR)/synth.tcl,ymir_lane,$(synth_version))
 
-$(SEARCH_NETLIST): $(SEARCH_COPY)/synth/synth.stamp
+$(SEARCH_NETLIST): $(SEARCH_SYNTH)/synth.stamp
 	rm -rf $(@D)/stages
 	$(call synthesize,ymir_lane,$(SEARCH_LANE_RTL),$(LANE_SDC),$(@D),-stages 1)
 

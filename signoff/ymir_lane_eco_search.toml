@@ -2,7 +2,7 @@ include = "signoff/ymir_lane.limits.toml"
 design = "designs/ymir_lane_search.json"
 
 [files]
-synth = "build/search/synth/ymir_lane.v"
+synth = "build/search_synth/ymir_lane.v"
 def = "build/ymir_lane_eco_search/6_final.def"
 gds = "build/ymir_lane_eco_search/6_final.gds"
 
