@@ -93,7 +93,7 @@ $(SEARCH_EQUIV_BUILD)/in/ref.v: $(SEARCH_LANE_RTL)
 		|| { cat $(SEARCH_EQUIV_BUILD)/ref.log; exit 1; }
 
 $(SEARCH_EQUIV_BUILD)/synth/stages: $(SEARCH_NETLIST)
-	rm -rf $@ && mkdir -p $(@D) && cp -r $(SEARCH_COPY)/synth/stages $@
+	rm -rf $@ && mkdir -p $(@D) && cp -r $(SEARCH_SYNTH)/stages $@
 
 search_equiv_netlist_search := $(SEARCH_LANE_BUILD)/6_final.v
 search_equiv_netlist_eco_search := $(SEARCH_LANE_ECO_BUILD)/6_final.v
