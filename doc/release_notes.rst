@@ -18,12 +18,14 @@ The repository holds no tags. Each release is named by its commit.
      - Contents
      - Status
    * - 1.1
-     - not yet cut; sources, flow and configurations of commit 57677a5
+     - not yet cut; sources, flow and configurations of commit 5126cba
      - the automatic search held to its window, a functional ECO of both 1.0
        revisions; the 1.0 views written again from sign-off's extraction and
        without time stamps
-     - all four 1.1 configurations SIGNOFF PASS on one build of that commit;
-       the release run of ``make release`` is still to be made
+     - all four 1.1 configurations SIGNOFF PASS on one build (lanes at commit
+       6cbfecb with their function checks again at 3b782ea, tops at 3b782ea;
+       later commits move the synthesis folder and add records only); the
+       release run of ``make release`` is still to be made
    * - 1.0
      - fc4b3f4 (sources, flow and scripts of fae66ce)
      - base and extended-temperature revisions, both levels

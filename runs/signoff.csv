@@ -41,6 +41,7 @@ ymir_ec_eco_search,hold_slack_ns,0.005148
 ymir_ec_eco_search,max_delays_ns,1.111
 ymir_ec_eco_search,period_ns,1.111
 ymir_ec_eco_search,power_mw,296.74
+ymir_ec_eco_search,search_top_changed_cells,0
 ymir_ec_eco_search,setup_slack_ns,0.120956
 ymir_ec_eco_search,synth_cells,1443
 ymir_ec_eco_search,timed_endpoints,3872

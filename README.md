@@ -17,7 +17,7 @@ The repository holds no tags. Each release is named by its commit.
 
 | Release | Commit | Contents | Signed off by |
 |---|---|---|---|
-| 1.1 | not yet cut; sources, flow and configurations of commit 57677a5 | the automatic search held to its specified window, a functional ECO of both 1.0 revisions; the 1.0 views written again from sign-off's extraction and without time stamps | the four 1.1 sign-off runs and the own checks on one build of this commit (`runs/search_signoff.rst`); the release run of `make release` is still to be made |
+| 1.1 | not yet cut; sources, flow and configurations of commit 5126cba | the automatic search held to its specified window, a functional ECO of both 1.0 revisions; the 1.0 views written again from sign-off's extraction and without time stamps | the four 1.1 sign-off runs and the own checks on one build (`runs/search_signoff.rst`; lanes at commit 6cbfecb, tops at 3b782ea, later commits move the synthesis folder and add records only); the release run of `make release` is still to be made |
 | 1.0 | fc4b3f4 (sources, flow and scripts of fae66ce) | base and extended-temperature revisions, both levels | one `make release` on a fresh clone of fae66ce (`runs/make_signoff.rst`) |
 
 **Release 1.1.** Automatic allocation now integrates every correlator window
