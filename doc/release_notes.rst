@@ -360,10 +360,10 @@ Nothing is open in ``signoff/pending``. What stays open or weak:
   commit will name the release. The lanes' whole runs were made before the
   added case of ``short_windows``, and their function checks again after it;
   the tops' whole runs were made after it.
-- The four 1.0 configurations were not run again in full after the lane views
-  and the time stamps changed. Sign-off's timing checks of the base top over
-  the new views passed (setup +121.1 ps, hold +8.9 ps), and the release run
-  judges all eight configurations.
+- After the lane views and the time stamps changed, the base revision's 1.0
+  configurations were signed off whole again (SIGNOFF PASS, records compared,
+  ``runs/lane_views.rst``); the extended-temperature revision's were not, and
+  the release run judges all eight configurations.
 - ``make handoff-check`` of the 1.0 folders needs the 1.0 sign-off runs on the
   new views, and was not run; ``make handoff-check-search`` compares the 1.1
   folders (Views above).

@@ -66,3 +66,18 @@ Sign-off's timing checks of the base top over the new views
 
 The lane's worst clock net reads 76.6 ps on OpenROAD's extraction, against the
 80 ps limit (``make clock-slew``).
+
+Whole runs of the base revision
+-------------------------------
+
+After the views and the time stamps changed, the base revision's two
+configurations were signed off whole again on the build of commit 2321cb7,
+the lane first, with the record compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS ymir_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ymir_ec: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The extended-temperature revision's two configurations were not run again in
+this build; its lane views were already on sign-off's extraction.
