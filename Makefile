@@ -346,6 +346,12 @@ SEARCH_CHECKS := check-floorplan-search xcheck-search search-equiv search-equiv-
 	flat-timing-search flat-timing-eco-search clock-slew-search clock-slew-eco-search vt-share-search eco-budget-search \
 	worst-paths-search
 
+# the 1.1 function checks beyond the sign-off's: every bench run with allocation, the fault runs on
+# the 1.0 RTL and on planted records, the 1.0 manual-mode runs, the changed logic's mutants and the
+# allocation record's model runs at K = 4 to 6; then the lane pins over the views against flat timing
+SEARCH_FUNCTION_CHECKS := search-sim search-fault search-manual search-mutants search-allocation-runs \
+	lane-pin-views lane-pin-views-fault
+
 # every level from the RTL to GDS, the sign-off command at each level, then the project's own checks,
 # first for release 1.0 and then for release 1.1
 signoff: signoff-lane signoff-top
@@ -359,6 +365,7 @@ signoff: signoff-lane signoff-top
 	$(MAKE) handoff-check-fault
 	$(MAKE) signoff-search
 	$(MAKE) $(SEARCH_CHECKS)
+	$(MAKE) $(SEARCH_FUNCTION_CHECKS) SEARCH_MODEL_JOBS=4
 	$(MAKE) handoff-search
 	$(MAKE) -j2 handoff-check-search
 	$(MAKE) reproducible-views REPRODUCIBLE_ALSO=handoff=$(HANDOFF)
