@@ -188,13 +188,13 @@ define lane_views
 $(1)/extract.stamp: $(1)/6_final.def FORCE
 	$$(call lane_stamp,$(1)/6_final.def $$(LANE_EXTRACT_INPUTS),,openroad -version)
 
-# The SPEF holds the date of its writing, so a new extraction that differs only there
-# leaves the old file, and the views are not written again.
+# A new extraction equal to the old file leaves it, and the views are not written again.
+# The file written keeps the suffix by which its date is cleared.
 $(1)/extracted.spef: $(1)/extract.stamp
 	@mkdir -p $(1)/logs
-	$$(call eco_extract,$(1)/6_final.def,$$@.new,$$(LANE_LEFS),$(1)/logs/extract.log)
-	if [ -f $$@ ] && cmp -s <(grep -v '^\*DATE' $$@.new) <(grep -v '^\*DATE' $$@); then rm $$@.new; touch $$@; \
-		else mv $$@.new $$@; fi
+	$$(call eco_extract,$(1)/6_final.def,$(1)/extracted.new.spef,$$(LANE_LEFS),$(1)/logs/extract.log)
+	if [ -f $$@ ] && cmp -s $(1)/extracted.new.spef $$@; then rm $(1)/extracted.new.spef; touch $$@; \
+		else mv $(1)/extracted.new.spef $$@; fi
 
 $(1)/views.stamp: $(1)/extracted.spef FORCE
 	$$(call lane_stamp,$(1)/6_final.odb $(1)/extracted.spef $(3) $$(LANE_PORTS_SDC) $$(LANE_VIEW_SCRIPTS),\

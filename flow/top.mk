@@ -121,8 +121,8 @@ $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/5_1_grt.def $(TOP_SETTINGS)
 
 # OpenROAD's extraction of the routed top with the lanes as their LEF, as sign-off extracts it
 $(TOP_BUILD)/extracted.spef: $(TOP_BUILD)/6_final.def $(TOP_LANE_LEF) $(TOP_FLOW_DIR)/scripts/eco_extract.tcl
-	$(call eco_extract,$<,$@.new,$(LANE_LEFS) $(TOP_LANE_LEF),$(TOP_BUILD)/logs/extract.log)
-	mv $@.new $@
+	$(call eco_extract,$<,$(TOP_BUILD)/extracted.new.spef,$(LANE_LEFS) $(TOP_LANE_LEF),$(TOP_BUILD)/logs/extract.log)
+	mv $(TOP_BUILD)/extracted.new.spef $@
 
 # stream out, with the lane's own layout merged in; the memories have none
 # The merge writes the time into every structure, and the dates are cleared as the lane's are.
