@@ -174,7 +174,9 @@ $(SEARCH_SIM)/Vymir_ec_tb: $(SEARCH_STAMP)
 # automatic windows over 2^K errors. It must fail too on a 1.1 copy whose allocator keeps no record
 # of short windows, first on a placement of lane 3, which then moves at a sweep end of 16-error
 # windows. Its generator must fail on a model without the record, and on one that applies the walk
-# with MANUAL = 1 at the sweep end. The patched sources pass.
+# with MANUAL = 1 at the sweep end. The generator of sweeps must fail on a model that ignores
+# PLACEMENT writes, since segment 0 of lane 0 then never leaves its cluster for the walk to move it
+# back. The patched sources pass.
 SEARCH_FAULT := build/search_fault
 SEARCH_RUN := +test=short_windows
 
@@ -213,11 +215,20 @@ search-fault: $(SEARCH_SIM)/Vymir_ec_tb
 		|| { cat $(SEARCH_FAULT)/apply.log; echo "the generator passed a model that moves in manual mode"; exit 1; }
 	grep 'AssertionError: lanes \[0, 2\]: MANUAL did not hold back the walk' $(SEARCH_FAULT)/apply.log \
 		|| { tail -5 $(SEARCH_FAULT)/apply.log; echo "the generator failed, but not on lanes 0 and 2 moving in manual mode"; exit 1; }
+	cp -r $(SEARCH)/model $(SEARCH_FAULT)/placement
+	sed -i 's/elif 0x10 <= offset < 0x10 + self.segments:/elif False:/' $(SEARCH_FAULT)/placement/ymir_model.py
+	! cmp -s $(SEARCH)/model/ymir_model.py $(SEARCH_FAULT)/placement/ymir_model.py || { echo "fault not planted"; exit 1; }
+	! python3 $(SEARCH_FAULT)/placement/gen_cases.py --only sweeps --package $(SEARCH)/rtl/ymir_pkg.sv \
+		--out $(SEARCH_FAULT)/placement_cases > $(SEARCH_FAULT)/placement.log 2>&1 \
+		|| { cat $(SEARCH_FAULT)/placement.log; echo "the generator passed a model that ignores PLACEMENT writes"; exit 1; }
+	grep 'AssertionError: lane 0: the walk did not move segment 0 to another index' $(SEARCH_FAULT)/placement.log \
+		|| { tail -5 $(SEARCH_FAULT)/placement.log; echo "the generator failed, but not on segment 0 of lane 0"; exit 1; }
 
 # Mutants of the changed logic, planted one at a time in a copy of the patched sources. Each must
 # fail a run of the patched bench, all of which pass on the patched sources (search-sim).
 SEARCH_MUTANTS := build/search_mutants
-SEARCH_MUTANT_NAMES := length_ignores_manual length_floor_6 short_below_4 no_rearm reset_clear apply_any_cycle
+SEARCH_MUTANT_NAMES := length_ignores_manual length_floor_6 short_below_4 no_rearm reset_clear apply_any_cycle \
+	idx_move_lane0
 search_mutant_file_length_ignores_manual := ymir_correlator.sv
 search_mutant_edit_length_ignores_manual := s/assign integ_length = !manual \&\& integ_log2/assign integ_length = integ_log2/
 search_mutant_file_length_floor_6 := ymir_correlator.sv
@@ -232,6 +243,12 @@ search_mutant_edit_reset_clear := /if (!rst_n) begin/{n;s/walking <= 1'\''b1;/wa
 # by lanes 0 and 3 of short_windows whether or not lane 2 holds a walk in manual mode.
 search_mutant_file_apply_any_cycle := ymir_allocator.sv
 search_mutant_edit_apply_any_cycle := s/assign allocator_move = sweep_apply \&\& !manual ? pending : '\''0;/logic planted;\n  initial planted = $$sformatf("%m") == "ymir_ec_tb.dut.u_lane2.u_allocator";\n  assign allocator_move = planted || sweep_apply \&\& !manual ? pending : '\''0;/
+# Planted in lane 0 only, as the sign-off's mutation run drew it. Segment 0 keeps its index on an
+# automatic move, and takes the walk's index when a register move of it lands in the same cycle.
+search_mutant_file_idx_move_lane0 := ymir_allocator.sv
+search_mutant_edit_idx_move_lane0 := s/assign seg_move = place_write | allocator_move;/&\n  logic planted;\n  initial planted = $$sformatf("%m") == "ymir_ec_tb.dut.u_lane0.u_allocator";/; \
+	s/place_idx_q\[s\] <= place_idx;/place_idx_q[s] <= planted \&\& s == 0 \&\& allocator_move[s] ? target_idx[s] : place_idx;/; \
+	s/place_idx_q\[s\] <= target_idx\[s\];/place_idx_q[s] <= planted \&\& s == 0 ? place_idx_q[s] : target_idx[s];/
 
 .PHONY: search-mutants
 search-mutants: $(SEARCH_STAMP)

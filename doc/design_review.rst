@@ -219,7 +219,7 @@ covers each.
      - With K = 4 in manual mode and a MANUAL = 0 write just before a sweep applies, moves chosen from 16-error windows would be released. A separate flop for the record would add a clock sink.
      - medium
      - The record of short windows decides whether the walk starts, whatever MANUAL reads at the apply. It is held in the allocator's ``walking`` flop, which is idle from a sweep's apply to its walk, so no register, port or clock sink is added.
-     - Bench run ``short_windows``: lane 3 in manual mode at K = 4 to its sweep end, switched to automatic mode between u_e and u_e + 32, and nothing moves. Lanes 0 and 2 in manual mode at the end of a sweep of long windows whose walk would move a segment, and nothing moves until the next sweep end. ``make search-fault``: the run fails on a copy whose allocator keeps no record. The sign-off command's frozen check of both 1.1 lane configurations (clock tree, placement, pins and outline unchanged). ``make search-mutants``: the run fails on a lane 2 that applies its walk in manual mode.
+     - Bench run ``short_windows``: lane 3 in manual mode at K = 4 to its sweep end, switched to automatic mode between u_e and u_e + 32, and nothing moves. Lanes 0 and 2 in manual mode at the end of a sweep of long windows whose walk would move a segment, and nothing moves until the next sweep end. ``make search-fault``: the run fails on a copy whose allocator keeps no record. The sign-off command's frozen check of both 1.1 lane configurations (clock tree, placement, pins and outline unchanged). ``make search-mutants``: the run fails on a lane 2 that applies its walk in manual mode, and ``sweeps`` fails on a lane 0 whose segment 0 keeps its index when the walk moves it.
    * - E5
      - A spare segment's residual from a 16-error window can out-rate a converged segment after a switch to automatic mode, which then moves onto noise.
      - medium

@@ -34,8 +34,9 @@ The model takes a window's length in the cycle of its 56th fill strobe from
 K and MANUAL, notes a short window of the sweep, and skips the walk at the
 sweep's apply when it has noted one. A core reset and every apply forget the
 note. The generator wrote every vector file again from this
-model. Nine files came out byte for byte as released, and two changed,
-because they run automatic mode at K = 4 with traffic.
+model. Eight files came out byte for byte as released. Two changed because
+they run automatic mode at K = 4 with traffic, and ``sweeps`` gained a case
+for lane 0 (Mutants, below).
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +53,10 @@ because they run automatic mode at K = 4 with traffic.
      - 76,877
      - 193,800
      - A sweep takes about 21,300 strobes at a length of 2^7, so each sweep is driven with up to 25,000 (before, 20,000). Its checks and reports are unchanged.
+   * - ``sweeps``
+     - 145,055
+     - 241,370
+     - Two more sweeps of lane 0 at K = 7, each begun with segment 0 written to an empty place, which its walk leaves again.
    * - ``short_windows``
      - -
      - 174,427
@@ -302,10 +307,46 @@ caught even without the new case, by lane 0's PLACEMENT and lane 3's samples.
    * - ``apply_any_cycle``
      - ``short_windows``
      - ``read 314: 00001403, expected 80002402``
+   * - ``idx_move_lane0``
+     - ``sweeps``
+     - ``read 110: 00002800, expected 00000000``
 
 With the vectors before the change the lane 2 mutant passed all thirteen
 runs. The twelve runs of the configuration took 26.0 s one at a time with
 the new vectors, and ``short_windows`` 5.7 s against 5.6 s before.
+
+A later mutation run of the 1.1 top left a mutant alive in lane 0, the
+condition ``place_write[s]`` inverted in the logic of ``place_idx_q``. Its
+netlist changes only the enable of segment 0's index in the allocator's
+branch. On a move by the walk the segment's reference moves and its index
+stays, and when a register move of the segment lands in the cycle of the
+apply, the index is the walk's. Planted by hand as ``idx_move_lane0``, it
+passed all thirteen runs, because lane 0 has a cluster on segment 0's reset
+place in every run that moves its segments, so its walk never chose that
+segment. Only ``sweeps`` moves a segment 0 by the walk, in lanes 1 and 3.
+
+``sweeps`` now ends with two more sweeps of lane 0 at K = 7, each begun with
+segment 0 written to reference 2, index 40, an empty place. Each walk moves
+it back to reference 0, index 0, which the generator asserts. PLACEMENT and
+RATING are read after the first. In the second a register move of segment 0
+to reference 3, index 48 is pushed 16 cycles before the apply. This bench
+takes it 16 cycles later, in the apply's cycle, so the register move wins.
+That read accepts the walk's place too, so that a change in the bench's
+timing cannot fail it. ``make search-fault`` sees the generator's assertion
+fail on a model that ignores PLACEMENT writes. The other vector files are
+unchanged, and ``sweeps`` grew from 145,055 to 241,370 tokens (the bench
+holds 262,144) and from 64,028 to 106,713 strobes. The mutant fails both
+reads, the second with the written reference and the walk's index:
+
+.. code-block:: text
+
+   MISMATCH cycle 239126: read 110: 00002800, expected 00000000
+   MISMATCH cycle 288523: read 110: 00000003, expected 00003003 or 00000000
+
+With this patch on 080d183, the sign-off command's bench check of the 1.1
+top configuration passed 16 of 16 items in 34.1 s at two threads, with 26.5 s
+of simulation in the twelve runs, 6.2 s of it in ``sweeps``. One at a time on
+the shared machine, ``sweeps`` took 4.4 to 6.5 s against 3.0 to 4.3 s before.
 
 Model runs
 ----------
@@ -366,6 +407,11 @@ Not covered
   The cycle in which a move takes effect is not read, so a lane that
   applies its moves a few cycles early in automatic mode is seen only
   through its samples, as lane 3 showed with the mutant in every lane.
+- The meeting of a register move and a move by the walk of lane 0's
+  segment 0 is run at one residue of the register clock, the one at which
+  this bench lands the write in the apply's cycle. If the bench took the
+  write earlier, the run would still fail ``idx_move_lane0`` through the
+  index that the walk leaves, but no longer test the meeting.
 - The sign-off's coverage, mutants, gate-level and equivalence checks were
   not run on the patched sources. The frozen check of the 1.1 lane
   configurations belongs to the sign-off of the release.
