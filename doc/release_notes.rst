@@ -18,14 +18,13 @@ The repository holds no tags. Each release is named by its commit.
      - Contents
      - Status
    * - 1.1
-     - not yet cut; sources, flow and configurations of commit 5126cba
+     - 5453113
      - the automatic search held to its window, a functional ECO of both 1.0
        revisions; the 1.0 views written again from sign-off's extraction and
        without time stamps
-     - all four 1.1 configurations SIGNOFF PASS on one build (lanes at commit
-       6cbfecb with their function checks again at 3b782ea, tops at 3b782ea;
-       later commits move the synthesis folder and add records only); the
-       release run of ``make release`` is still to be made
+     - released; SIGNOFF PASS with the release bars in all eight
+       configurations of both releases, one ``make release`` on a fresh clone
+       of 5453113
    * - 1.0
      - fc4b3f4 (sources, flow and scripts of fae66ce)
      - base and extended-temperature revisions, both levels
@@ -36,7 +35,9 @@ Release 1.1
 -----------
 
 Release 1.1 holds automatic allocation to the integration lengths it is
-specified for. Release 1.0 accepts INTEG_LOG2 from 4 to 12 in both allocation
+specified for. The release is commit 5453113, which the release run built
+from the RTL and judged; later commits add only these notes and the records
+of that run. Release 1.0 accepts INTEG_LOG2 from 4 to 12 in both allocation
 modes, but in the closed-loop model runs no lane settled at K = 4, 27 of 80 did
 at K = 5 and one took 16 sweeps at K = 6, so a setting of 4 to 6 with MANUAL at
 0 left segments moving on noise with nothing at the pins to show it.
@@ -75,8 +76,12 @@ Verification
 - The model runs of the allocation record, repeated at K = 4, 5 and 6 in
   automatic mode, settle all 240 lanes within four sweeps, as at K = 7
   (``make search-allocation-runs``, ``runs/search_function.rst``).
-- Five mutants of the changed logic are each caught by a bench run
-  (``make search-mutants``).
+- Seven mutants of the changed logic and of the allocator's placement are
+  each caught by a bench run (``make search-mutants``). Two of them had
+  survived earlier mutation draws of the 1.1 tops, and ``short_windows`` and
+  ``sweeps`` gained a case for each (``runs/search_function.rst``). The
+  release run's draws caught 29 of 30 and 20 of 20 at the top, 28 of 30 and
+  20 of 20 in the lane.
 - Both ECO'd lanes are proved equal to the patched RTL, and the 1.0 lane is
   refuted (``make search-equiv``, ``make search-equiv-fault``).
 
@@ -117,8 +122,8 @@ revised lanes' views and GDS, with nothing of their own changed.
 Figures
 ~~~~~~~
 
-From the four 1.1 sign-off runs (``runs/search_signoff.rst``), at SS (0.63 V,
-100 C) unless noted:
+From the four 1.1 sign-off runs of the release run (``runs/make_signoff.rst``,
+``runs/search_signoff.rst``), at SS (0.63 V, 100 C) unless noted:
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +169,8 @@ Views
 ``make handoff-search`` writes ``build/handoff/search`` and
 ``build/handoff/eco_search``, one folder a level, with the same files as
 release 1.0's folders, and ``make handoff-check-search`` times each on its own
-against the 1.1 sign-off runs. The GDS and SPEF carry no time stamps, so a
+against the 1.1 sign-off runs (in the release run, 24 passed, every port
+within 0.001 ps of sign-off's). The GDS and SPEF carry no time stamps, so a
 rebuild reproduces every file (``runs/reproducible_views.rst``). The 1.0
 folders, ``build/handoff/base`` and ``build/handoff/eco``, are written by the
 same commit with the base lane's Liberty views from sign-off's extraction
@@ -173,10 +179,13 @@ same commit with the base lane's Liberty views from sign-off's extraction
 Checksums
 ^^^^^^^^^
 
-The ``SHA256SUMS`` of the hand-off folders of the 1.1 build, the 1.1 folders
-first and then the 1.0 folders as that commit writes them. The GDS and SPEF of
-the 1.0 folders equal those of a second build written separately from the same
-databases, byte for byte (``runs/reproducible_views.rst``).
+The ``SHA256SUMS`` of the hand-off folders, the 1.1 folders first and then
+the 1.0 folders as release 1.1 writes them. They were first taken from a
+working build, and the release run, which built everything again from the
+RTL on a fresh clone, wrote every one of these 152 files with the same
+checksum, the GDS and SPEF included. Within that run the 1.0 GDS and SPEF
+were also written twice from the same databases and matched byte for byte
+(``runs/reproducible_views.rst``).
 
 .. code-block:: text
 
@@ -349,34 +358,26 @@ databases, byte for byte (``runs/reproducible_views.rst``).
    63bc79b6cb8a5f536b3abc0293143c20f0ccd0885577cfc6590bb0b6956b902e  ymir_ec_typical.lib
 
 
+Rebuilding
+~~~~~~~~~~
+
+A chip team rebuilds both releases from a checkout of commit 5453113 as for
+release 1.0 below, with ``make release``. On 15 cores the release run took
+210 minutes, and the views in ``build/handoff`` then carry the checksums
+above, every file included.
+
 Open
 ~~~~
 
 Nothing is open in ``signoff/pending``. What stays open or weak:
 
-- Release 1.1 is not yet cut. Its four sign-off runs and own checks were made
-  on one working build; the release run of ``make release`` on a fresh clone,
-  with the release bars and the records compared, is still to be made, and its
-  commit will name the release. The lanes' whole runs were made before the
-  added case of ``short_windows``, and their function checks again after it;
-  the tops' whole runs were made after it.
-- After the lane views and the time stamps changed, the base revision's 1.0
-  configurations were signed off whole again (SIGNOFF PASS, records compared,
-  ``runs/lane_views.rst``); the extended-temperature revision's were not, and
-  the release run judges all eight configurations.
-- ``make handoff-check`` of the 1.0 folders needs the 1.0 sign-off runs on the
-  new views, and was not run; ``make handoff-check-search`` compares the 1.1
-  folders (Views above).
-- The sign-off's mutation draw of the 1.1 tops left alive an inverted
-  ``place_write`` condition of lane 0's ``place_idx_q``. The same change made by
-  hand in every lane fails all thirteen runs of the patched bench; why the
-  draw's mutant is not seen was not found.
+- The meeting of a register move and a move by the walk of the same segment
+  is run at one residue of the register clock only, the one at which this
+  bench lands the write in the cycle of the apply (``sweeps``).
 - The top's static drop is 1.97% against 2%.
 - ``short_windows`` writes CONTROL at the resolution of the fill strobes, not
   in the very cycle of the 56th strobe, runs no MANUAL write in the cycles
   around a sweep's apply, and drives traffic on port 0 only.
-- ``make reproducible-views`` writes the 1.0 views twice; the 1.1 views come
-  from the same stream-out and extraction steps but were written once.
 - The weaknesses of release 1.0 below still hold for release 1.1, but for the
   lane views, which 1.1 writes from sign-off's extraction.
 

@@ -306,3 +306,14 @@ means the run did not reach the stage that gives the figure.
      - 0
      - 5,269 lane, 785.5 top
      - Release 1.1 sign-off
+   * - Release run of release 1.1
+     - 5453113
+     - both levels, both revisions, both releases
+     - ``make release`` on a fresh clone: SIGNOFF PASS in all eight configurations with the release bars and records compared; every own check passed, every planted fault failed; hand-off checksums equal the earlier build's
+     - 0 (+40.4 lane, +121.1 top)
+     - 0
+     - +5.1 lane, +8.9 top; +5.0 and +5.1 at 10 ps
+     - 0
+     - 0
+     - 5,268 lane, 785.5 top (1.0); 5,269 lane (1.1)
+     - Whole sign-off by make

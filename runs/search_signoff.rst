@@ -1,7 +1,22 @@
 Release 1.1 sign-off
 ====================
 
-The four configurations of release 1.1 were signed off one at a time on one
+The release run of commit 5453113 (``runs/make_signoff.rst``) signed off the
+four configurations again with the release bars, on a fresh clone with an
+empty build folder, with the lock and the record compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS ymir_lane_search: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ymir_ec_search: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ymir_lane_eco_search: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ymir_ec_eco_search: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every figure of the table below came out the same, but the tops' mutation
+draw in control, which caught 20 of 20 after the case that ``sweeps`` gained
+(Mutants, below).
+
+Before the release, the four configurations were signed off one at a time on one
 build, each lane ahead of its top, with ``--record`` since they had no row in
 ``runs/signoff.csv`` yet. The lanes' whole runs were made on commit 6cbfecb,
 before the case that ``short_windows`` gained against a surviving mutant
@@ -90,9 +105,9 @@ on that refusal (frozen.start is the final layout itself).
      - 99.7%, 98.5%
    * - Mutants, all and control
      - 28 of 30, 20 of 20
-     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20 (release run 20 of 20)
      - 28 of 30, 20 of 20
-     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20 (release run 20 of 20)
 
 The lanes' workload power rose from 35.44 to 36.83 mW because the 1.1 bench
 run ``workload`` integrates its automatic windows over 128 errors and moves
@@ -129,14 +144,18 @@ alone and sees ``short_windows`` fail:
 
    apply_any_cycle: caught by +test=short_windows, MISMATCH cycle 159000: read 314: 00001403, expected 80002402
 
-The inverted ``place_write`` condition still survives the draw (19 of 20 in
-control, above the 70% bar). The same change made by hand in every lane's
-``place_idx_q`` fails all thirteen runs of the patched bench, on lane 0 among
-others, so the difference lies in how the draw's mutant was planted and was
-not found in this session. It is listed as open.
+The inverted ``place_write`` condition still survived that draw (19 of 20 in
+control, above the 70% bar). The draw's netlist shows why a change made by
+hand in every lane's whole process had been caught: the draw inverts the
+condition only in the enable of segment 0's index on the allocator's branch.
+Its lane 0 keeps segment 0's index when the walk moves the segment, and no
+run had lane 0's walk move segment 0. ``sweeps`` now does
+(``runs/search_function.rst``), and the release run's draw of both 1.1 tops
+catches all 20 control mutants; the one survivor left of 30 is the reload of
+``reg_rdata`` above.
 
-``make search-mutants`` plants five mutants of the changed logic by hand, and
-the patched bench catches each:
+``make search-mutants`` plants the mutants of the changed logic and the two
+survivors by hand, and the patched bench catches each (release run):
 
 .. code-block:: text
 
@@ -145,6 +164,8 @@ the patched bench catches each:
    short_below_4: caught by +test=short_windows, MISMATCH cycle 94697: read 410: 00001502, expected 80000000
    no_rearm: caught by +test=workload, MISMATCH cycle 121967: lane 4: out_sample -6, expected -10
    reset_clear: caught by +test=sweeps, MISMATCH cycle 58613: read 112: 80000002, expected 00003402
+   apply_any_cycle: caught by +test=short_windows, MISMATCH cycle 159000: read 314: 00001403, expected 80002402
+   idx_move_lane0: caught by +test=sweeps, MISMATCH cycle 239126: read 110: 00002800, expected 00000000
 
 Own checks
 ----------
@@ -176,7 +197,7 @@ checks' planted faults show the same scripts failing on a bad input):
    * - ``make vt-share-search``
      - SLVT PASS, lane 8.38%, top 18.20%, chip 8.61%
    * - ``make search-mutants``
-     - six mutants of the changed logic, each caught by a bench run
+     - seven mutants, each caught by a bench run
    * - ``make worst-paths-search``
      - record Worst paths of release 1.1 written from the four runs, every table checked against sign-off's slack of its end
    * - ``make handoff-check-search``

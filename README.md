@@ -17,7 +17,7 @@ The repository holds no tags. Each release is named by its commit.
 
 | Release | Commit | Contents | Signed off by |
 |---|---|---|---|
-| 1.1 | not yet cut; sources, flow and configurations of commit 5126cba | the automatic search held to its specified window, a functional ECO of both 1.0 revisions; the 1.0 views written again from sign-off's extraction and without time stamps | the four 1.1 sign-off runs and the own checks on one build (`runs/search_signoff.rst`; lanes at commit 6cbfecb, tops at 3b782ea, later commits move the synthesis folder and add records only); the release run of `make release` is still to be made |
+| 1.1 | 5453113 | the automatic search held to its specified window, a functional ECO of both 1.0 revisions; the 1.0 views written again from sign-off's extraction and without time stamps | one `make release` on a fresh clone of 5453113, all eight configurations of both releases (`runs/make_signoff.rst`) |
 | 1.0 | fc4b3f4 (sources, flow and scripts of fae66ce) | base and extended-temperature revisions, both levels | one `make release` on a fresh clone of fae66ce (`runs/make_signoff.rst`) |
 
 **Release 1.1.** Automatic allocation now integrates every correlator window
@@ -26,23 +26,27 @@ over at least 2^7 errors, and a sweep with a shorter window moves nothing
 `eco/search.patch`, on the released sources, and a scripted ECO on the routed
 1.0 lanes of both revisions: 8 cells added in each lane (0.02% of its
 instances), no 1.0 cell moved, no register, pin or clock sink added
-(`runs/search_eco.rst`). The tops keep their 1.0 layout. All four 1.1
-configurations gave SIGNOFF PASS with their `[frozen]` tables against the 1.0
-databases (`runs/search_signoff.rst`), and the ECO'd lanes are proved equal to
-the patched RTL while the 1.0 lane is refuted. The release notes
+(`runs/search_eco.rst`). The tops keep their 1.0 layout. The release
+run of commit 5453113, on a fresh clone with an empty build folder, built both
+releases from the RTL and gave SIGNOFF PASS with the release bars and the
+record compared in all eight configurations, the four 1.1 ones with their
+`[frozen]` tables against the 1.0 databases (`runs/make_signoff.rst`,
+`runs/search_signoff.rst`). The ECO'd lanes are proved equal to the patched
+RTL while the 1.0 lane is refuted. The release notes
 (`doc/release_notes.rst`) give the views, checksums and what is open.
 
 **Release 1.0.** Both revisions are signed off and handed to chip
 integration: `ymir_lane` and `ymir_ec`, and their extended-temperature
 revision made by the hold and transition ECO on copies of the routed
-databases (`runs/eco.rst`). Its figures below come from one `make release`
-run on a fresh clone of commit fae66ce with an empty build folder
-(`runs/make_signoff.rst`). That run built every level from the RTL to GDS,
-gave SIGNOFF PASS with the sign-off's release bars and the record compared in
-all four configurations, and passed every own check and failed every planted
-fault. Since then the lane's views for sign-off and hand-off are written from
+databases (`runs/eco.rst`). It was released after one `make release` run on
+a fresh clone of commit fae66ce with an empty build folder, which built every
+level from the RTL to GDS and gave SIGNOFF PASS in all four configurations.
+Since then the lane's views for sign-off and hand-off are written from
 sign-off's extraction (`runs/lane_views.rst`), and the GDS and SPEF carry no
-time stamps (`runs/reproducible_views.rst`). Neither changes a layout.
+time stamps (`runs/reproducible_views.rst`). Neither changes a layout. The
+release run of release 1.1 (commit 5453113) built the 1.0 levels again with
+these views and judged them with the release bars, and the figures below come
+from it (`runs/make_signoff.rst`).
 
 The layouts are those of the lane at commit 0d9924c and the top at commit
 1f9cc18, whose M7 straps meet the grid's via rule
@@ -56,7 +60,7 @@ revision are in `runs/worst_paths.rst`.
 ## Targets
 
 Figures at SS, 0.63 V, 100 C unless noted, from the release run of commit
-fae66ce. "Lane run" and "top run" are the whole sign-off runs of that run
+5453113. "Lane run" and "top run" are the whole sign-off runs of that run
 (`runs/ymir_lane_signoff.rst`, `runs/ymir_ec_signoff.rst` describe the
 layouts); "own checks" are the project's scripts that `make release` runs on
 the same build.
@@ -66,9 +70,9 @@ the same build.
 | Lane throughput | 400 Msamples/s per lane, no stalls | 400.04 on the slowest lane | bench `workload`, lane run |
 | rx to out latency | at most 6 cycles | 4 | bench `workload`, lane run |
 | Error to coefficient latency | at most 5 cycles | 3 cycles from the top's pins, 2 from the lane's, in every coefficient update of every run | `make sim`, every run; `make latency-fault` |
-| Core clock | 900 MHz | lane setup +40.4 ps at SS; top +116.2 ps; flat across both levels +32.0 ps | lane run; top run; own checks |
-| Hold, 5 ps uncertainty | met at SS and FF | lane +5.1 ps at FF; top +8.9 ps; flat +5.8 ps | lane run; top run; own checks |
-| Max transition | 150 ps data, 80 ps clock | electrical checks passed at both levels; worst clock net 76.5 ps in the lane (SRAM clock buffer), 63.9 ps at the top | lane run; top run; own checks |
+| Core clock | 900 MHz | lane setup +40.4 ps at SS; top +121.1 ps; flat across both levels +39.6 ps | lane run; top run; own checks |
+| Hold, 5 ps uncertainty | met at SS and FF | lane +5.1 ps at FF; top +8.9 ps; flat +5.1 ps | lane run; top run; own checks |
+| Max transition | 150 ps data, 80 ps clock | electrical checks passed at both levels; worst clock net 76.6 ps in the lane (SRAM clock buffer), 66.0 ps at the top | lane run; top run; own checks |
 | SLVT share | at most 35% of cells | lane 8.39%, top 18.20%, chip 8.62% of routed cells | own checks |
 | Partition | rectangle, 52% starting utilization, M5 | 106.1 x 106.1 um, 52.2%, M2 to M5 | own checks (floorplan) |
 | Top | L-shaped, channels at most 12 um, M7 | polygon die 464.2 x 352.3 um, 10 um channels, 8 to 12 um strips | Top-level floorplan on the L-shaped die |
@@ -84,8 +88,8 @@ the same build.
 
 ### Release 1.1
 
-Figures of the four 1.1 sign-off runs (`runs/search_signoff.rst`) and the own
-checks on the same build.
+Figures of the four 1.1 sign-off runs and the own checks of the release run
+of commit 5453113 (`runs/make_signoff.rst`, `runs/search_signoff.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -98,7 +102,7 @@ checks on the same build.
 | Core clock | 900 MHz | lane +40.4 ps, top +121.1 ps (both revisions within 0.2 ps) | 1.1 runs |
 | Hold | met; 10 ps uncertainty in the extended-temperature revision | lane +5.1 ps (+5.0 at 10 ps), top +8.9 ps (+5.1 at 10 ps) | 1.1 runs |
 | Static IR drop | 1% lane, 2% top | lane 0.53%, top 1.97% | 1.1 runs |
-| Coverage, mutants | 90%; 85% and 70% | top 99.7% lines, 98.5% branches; 29 of 30 and 19 of 20 | 1.1 top run |
+| Coverage, mutants | 90%; 85% and 70% | top 99.7% lines, 98.5% branches; 29 of 30 and 20 of 20; lane 28 of 30 and 20 of 20 | 1.1 runs |
 
 ## Known weaknesses
 
@@ -136,13 +140,14 @@ checks on the same build.
   issued. MANUAL writes in the cycles around a sweep's apply are not run
   either, and the run drives traffic on port 0 only. The six mutants of the
   changed logic that `make search-mutants` plants are all caught.
-- The sign-off's mutation draw of the 1.1 tops leaves an inverted
-  ``place_write`` condition of lane 0's ``place_idx_q`` alive (19 of 20 in
-  control). The same change made by hand in every lane fails all thirteen runs
-  of the patched bench, and why the draw's mutant is not seen was not found
-  (`runs/search_signoff.rst`). A second survivor of its first run, an
-  allocator that applied pending moves in any cycle, is now caught by
-  ``short_windows``.
+- Two survivors of earlier mutation draws of the 1.1 tops are now caught by
+  added cases (`runs/search_function.rst`). An allocator that applied pending
+  moves in any cycle fails ``short_windows``. An inverted ``place_write``
+  condition of lane 0's ``place_idx_q`` left segment 0's index unchanged when
+  the walk moved it, and no run moved that segment in lane 0. ``sweeps`` now
+  does, and the release run's draw catches it (20 of 20 in control). The
+  meeting of a register move and a move by the walk of the same segment is
+  run at one residue of the register clock only.
 - The sign-off's frozen check refuses a start layout equal to the final one,
   and the 1.1 tops' DEF is a byte copy of the 1.0 tops'. Their `[frozen]`
   tables therefore start from the 1.0 tops' netlists (ports, netlist, clock
@@ -172,7 +177,7 @@ checks on the same build.
   of the old rule is shown at the rule level by model checks. With the
   current rule, no settled lane of the closed-loop model runs moved again at
   K = 7 to 12.
-- The lane's SRAM clock nets reach 76.5 ps at SS, 3.5 ps under the clock-net
+- The lane's SRAM clock nets reach 76.6 ps at SS, 3.4 ps under the clock-net
   limit.
 - The scan shift run has no cell delays, so it proves the chains' connections
   and polarities, not their shift timing, which the sign-off runs time in the
@@ -246,15 +251,20 @@ power-up (each of these three also on a bad input, where it must fail), the
 bench's latency check on a lane with one register too many on its error path,
 and the early sign-off of both levels. It closes with a count of passed and
 failed steps. `make release` is `make signoff` with the sign-off command's release bars in
-each level's run, and is how release 1.0 was signed off. `make signoff` builds both levels to GDS and runs the whole sign-off of
+each level's run, and is how releases 1.0 and 1.1 were signed off. `make signoff` builds both levels to GDS and runs the whole sign-off of
 each and the project's own checks: the floorplan and scan targets, the
 four-state power-up run, the equivalence of the placed lane, the scan shift
 through every chain, flat timing across both levels, clock-net transition
 and the SLVT share, each also on a bad input where it must fail, the proof
 of the register port's read data with its fault run, the latency fault run,
 and the worst-path tables of both levels and revisions (`runs/worst_paths.rst`),
-checked against sign-off's slacks. It closes with the hand-off, its timing
-check and the reproducibility of its GDS and SPEF. `make hold-cells` sorts the top's hold cells
+checked against sign-off's slacks. It then does the same for release 1.1:
+the four 1.1 sign-off runs, the own checks of the 1.1 databases, every run of
+the patched bench with its fault runs, the 1.0 manual-mode runs and the
+mutants of the changed logic, the model runs at K = 4 to 6, and the lane pins
+over the views against flat timing (`runs/lane_pin_views.rst`). It closes
+with the hand-off of both releases, its timing check and the
+reproducibility of its GDS and SPEF. `make hold-cells` sorts the top's hold cells
 by the path each one serves. `make handoff`
 gathers the views for chip integration (GDS, LEF, Liberty at three corners,
 netlist, SPEF and stand-alone constraints of each level), `make handoff-check`
