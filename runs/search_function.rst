@@ -346,7 +346,7 @@ reads, the second with the written reference and the walk's index:
 With this patch on 080d183, the sign-off command's bench check of the 1.1
 top configuration passed 16 of 16 items in 34.1 s at two threads, with 26.5 s
 of simulation in the twelve runs, 6.2 s of it in ``sweeps``. One at a time on
-the shared machine, ``sweeps`` took 4.4 to 6.5 s against 3.0 to 4.3 s before.
+the loaded machine, ``sweeps`` took 4.4 to 6.5 s against 3.0 to 4.3 s before.
 
 Model runs
 ----------
