@@ -287,6 +287,61 @@ search-allocation-runs: $(SEARCH_STAMP)
 		--jobs $(SEARCH_MODEL_JOBS) --json build/search_allocation/lanes.json | tee build/search_allocation/runs.log; \
 		exit $${PIPESTATUS[0]}
 
+# Release 1.2: eco/power.patch applied to a copy of the 1.1 RTL. The bench, its cases and the model
+# are those of release 1.1, read from build/search. The copy is made again only when the content of
+# the patch or of a copied file changes.
+POWER := build/power
+POWER_PATCH := eco/power.patch
+POWER_STAMP := $(POWER)/sources.sha256
+POWER_DESIGN := designs/ymir_ec_power.json
+POWER_RTL := $(addprefix $(POWER)/,$(RTL) $(SIM_MODELS))
+
+.PHONY: power-sources power-sim power-assert-fault
+
+power-sources: $(POWER_STAMP)
+
+power_sum = { sha256sum $(POWER_PATCH) && find $(SEARCH)/rtl -type f | LC_ALL=C sort | xargs sha256sum; } \
+	| sha256sum | cut -d ' ' -f 1
+
+$(POWER_STAMP): $(SEARCH_STAMP) FORCE
+	@sum=$$($(power_sum)); \
+	if [ "$$(cat $@ 2> /dev/null)" = "$$sum" ]; then echo "$(POWER) holds the patched sources"; exit 0; fi; \
+	rm -rf $(POWER) && mkdir -p $(POWER) && cp -r $(SEARCH)/rtl $(POWER)/ \
+		&& patch -p1 -s -d $(POWER) < $(POWER_PATCH) \
+		|| { rm -rf $(POWER); echo "$(POWER_PATCH) does not apply"; exit 1; }; \
+	echo "$$sum" > $@; echo "$(POWER) copied and patched, sum $$sum"
+
+# every run of the 1.1 bench on the 1.2 RTL, as search-sim runs them
+POWER_SIM := build/power_sim
+
+power-sim: $(POWER_SIM)/Vymir_ec_tb
+	@runs=$$(python3 scripts/bench_runs.py $(POWER_DESIGN)) || exit 1; \
+	$(call search_runs,$(POWER_SIM),$$runs $(SEARCH_EXTRA_RUNS))
+
+$(POWER_SIM)/Vymir_ec_tb: $(POWER_STAMP) $(SEARCH_STAMP)
+	$(call search_bench,$(POWER_SIM),$(POWER_RTL) $(SEARCH_BENCH))
+
+# A copy of the 1.2 RTL whose segment sums load one cycle late must fail a run first on a
+# held-value assertion, and the same run must pass on the clean copy.
+POWER_FAULT := build/power_fault
+POWER_FAULT_RUN := +test=strobes
+
+power-assert-fault: $(POWER_SIM)/Vymir_ec_tb
+	@rm -rf $(POWER_FAULT) && mkdir -p $(POWER_FAULT)/rtl/sim
+	$(POWER_SIM)/Vymir_ec_tb $(POWER_FAULT_RUN) +period_ns=1.111 > $(POWER_FAULT)/clean.log 2>&1 \
+		&& grep '^BENCH PASS' $(POWER_FAULT)/clean.log \
+		|| { tail -20 $(POWER_FAULT)/clean.log; echo "the 1.2 sources failed $(POWER_FAULT_RUN)"; exit 1; }
+	cp $(POWER)/rtl/*.sv $(POWER_FAULT)/rtl/ && cp $(POWER)/rtl/sim/*.sv $(POWER_FAULT)/rtl/sim/
+	sed -i 's/assign sum_load = strobe_delay\[3\];/assign sum_load = strobe_delay[4];/' $(POWER_FAULT)/rtl/ymir_lane.sv
+	! cmp -s $(POWER)/rtl/ymir_lane.sv $(POWER_FAULT)/rtl/ymir_lane.sv || { echo "fault not planted"; exit 1; }
+	$(call search_bench,$(POWER_FAULT),$(addprefix $(POWER_FAULT)/,$(RTL) $(SIM_MODELS)) $(SEARCH_BENCH))
+	! $(POWER_FAULT)/Vymir_ec_tb $(POWER_FAULT_RUN) +period_ns=1.111 > $(POWER_FAULT)/fault.log 2>&1 \
+		|| { tail -20 $(POWER_FAULT)/fault.log; echo "the bench passed sums that load one cycle late"; exit 1; }
+	grep -m1 -E '%Error|MISMATCH|BENCH FAIL|watchdog expired' $(POWER_FAULT)/fault.log \
+		| grep -E 'Assertion failed in .*\.u_lane[0-7]\.(sum|estimate)_source' \
+		|| { grep -m3 -E '%Error|MISMATCH|BENCH FAIL|watchdog expired' $(POWER_FAULT)/fault.log; \
+			echo "the bench failed, but not first on a held-value assertion"; exit 1; }
+
 # register port's read-data rule, proved and covered
 FORMAL_BUILD := build/formal
 FORMAL_SBY := tests/formal/reg_port_reload.sby

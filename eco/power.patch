@@ -1,0 +1,695 @@
+diff -ruN a/rtl/ymir_allocator.sv b/rtl/ymir_allocator.sv
+--- a/rtl/ymir_allocator.sv	2026-12-21 11:10:38.999328534 +0000
++++ b/rtl/ymir_allocator.sv	2026-12-21 11:13:03.519597678 +0000
+@@ -5,6 +5,7 @@
+ ) (
+   input  logic                                 clk,
+   input  logic                                 rst_n,
++  input  logic                                 scan_en,
+ 
+   input  logic                                 strobe,
+   input  logic [SEGMENTS*COEF_ENERGY_BITS-1:0] ce,
+@@ -44,7 +45,19 @@
+ 
+   logic [TICK_BITS-1:0] tick;
+ 
+-  always_ff @(posedge clk) begin
++  // The tick runs from the sweep end to the apply, and the ranking, the walk, the ratings and the
++  // moves change only while it runs. Their gate opens with the tick, which keeps the exact
++  // conditions with their energy comparisons off the enable.
++  logic sweep_clk;
++
++  ymir_clock_gate u_sweep_gate (
++    .clk(clk),
++    .enable(sweep_end | tick != '0 | !rst_n),
++    .test_enable(scan_en),
++    .clk_gated(sweep_clk)
++  );
++
++  always_ff @(posedge sweep_clk) begin
+     if (!rst_n) begin
+       tick <= '0;
+     end else if (sweep_end) begin
+@@ -89,7 +102,7 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge sweep_clk) begin
+     if (!rst_n) begin
+       for (int s = 0; s < SEGMENTS; s++) begin
+         rank[s] <= '0;
+@@ -141,7 +154,7 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge sweep_clk) begin
+     if (selecting) begin
+       walk_sum <= {1'b0, chosen_rating} + {1'b0, hysteresis_q};
+     end
+@@ -183,7 +196,7 @@
+   logic [5:0]          target_idx [SEGMENTS];
+   logic [SEGMENTS-1:0] allocator_move;
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge sweep_clk) begin
+     if (!rst_n) begin
+       pending <= '0;
+     end else if (sweep_apply) begin
+@@ -193,7 +206,7 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge sweep_clk) begin
+     for (int s = 0; s < SEGMENTS; s++) begin
+       if (wins && walk_choice[s]) begin
+         target_ref[s] <= entry_ref;
+@@ -203,7 +216,7 @@
+   end
+ 
+   // the snapshot holds ce / 2 until the total, then the rating that a move gives
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge sweep_clk) begin
+     for (int s = 0; s < SEGMENTS; s++) begin
+       if (capture) begin
+         snapshot[s] <= ENERGY_BITS'(ce[COEF_ENERGY_BITS*s + 1 +: COEF_ENERGY_BITS - 1]);
+@@ -217,7 +230,16 @@
+   end
+ 
+   // the residual until the total, then the rating
+-  always_ff @(posedge clk) begin
++  logic work_clk;
++
++  ymir_clock_gate u_work_gate (
++    .clk(clk),
++    .enable(sweep_apply | total | residual_load != '0 | !rst_n),
++    .test_enable(scan_en),
++    .clk_gated(work_clk)
++  );
++
++  always_ff @(posedge work_clk) begin
+     for (int s = 0; s < SEGMENTS; s++) begin
+       if (!rst_n || sweep_apply) begin
+         work[s] <= '0;
+@@ -229,7 +251,7 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge sweep_clk) begin
+     for (int s = 0; s < SEGMENTS; s++) begin
+       if (!rst_n) begin
+         rating_q[s] <= '0;
+@@ -249,7 +271,18 @@
+   // a register move in the cycle of an allocator move of the same segment
+   cover property (@(posedge clk) disable iff (rst_n !== 1'b1) |(place_write & allocator_move));
+ 
+-  always_ff @(posedge clk) begin
++  // placement and fill move only on moves and on the strobes of a fill
++  logic [SEGMENTS-1:0] active;
++  logic                place_clk;
++
++  ymir_clock_gate u_place_gate (
++    .clk(clk),
++    .enable(seg_move != '0 | strobe & active != '1 | !rst_n),
++    .test_enable(scan_en),
++    .clk_gated(place_clk)
++  );
++
++  always_ff @(posedge place_clk) begin
+     for (int s = 0; s < SEGMENTS; s++) begin
+       if (!rst_n) begin
+         place_ref_q[s] <= 2'(s % REFERENCES);
+@@ -265,10 +298,9 @@
+   end
+ 
+   // inactive for the 56 strobes after a move
+-  logic [SEGMENTS-1:0] active;
+-  logic [5:0]          fill_count [SEGMENTS];
++  logic [5:0] fill_count [SEGMENTS];
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge place_clk) begin
+     for (int s = 0; s < SEGMENTS; s++) begin
+       if (!rst_n) begin
+         active[s] <= 1'b1;
+diff -ruN a/rtl/ymir_cancel.sv b/rtl/ymir_cancel.sv
+--- a/rtl/ymir_cancel.sv	2026-12-21 11:10:38.998341904 +0000
++++ b/rtl/ymir_cancel.sv	2026-12-21 11:12:24.234783476 +0000
+@@ -3,6 +3,7 @@
+ (
+   input  logic                           clk,
+   input  logic                           rst_n,
++  input  logic                           scan_en,
+ 
+   input  logic                           push,
+   input  logic signed [ESTIMATE_BITS-1:0] estimate,
+@@ -29,8 +30,16 @@
+   logic signed [ROUNDED_BITS-1:0] queue [LEAD];
+   logic [1:0]                     write_pos;
+   logic [1:0]                     read_pos;
++  logic                           queue_clk;
+ 
+-  always_ff @(posedge clk) begin
++  ymir_clock_gate u_gate (
++    .clk(clk),
++    .enable(push | strobe | ~rst_n),
++    .test_enable(scan_en),
++    .clk_gated(queue_clk)
++  );
++
++  always_ff @(posedge queue_clk) begin
+     if (!rst_n) begin
+       for (int i = 0; i < LEAD; i++) begin
+         queue[i] <= '0;
+diff -ruN a/rtl/ymir_correlator.sv b/rtl/ymir_correlator.sv
+--- a/rtl/ymir_correlator.sv	2026-12-21 11:10:38.998304185 +0000
++++ b/rtl/ymir_correlator.sv	2026-12-21 11:23:08.107460798 +0000
+@@ -90,7 +90,18 @@
+ 
+   assign last_error = integrate_error && &(error_count | ~count_mask);
+ 
+-  always_ff @(posedge clk) begin
++  // The sequence moves only on fill strobes and integrated errors, and window_fresh falls in the
++  // cycle after it rises.
++  logic sequence_clk;
++
++  ymir_clock_gate u_sequence_gate (
++    .clk(clk),
++    .enable(integrate_error | fill_strobe | window_fresh | !rst_n),
++    .test_enable(scan_en),
++    .clk_gated(sequence_clk)
++  );
++
++  always_ff @(posedge sequence_clk) begin
+     if (!rst_n) begin
+       window_ref <= '0;
+       window_index <= '0;
+@@ -182,16 +193,32 @@
+     end
+   end
+ 
+-  // clock gate for the datapath and the ranked table
++  // clock gates for the taps, the accumulators, and the energy step with the ranked table
++  logic tap_clk;
+   logic corr_clk;
++  logic step_clk;
++
++  ymir_clock_gate u_tap_gate (
++    .clk(clk),
++    .enable(integrate_error),
++    .test_enable(scan_en),
++    .clk_gated(tap_clk)
++  );
+ 
+   ymir_clock_gate u_gate (
+     .clk(clk),
+-    .enable(integrate_error | mac_cluster != '0 | energy_phase != '0 | sweep_apply | !rst_n),
++    .enable(mac_cluster != '0 | energy_phase != '0 | !rst_n),
+     .test_enable(scan_en),
+     .clk_gated(corr_clk)
+   );
+ 
++  ymir_clock_gate u_step_gate (
++    .clk(clk),
++    .enable(energy_phase != '0 | sweep_apply | !rst_n),
++    .test_enable(scan_en),
++    .clk_gated(step_clk)
++  );
++
+   // lag-selected taps
+   logic [CORR_WINDOW*SYMBOL_BITS-1:0] lagged_window;
+   logic signed [SYMBOL_BITS-1:0]      tap [DELAYS];
+@@ -206,7 +233,7 @@
+     end
+   end
+ 
+-  always_ff @(posedge corr_clk) begin
++  always_ff @(posedge tap_clk) begin
+     if (integrate_error) begin
+       error_sample <= err_value;
+       for (int k = 0; k < DELAYS; k++) begin
+@@ -284,7 +311,7 @@
+   end
+ 
+   // the snapshot shifts out with its cluster's accumulators
+-  always_ff @(posedge corr_clk) begin
++  always_ff @(posedge step_clk) begin
+     for (int c = 0; c < CLUSTERS; c++) begin
+       if (capture) begin
+         covered[c] <= on_cluster[c];
+@@ -319,7 +346,7 @@
+     end
+   end
+ 
+-  always_ff @(posedge corr_clk) begin
++  always_ff @(posedge step_clk) begin
+     for (int c = 0; c < CLUSTERS; c++) begin
+       if (shifting[c]) begin
+         level_magnitude[c] <= magnitude(tap_level[c]);
+@@ -357,7 +384,7 @@
+   assign residual_energy = report_energy;
+ 
+   ymir_rank_table u_rank_table (
+-    .clk(corr_clk),
++    .clk(step_clk),
+     .rst_n(rst_n),
+     .insert(report && covered[report_upper] == '0),
+     .insert_ref(report_ref),
+diff -ruN a/rtl/ymir_crossbar.sv b/rtl/ymir_crossbar.sv
+--- a/rtl/ymir_crossbar.sv	2026-12-21 11:10:38.998430989 +0000
++++ b/rtl/ymir_crossbar.sv	2026-12-21 11:15:58.515550098 +0000
+@@ -5,6 +5,7 @@
+ ) (
+   input  logic                            clk,
+   input  logic                            rst_n,
++  input  logic                            scan_en,
+ 
+   input  logic [REFERENCES*WORD_BITS-1:0] read_words,
+   input  logic [SEGMENTS:0]               read_load,
+@@ -15,15 +16,6 @@
+   output logic [SEGMENTS:0]               feed_load
+ );
+ 
+-  // one register behind each macro output, no logic in between
+-  logic [WORD_BITS-1:0] word [REFERENCES];
+-
+-  always_ff @(posedge clk) begin
+-    for (int q = 0; q < REFERENCES; q++) begin
+-      word[q] <= read_words[q*WORD_BITS +: WORD_BITS];
+-    end
+-  end
+-
+   // the read's destination follows it through the macro and the register
+   logic [SEGMENTS:0] macro_load;
+   logic [1:0]        macro_ref;
+@@ -49,6 +41,34 @@
+     end
+   end
+ 
++  // One register behind each macro output, no logic in between. It loads only in the cycle after
++  // a read of its macro, whose output holds between reads.
++  // verilator lint_off MULTIDRIVEN
++  logic [WORD_BITS-1:0]  word [REFERENCES];
++  // verilator lint_on MULTIDRIVEN
++  logic [REFERENCES-1:0] word_load;
++
++  for (genvar q = 0; q < REFERENCES; q++) begin : gen_word
++    logic word_clk;
++
++    assign word_load[q] = macro_valid && |macro_load && macro_ref == 2'(q);
++
++    ymir_clock_gate u_gate (
++      .clk(clk),
++      .enable(word_load[q]),
++      .test_enable(scan_en),
++      .clk_gated(word_clk)
++    );
++
++    always_ff @(posedge word_clk) begin
++      word[q] <= read_words[q*WORD_BITS +: WORD_BITS];
++    end
++  end
++
+   assign feed_word = feed_valid ? word[feed_ref] : '0;
+ 
++  // every word that a window takes was loaded in the cycle before
++  word_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++    feed_valid && |feed_load |-> $past(word_load) == REFERENCES'(1) << feed_ref);
++
+ endmodule
+diff -ruN a/rtl/ymir_history.sv b/rtl/ymir_history.sv
+--- a/rtl/ymir_history.sv	2026-12-21 11:10:38.998482223 +0000
++++ b/rtl/ymir_history.sv	2026-12-21 11:12:24.233717541 +0000
+@@ -22,11 +22,20 @@
+ 
+   logic       write_enable;
+   logic [5:0] write_address;
++  logic       symbol_clk;
+ 
+   assign write_enable = strobe && symbol_pos == 3'd7;
+ 
++  // pointers and assembly move only on strobes
++  ymir_clock_gate u_gate (
++    .clk(clk),
++    .enable(strobe | ~rst_n),
++    .test_enable(scan_en),
++    .clk_gated(symbol_clk)
++  );
++
+   // symbol and word pointers
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge symbol_clk) begin
+     if (!rst_n) begin
+       symbol_pos <= '0;
+       write_address <= '0;
+@@ -49,7 +58,7 @@
+     assign symbol = symbols[q*SYMBOL_BITS +: SYMBOL_BITS];
+ 
+     // symbols 0 to 6 of the word, oldest at the bottom
+-    always_ff @(posedge clk) begin
++    always_ff @(posedge symbol_clk) begin
+       if (strobe) begin
+         assembly <= {symbol, assembly[ASSEMBLY_BITS-1:SYMBOL_BITS]};
+       end
+diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
+--- a/rtl/ymir_lane.sv	2026-12-21 11:10:38.998394908 +0000
++++ b/rtl/ymir_lane.sv	2026-12-21 11:15:58.515039456 +0000
+@@ -65,11 +65,30 @@
+     err_valid_q <= err_valid;
+     err_data_q <= err_data;
+     cfg_req_ungated <= cfg_req;
++  end
++
++  // The access fields are valid only with cfg_req and read only in the cycle after it, so they
++  // load with the request alone. The enable comes straight from the pin.
++  logic cfg_load;
++  logic cfg_clk;
++
++  assign cfg_load = cfg_req;
++
++  ymir_clock_gate u_cfg_gate (
++    .clk(clk),
++    .enable(cfg_load),
++    .test_enable(scan_en),
++    .clk_gated(cfg_clk)
++  );
++
++  always_ff @(posedge cfg_clk) begin
+     cfg_write_q <= cfg_write;
+     cfg_addr_q <= cfg_addr;
+     cfg_wdata_q <= cfg_wdata;
+   end
+ 
++  cfg_source: assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1) cfg_req_ungated |-> $past(cfg_load));
++
+   logic strobe;
+   logic error_valid;
+   logic mismatch;
+@@ -95,6 +114,35 @@
+     end
+   end
+ 
++  // Each pipeline register loads only in the cycle before the next stage takes its value, and holds
++  // a stale value in the other cycles: the odd products in both tap cycles, the even products in
++  // the second, the sums in the third and the estimate in the fourth, which the queue takes in the
++  // fifth. Strobes are never in consecutive cycles, so the tap cycles of two strobes never overlap.
++  logic [SEGMENTS-1:0] odd_load;
++  logic                even_load;
++  logic                sum_load;
++  logic                estimate_load;
++
++  assign odd_load = even_tap | {SEGMENTS{strobe_delay[2]}};
++  assign even_load = strobe_delay[2];
++  assign sum_load = strobe_delay[3];
++  assign estimate_load = strobe_delay[4];
++
++  strobe_spacing: assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1) strobe |=> !strobe);
++
++  // each load takes a register loaded in the cycle before
++  even_source: assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1)
++    even_load |-> &$past(odd_load));
++  sum_source: assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1)
++    sum_load |-> &$past(odd_load) && $past(even_load));
++  estimate_source: assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1)
++    estimate_load |-> $past(sum_load));
++  queue_source: assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1)
++    strobe_delay[5] |-> $past(estimate_load));
++
++  // strobes two cycles apart, the closest spacing
++  cover property (@(posedge clk) disable iff (lane_rst_n !== 1'b1) strobe_delay[4] && even_load);
++
+   // control outputs
+   logic [SEGMENTS*2-1:0]                seg_ref;
+   logic [SEGMENTS*6-1:0]                seg_idx;
+@@ -132,6 +180,7 @@
+   ymir_read_sched u_read_sched (
+     .clk(clk),
+     .rst_n(lane_rst_n),
++    .scan_en(scan_en),
+     .strobe(strobe),
+     .symbol_pos(symbol_pos),
+     .seg_ref(seg_ref),
+@@ -149,6 +198,7 @@
+   ymir_crossbar u_crossbar (
+     .clk(clk),
+     .rst_n(lane_rst_n),
++    .scan_en(scan_en),
+     .read_words(read_words),
+     .read_load(read_load),
+     .read_ref(read_ref),
+@@ -164,6 +214,8 @@
+ 
+   for (genvar s = 0; s < SEGMENTS; s++) begin : gen_segment
+     logic [WINDOW_BITS-1:0] window;
++    logic                   odd_clk;
++    logic                   even_clk;
+ 
+     ymir_segment u_segment (
+       .clk(clk),
+@@ -179,11 +231,27 @@
+     // update taps are S[4] to S[23]
+     assign update_window[s*SPAN_BITS +: SPAN_BITS] = window[LEAD*SYMBOL_BITS +: SPAN_BITS];
+ 
++    // product gates
++    ymir_clock_gate u_odd_gate (
++      .clk(clk),
++      .enable(odd_load[s]),
++      .test_enable(scan_en),
++      .clk_gated(odd_clk)
++    );
++
++    ymir_clock_gate u_even_gate (
++      .clk(clk),
++      .enable(even_load),
++      .test_enable(scan_en),
++      .clk_gated(even_clk)
++    );
++
+     for (genvar k = 0; k < TAPS / 2; k++) begin : gen_mult
+       localparam int EVEN_TAP = s * TAPS + 2 * k;
+ 
+       ymir_tap_mult u_mult (
+-        .clk(clk),
++        .odd_clk(odd_clk),
++        .even_clk(even_clk),
+         .even(even_tap[s]),
+         .symbol_even(window[2*k*SYMBOL_BITS +: SYMBOL_BITS]),
+         .symbol_odd(window[(2*k+1)*SYMBOL_BITS +: SYMBOL_BITS]),
+@@ -216,6 +284,9 @@
+ 
+   ymir_sum_tree u_sum_tree (
+     .clk(clk),
++    .scan_en(scan_en),
++    .sum_load(sum_load),
++    .estimate_load(estimate_load),
+     .products(products),
+     .estimate(estimate)
+   );
+@@ -223,6 +294,7 @@
+   ymir_cancel u_cancel (
+     .clk(clk),
+     .rst_n(lane_rst_n),
++    .scan_en(scan_en),
+     .push(strobe_delay[5]),
+     .estimate(estimate),
+     .strobe(strobe),
+@@ -314,6 +386,7 @@
+   ymir_allocator u_allocator (
+     .clk(clk),
+     .rst_n(lane_rst_n),
++    .scan_en(scan_en),
+     .strobe(strobe),
+     .ce(ce),
+     .sweep_end(sweep_end),
+diff -ruN a/rtl/ymir_lms.sv b/rtl/ymir_lms.sv
+--- a/rtl/ymir_lms.sv	2026-12-21 11:10:38.998951631 +0000
++++ b/rtl/ymir_lms.sv	2026-12-21 11:12:30.327849150 +0000
+@@ -70,10 +70,20 @@
+   assign err_lag = lag;
+   assign err_value = error_data;
+ 
++  // turn and the energy's copy of the new coefficients move only on applied errors
++  logic update_clk;
++
++  ymir_clock_gate u_update_gate (
++    .clk(clk),
++    .enable(err_apply | ~rst_n),
++    .test_enable(scan_en),
++    .clk_gated(update_clk)
++  );
++
+   // segment in turn, one-hot
+   logic [SEGMENTS-1:0] turn;
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge update_clk) begin
+     if (!rst_n) begin
+       turn <= SEGMENTS'(1);
+     end else if (err_apply) begin
+@@ -176,7 +186,7 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge update_clk) begin
+     if (|updates) begin
+       for (int j = 0; j < TAPS; j++) begin
+         energy_c12[j] <= updated[j*COEF_BITS+USED_SHIFT +: COEF_USED_BITS];
+@@ -193,9 +203,17 @@
+   end
+ 
+   for (genvar s = 0; s < SEGMENTS; s++) begin : gen_energy
++    logic                        energy_clk;
+     logic [COEF_ENERGY_BITS-1:0] segment_energy;
+ 
+-    always_ff @(posedge clk) begin
++    ymir_clock_gate u_gate (
++      .clk(clk),
++      .enable(clears[s] | energy_due[s]),
++      .test_enable(scan_en),
++      .clk_gated(energy_clk)
++    );
++
++    always_ff @(posedge energy_clk) begin
+       if (clears[s]) begin
+         segment_energy <= '0;
+       end else if (energy_due[s]) begin
+diff -ruN a/rtl/ymir_read_sched.sv b/rtl/ymir_read_sched.sv
+--- a/rtl/ymir_read_sched.sv	2026-12-21 11:10:38.999057580 +0000
++++ b/rtl/ymir_read_sched.sv	2026-12-21 11:12:24.234367718 +0000
+@@ -3,6 +3,7 @@
+ (
+   input  logic                  clk,
+   input  logic                  rst_n,
++  input  logic                  scan_en,
+ 
+   input  logic                  strobe,
+   input  logic [2:0]            symbol_pos,
+@@ -49,8 +50,16 @@
+   // word k + 2 of frame k, and whether 64 words have been written
+   logic [5:0] frame_word;
+   logic       frame_wrapped;
++  logic       frame_clk;
+ 
+-  always_ff @(posedge clk) begin
++  ymir_clock_gate u_gate (
++    .clk(clk),
++    .enable(reload | ~rst_n),
++    .test_enable(scan_en),
++    .clk_gated(frame_clk)
++  );
++
++  always_ff @(posedge frame_clk) begin
+     if (!rst_n) begin
+       frame_word <= 6'd1;
+       frame_wrapped <= 1'b0;
+diff -ruN a/rtl/ymir_segment.sv b/rtl/ymir_segment.sv
+--- a/rtl/ymir_segment.sv	2026-12-21 11:10:38.999188975 +0000
++++ b/rtl/ymir_segment.sv	2026-12-21 11:12:24.233193159 +0000
+@@ -17,6 +17,7 @@
+ );
+ 
+   logic                 window_clk;
++  logic                 spare_clk;
+   logic [WORD_BITS-1:0] feed;
+   logic [WORD_BITS-1:0] spare;
+ 
+@@ -43,7 +44,14 @@
+   end
+ 
+   // spare word, loaded in the window's read slot
+-  always_ff @(posedge clk) begin
++  ymir_clock_gate u_spare_gate (
++    .clk(clk),
++    .enable(feed_load | ~rst_n),
++    .test_enable(scan_en),
++    .clk_gated(spare_clk)
++  );
++
++  always_ff @(posedge spare_clk) begin
+     if (!rst_n) begin
+       spare <= '0;
+     end else if (feed_load) begin
+diff -ruN a/rtl/ymir_sum_tree.sv b/rtl/ymir_sum_tree.sv
+--- a/rtl/ymir_sum_tree.sv	2026-12-21 11:10:38.999238275 +0000
++++ b/rtl/ymir_sum_tree.sv	2026-12-21 11:11:43.196860394 +0000
+@@ -2,6 +2,9 @@
+   import ymir_pkg::*;
+ (
+   input  logic                                  clk,
++  input  logic                                  scan_en,
++  input  logic                                  sum_load,
++  input  logic                                  estimate_load,
+   input  logic [SEGMENTS*TAPS*PRODUCT_BITS-1:0] products,
+   output logic signed [ESTIMATE_BITS-1:0]       estimate
+ );
+@@ -11,6 +14,8 @@
+   logic signed [SEGMENT_SUM_BITS-1:0] segment_sum_next [SEGMENTS];
+   logic signed [SEGMENT_SUM_BITS-1:0] segment_sum [SEGMENTS];
+   logic signed [ESTIMATE_BITS-1:0]    estimate_next;
++  logic                               sum_clk;
++  logic                               estimate_clk;
+ 
+   // eight products of each segment
+   always_comb begin
+@@ -22,7 +27,14 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  ymir_clock_gate u_sum_gate (
++    .clk(clk),
++    .enable(sum_load),
++    .test_enable(scan_en),
++    .clk_gated(sum_clk)
++  );
++
++  always_ff @(posedge sum_clk) begin
+     for (int s = 0; s < SEGMENTS; s++) begin
+       segment_sum[s] <= segment_sum_next[s];
+     end
+@@ -36,7 +48,14 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  ymir_clock_gate u_estimate_gate (
++    .clk(clk),
++    .enable(estimate_load),
++    .test_enable(scan_en),
++    .clk_gated(estimate_clk)
++  );
++
++  always_ff @(posedge estimate_clk) begin
+     estimate <= estimate_next;
+   end
+ 
+diff -ruN a/rtl/ymir_tap_mult.sv b/rtl/ymir_tap_mult.sv
+--- a/rtl/ymir_tap_mult.sv	2026-12-21 11:10:38.999303875 +0000
++++ b/rtl/ymir_tap_mult.sv	2026-12-21 11:11:37.540919444 +0000
+@@ -1,7 +1,8 @@
+ module ymir_tap_mult
+   import ymir_pkg::*;
+ (
+-  input  logic                              clk,
++  input  logic                              odd_clk,
++  input  logic                              even_clk,
+ 
+   input  logic                              even,
+   input  logic signed [SYMBOL_BITS-1:0]     symbol_even,
+@@ -23,8 +24,11 @@
+ 
+   // even tap in the first cycle after the strobe, odd tap in the second,
+   // so both products stand side by side in the third
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge odd_clk) begin
+     product_odd <= product;
++  end
++
++  always_ff @(posedge even_clk) begin
+     product_even <= product_odd;
+   end
+ 
