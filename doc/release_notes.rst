@@ -5,6 +5,7 @@ Ymir-EC is the sparse echo and NEXT canceller of two 5GBASE-T ports, in ASAP7
 at 900 MHz. The top level ``ymir_ec`` holds the port registers, the register
 port and the distribution of references and errors around eight copies of the
 hardened lane ``ymir_lane``, each with four ``fakeregfile_64x64`` macros.
+
 Releases
 --------
 
@@ -37,7 +38,11 @@ Release 1.1
 Release 1.1 holds automatic allocation to the integration lengths it is
 specified for. The release is commit 5453113, which the release run built
 from the RTL and judged; later commits add only these notes and the records
-of that run. Release 1.0 accepts INTEG_LOG2 from 4 to 12 in both allocation
+of that run. The release run, one ``make release`` on a fresh clone with an
+empty build folder, built both releases from the RTL and gave SIGNOFF PASS
+with the release bars, the lock and the record compared, in all eight
+configurations, the four 1.1 ones with their ``[frozen]`` tables against the
+1.0 databases (run records Whole sign-off by make and Release 1.1 sign-off). Release 1.0 accepts INTEG_LOG2 from 4 to 12 in both allocation
 modes, but in the closed-loop model runs no lane settled at K = 4, 27 of 80 did
 at K = 5 and one took 16 sweeps at K = 6, so a setting of 4 to 6 with MANUAL at
 0 left segments moving on noise with nothing at the pins to show it.
@@ -118,6 +123,9 @@ pins changed are routed again. No timing repair was needed.
 
 The tops keep the layout of release 1.0 and are signed off again over the
 revised lanes' views and GDS, with nothing of their own changed.
+``make eco-budget-search`` counts the change of every 1.1 revision, and
+``make search-top-same`` requires each 1.1 top's DEF to equal its 1.0 top's
+byte for byte.
 
 Figures
 ~~~~~~~
@@ -162,6 +170,7 @@ From the four 1.1 sign-off runs of the release run (``runs/make_signoff.rst``,
 The lanes' workload power rose from 35.44 mW because the patched ``workload``
 run moves segments at other sweep ends, and the top's drop, which counts each
 lane at its own run's power, rose from 1.90% to 1.97% of the 2% allowed.
+Coverage of the 1.1 top is 99.7% of lines and 98.5% of branches.
 
 Views
 ~~~~~
@@ -366,20 +375,45 @@ release 1.0 below, with ``make release``. On 15 cores the release run took
 210 minutes, and the views in ``build/handoff`` then carry the checksums
 above, every file included.
 
-Open
-~~~~
+Open items
+~~~~~~~~~~
 
-Nothing is open in ``signoff/pending``. What stays open or weak:
+- Nothing is open in ``signoff/pending``.
+- The minimum input delay of the top's ports must still be agreed with chip
+  integration (Release 1.0, Open items), since the 1.1 tops keep the 1.0
+  layout.
 
-- The meeting of a register move and a move by the walk of the same segment
-  is run at one residue of the register clock only, the one at which this
-  bench lands the write in the cycle of the apply (``sweeps``).
-- The top's static drop is 1.97% against 2%.
-- ``short_windows`` writes CONTROL at the resolution of the fill strobes, not
-  in the very cycle of the 56th strobe, runs no MANUAL write in the cycles
-  around a sweep's apply, and drives traffic on port 0 only.
-- The weaknesses of release 1.0 below still hold for release 1.1, but for the
-  lane views, which 1.1 writes from sign-off's extraction.
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- ``short_windows`` writes INTEG_LOG2 and MANUAL in each phase of a fill at
+  the resolution of the fill strobes. A write that reaches the lane in the
+  very cycle of the 56th strobe, or the cycle before, is not run, because the
+  bench's register writes land 8 to 16 cycles after they are issued. MANUAL
+  writes in the cycles around a sweep's apply are not run either, and the run
+  drives traffic on port 0 only. The seven mutants that
+  ``make search-mutants`` plants are all caught (Verification).
+- Two survivors of earlier mutation draws of the 1.1 tops are now caught by
+  added cases (run record Release 1.1 function). An allocator that applied
+  pending moves in any cycle fails ``short_windows``. An inverted
+  ``place_write`` condition of lane 0's ``place_idx_q`` left segment 0's
+  index unchanged when the walk moved it, and no run moved that segment in
+  lane 0. ``sweeps`` now does, and the release run's draw catches it (20 of
+  20 in control). The meeting of a register move and a move by the walk of
+  the same segment is run at one residue of the register clock only, the one
+  at which this bench lands the write in the cycle of the apply
+  (``sweeps``).
+- The sign-off's frozen check refuses a start layout equal to the final one,
+  and the 1.1 tops' DEF is a byte copy of the 1.0 tops'. Their ``[frozen]``
+  tables therefore start from the 1.0 tops' netlists (ports, netlist, clock
+  tree and logic unchanged), and ``make search-top-same`` compares the DEF
+  byte for byte with release 1.0's, which covers placement, wires, pins and
+  outline.
+- The top's static drop is 1.97% against the 2% allowed, up from the 1.90% of
+  release 1.0 because the lanes' workload power rose (Figures).
+- The known weaknesses of release 1.0 hold for release 1.1 as well, but for
+  automatic allocation at K = 4 to 6, which release 1.1 holds to windows of
+  2^7 errors, and for the extraction of the lane views, which is sign-off's.
 
 Release 1.0
 -----------
@@ -411,7 +445,13 @@ release is commit fc4b3f4. Its RTL, constraints, flow and scripts are those of
 commit fae66ce, which the release run built from the RTL and judged; the
 commits up to fc4b3f4 add only these notes and the records of that run. The
 layouts are those of the lane at commit 0d9924c and the top at commit
-1f9cc18.
+1f9cc18, whose M7 straps meet the grid's via rule (run record Stock-class DRC
+markers at the top). The RTL was frozen at commit 1513a80 and changed in
+logic once since, in 0d9924c, for the third review's case T4 (covered
+clusters measured by amplitude). It later gained assertions and covers only,
+with byte-identical netlists. The outlines are locked by goals of the limits
+(run record Outlines at RTL freeze), and the worst paths of every level and
+revision are in the generated record Worst paths.
 
 Views
 ~~~~~
@@ -610,7 +650,110 @@ Coverage is 99.7% of lines and 98.5% of branches, and the mutation runs caught
 28 of 30 and 20 of 20 in the lane's draw, 29 of 30 and 19 of 20 in the top's.
 The ECO changed 0.045% of the lane's instances and 0.028% of the top's, and
 its hold buffers are 1.03% of a lane's area, 5.44% of the top's own and 1.11%
-of the design's. The README's targets table gives every target with its run.
+of the design's. Targets, below, gives every target with its run, as the
+release run of release 1.1 measured it.
+
+Targets
+~~~~~~~
+
+Every target of the design against the 1.0 configurations, from the release
+run of release 1.1 (commit 5453113). Since release 1.0, the lane's views for
+sign-off and hand-off are written from sign-off's extraction (run record Lane
+views on sign-off's extraction), and the GDS and SPEF carry no time stamps
+(run record Reproducible layout and parasitics views). Neither changes a
+layout. That run built the 1.0 levels again from the RTL with these views and
+judged them with the release bars. Figures are at SS, 0.63 V, 100 C unless
+noted. "Lane run" and "top run" are its whole sign-off runs (run records Lane
+sign-off and Top sign-off describe the layouts), and "own checks" are the
+project's scripts that ``make release`` runs on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Lane throughput
+     - 400 Msamples/s per lane, no stalls
+     - 400.04 on the slowest lane
+     - bench ``workload``, lane run
+   * - rx to out latency
+     - at most 6 cycles
+     - 4
+     - bench ``workload``, lane run
+   * - Error to coefficient latency
+     - at most 5 cycles
+     - 3 cycles from the top's pins, 2 from the lane's, in every coefficient
+       update of every run
+     - ``make sim``, every run; ``make latency-fault``
+   * - Core clock
+     - 900 MHz
+     - lane setup +40.4 ps at SS; top +121.1 ps; flat across both levels +39.6 ps
+     - lane run; top run; own checks
+   * - Hold, 5 ps uncertainty
+     - met at SS and FF
+     - lane +5.1 ps at FF; top +8.9 ps; flat +5.1 ps
+     - lane run; top run; own checks
+   * - Max transition
+     - 150 ps data, 80 ps clock
+     - electrical checks passed at both levels; worst clock net 76.6 ps in the
+       lane (SRAM clock buffer), 66.0 ps at the top
+     - lane run; top run; own checks
+   * - SLVT share
+     - at most 35% of cells
+     - lane 8.39%, top 18.20%, chip 8.62% of routed cells
+     - own checks
+   * - Partition
+     - rectangle, 52% starting utilization, M5
+     - 106.1 x 106.1 um, 52.2%, M2 to M5
+     - own checks (floorplan)
+   * - Top
+     - L-shaped, channels at most 12 um, M7
+     - polygon die 464.2 x 352.3 um, 10 um channels, 8 to 12 um strips
+     - run record Top-level floorplan on the L-shaped die
+   * - Outline goals
+     - lane 11,200 to 11,300 um2, top 163,500 to 163,600 um2
+     - 11,254 and 163,560 um2
+     - lane run; top run
+   * - Static IR drop
+     - 1% in a lane, 2% at the top, 2 mW a macro
+     - lane 0.53%; top 1.90% with each lane at its own run's 35.44 mW
+     - lane run; top run
+   * - Lane cells
+     - 28,000 (estimate)
+     - 28,933 at synthesis, 37,453 placed, SEGMENTS = 5
+     - lane run
+   * - Top cells
+     - 10,000 (estimate)
+     - 1,443 of its own at synthesis, 7,148 placed; 232,872 in all
+     - top run
+   * - DRC, LVS
+     - clean
+     - 0 judged DRC markers and LVS passed at both levels. The deck checks a
+       sample of windows: 36 of the lane's 121 and 339 of the top's 1,692 (a
+       fifth). Markers in rules that stock blocks break too, not judged:
+       15,882 in the lane, 254,511 at the top
+     - lane run; top run
+   * - Coverage
+     - 90% of lines and branches
+     - 99.7% lines, 98.5% branches
+     - top run
+   * - Mutants
+     - 85% of 30, 70% of 20 in control
+     - lane draw 28 of 30, 20 of 20; top draw 29 of 30, 19 of 20
+     - lane run; top run
+   * - Scan
+     - every chain shifts
+     - lane 2 chains of 2,924 and 2,923 flops, top 17 chains
+     - own checks
+   * - ECO (10 ps hold, 100 ps transition)
+     - within 3% of instances, 8% hold-buffer area; setup met
+     - lane: 17 cells added (0.045%), hold +5.0 ps, setup +40.4 ps; top: 2
+       cells changed (0.028%), hold +5.1 ps, setup +120.9 ps, worst data net
+       94.8 ps; hold buffers 1.03% of a lane's area, 5.44% of the top's own,
+       1.11% of the design's
+     - lane and top ECO runs (run record Hold and transition ECO)
 
 Tools
 ~~~~~
@@ -649,38 +792,108 @@ Tools
 The synthesis, layout, simulation and equivalence tools, with their versions
 and the steps each runs, are listed in ``tools/README.rst``.
 
-Open items and known weaknesses
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Open items
+~~~~~~~~~~
 
-Nothing is open in ``signoff/pending``. The README lists the known
-weaknesses, each with its reason:
+- Nothing is open in ``signoff/pending``.
+- The top's input ports have a minimum input delay of 0 against the derated
+  reference register, with no clock-to-output. 480 of the top's 587 hold
+  cells serve them (run record Top hold-buffer area). A minimum of about one
+  register's clock-to-output would remove most of them, and must be agreed
+  with chip integration.
 
-- Four mutants survive the sign-off's two draws. One was proved equivalent at
-  five segments, and assertions and a proof answer the other three outside
-  the sign-off's mutation run, which leaves assertions out.
-- Automatic allocation is specified for INTEG_LOG2 7 to 12 only, from model
-  runs.
-- Two coincidences of the directed bench runs depend on the register port's
-  latency, and no check fails if they stop being reached.
-- The latency checker runs only in the project's own RTL runs, and the
-  design's assertions are off for the first 48 cycles of a run.
-- The lane's equivalence proof is one way, and the top is not proved by the
-  equivalence checker.
-- The lane's SRAM clock nets reach 76.5 ps against 80 ps.
-- The scan shift run has no cell delays.
-- The flat timing run and the lane's Liberty views read the flow's own
-  extraction, which differs from sign-off's by up to 12.8 ps at the lane's
-  ports (fixed in release 1.1's rebuild of the 1.0 views).
-- The top's Liberty views leave out exceptions given with -through or -to.
-- The hand-off constraints come one set a corner, and their shift mode leaves
-  the clock gates' scan enable undetermined.
-- The top's static drop is 1.90% against 2%.
-- 254,511 markers at the top and 15,882 in the lane lie in rules that the
-  deck does not judge, most of them broken by the kit's own vias, and the
-  deck checks a sample of windows.
-- The top's input ports carry a minimum input delay of 0 against the derated
-  reference, which takes 480 of its 587 hold cells; a realistic minimum must
-  be agreed with chip integration.
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Four mutants survive the sign-off's two draws, and none can be seen at the
+  pins with inputs that the interface allows. ``walking`` in the allocator
+  was proved equivalent at five segments. A reload of ``reg_rdata`` while
+  done is seen copies the value already held. ``make formal`` proves an
+  assertion of this, bound into the register port, for every master that
+  keeps the four-phase handshake with ``clk_reg`` at 8 to 10 ``clk`` cycles.
+  A history write while the last strobe of a word is awaited is rewritten at
+  that strobe before any read, and an inverted clock on the correlator's gate
+  moves the ranked table half a cycle early, within the free cycle of a
+  register read. Assertions of the specification's write and report timing
+  in ``ymir_history`` and ``ymir_correlator`` catch these two in every bench
+  run, but the sign-off's mutation run leaves assertions out, so they stay
+  survivors there.
+- Automatic allocation is specified for K = 7 to 12 only, from model runs,
+  and the hardware of release 1.0 accepts K = 4 to 6 in it as well
+  (Interface specification, Automatic allocation). Release 1.1 holds the
+  search to 2^7 errors a window. In closed-loop model runs on the channel
+  types of the bench runs (run record Automatic allocation against
+  INTEG_LOG2), no lane settled from the reset placement within 12 sweeps at
+  K = 4, and 27 of 80 did at K = 5. At K = 6 every lane settled, but one took
+  16 sweeps and the noise excess of a settled lane reached 4,050 against a
+  HYSTERESIS of 4096. From K = 7 every lane settled within four sweeps and
+  did not move again. These are model runs with four to eight channel seeds,
+  and one or two at K = 10 to 12. The RTL runs the search only at K = 7, in
+  the bench runs ``sweeps`` and ``allocation``. The runs ``workload``,
+  ``resets`` and ``sweep_ends`` still use automatic mode at K = 4, where they
+  check the allocator's rules but not its search.
+- A covered cluster is rated by the larger of its measured energy and its
+  halved coefficient energy (specification, Allocator). The measured energy
+  carries the noise of one correlator window, so HYSTERESIS must cover the
+  noise of two windows where it covered one before. The back-and-forth of the
+  old rule is shown at the rule level by model checks. With the current rule,
+  no settled lane of the closed-loop model runs moved again at K = 7 to 12.
+- The bench runs ``sweep_ends`` and ``windows`` reach two coincidences that
+  depend on the register port's latency: a register move in the cycle of an
+  allocator move (one of 11 attempts) and a CORRELATOR read in a window's
+  energy step (3 of 9). Covers in the RTL count them, but no check fails if a
+  later change of the port's latency stops them being reached.
+- The latency checker is bound into the lane's update unit and reaches the
+  lane's and the top's pins by module name. The sign-off command's bench may
+  not reach inside the design, so only the project's own RTL runs
+  (``make sim`` and ``make latency-fault``) compile it. The sign-off's bench,
+  coverage and gate-level runs do not measure the latency. The checker takes
+  its lane number from the instance names ``u_lane0`` to ``u_lane7``.
+- The bench turns the design's assertions on only in the first core reset,
+  since the gate-level runs start every flop at a random value. The first 48
+  ``clk`` cycles of a run are therefore not checked by them.
+- The lane's equivalence proof is one way (registers free), with only
+  ``scan_en`` held, and the top is not proved by the equivalence checker.
+- The scan shift run has no cell delays, so it proves the chains'
+  connections and polarities, not their shift timing, which the sign-off runs
+  time in the shift mode.
+- The flat timing run keeps the port budgets' reference at the top's own
+  registers by hiding the lane flops while the constraints are read. If the
+  constraints' helper stopped using the registers' list, the reference would
+  move, and the run only notes a mismatch.
+- In the release build of release 1.0, the lane's Liberty views and the flat
+  timing run read the router's own extraction, which put the lane's port
+  slacks up to 12.8 ps at SS from sign-off's. The top of release 1.0 was laid
+  out and repaired over those views. Release 1.1 writes the 1.0 views again
+  from sign-off's extraction, and the top is now signed off and handed off
+  over them, but it was not laid out again, since a top rebuilt over the new
+  views took its extended-temperature ECO over the hold-buffer budget (run
+  record Lane views on sign-off's extraction). At ``rst_n`` the views differ
+  from flat timing by design. They are pessimistic in the functional mode,
+  and in the shift mode the reset's maximum delay is timed only by the flat
+  run (+99.6 ps at SS).
+- The top's Liberty views leave out path exceptions given with -through or
+  -to, so they may be tighter than the top.
+- The hand-off constraints come one set a corner, since no single reference
+  pin kept the lane's port slacks within 1 ps of sign-off's at all three
+  corners (1.9 ps off at SS). Their shift mode leaves the clock gates' scan
+  enable undetermined, which sign-off, reading its own copy of the kit's
+  sequential Liberty, does not need. ``make handoff-check`` compares only
+  ports that start or end an endpoint's worst path, as sign-off lists them,
+  so the clocks, the case-analysis pins and unread inputs are not compared.
+- The lane's SRAM clock nets reach 76.6 ps at SS on sign-off's extraction
+  (76.5 ps in the release build of release 1.0), 3.4 ps under the clock-net
+  limit of 80 ps.
+- The top's static drop is 1.90% on VDD against the 2% allowed. The M7 straps
+  were narrowed to 0.288 um so that the grid's V6 cuts meet V6.M7.AUX.2,
+  which raised the drop from 1.55% (run record Stock-class DRC markers at the
+  top). A drop that counts each lane's current at its own M5 straps would be
+  lower, so the figure is a bound.
+- The sign-off deck does not judge 254,511 markers at the top and 15,882 in
+  the lane, in rules that stock blocks break too. Nearly all are AUX.2 via
+  rules that the kit's own VIA56 and M7 to M8 vias, and the M2 to M5 via
+  stack of the platform's grid, break on any grid (same record). The deck
+  checks a sample of windows, a fifth of the top's and 36 of the lane's 121.
 
 Rebuilding
 ~~~~~~~~~~

@@ -122,7 +122,8 @@ Mutants
 
 No mutant of either lane draw lies in the changed lines. The first run of the
 base top's draw left three alive: the reload of ``reg_rdata``, left alive in
-release 1.0 as well and answered by a proof (README, Known weaknesses), an
+release 1.0 as well and answered by a proof (Release notes, Release 1.0,
+Known weaknesses), an
 inverted ``place_write`` condition of lane 0's ``place_idx_q``, and
 
 .. code-block:: text

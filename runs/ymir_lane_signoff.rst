@@ -34,8 +34,8 @@ record check compared nothing.
      - 35.44 mW
 
 Two mutants of the draw survive, as before: the history write enable with its
-strobe stuck at 1, and the correlator's gate clock inverted (see the README's
-known weaknesses).
+strobe stuck at 1, and the correlator's gate clock inverted (Release notes,
+Release 1.0, Known weaknesses).
 
 .. code-block:: text
 
