@@ -17,9 +17,11 @@ include flow/top.mk
 include tools/eco.mk
 include flow/eco.mk
 include flow/search.mk
+include flow/views.mk
 include tools/timing.mk
 include tools/equiv.mk
 include tools/sim.mk
+include flow/power.mk
 
 .PHONY: all sim latency-fault cases allocation-runs allocation-runs-fault allocation-fault pin-order handoff \
 	handoff-base handoff-eco handoff-check handoff-check-fault reproducible-views reproducible-views-fault \

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/ymir_allocator.sv b/rtl/ymir_allocator.sv
---- a/rtl/ymir_allocator.sv	2026-12-21 11:10:38.999328534 +0000
-+++ b/rtl/ymir_allocator.sv	2026-12-21 11:13:03.519597678 +0000
+--- a/rtl/ymir_allocator.sv
++++ b/rtl/ymir_allocator.sv
 @@ -5,6 +5,7 @@
  ) (
    input  logic                                 clk,
@@ -136,8 +136,8 @@ diff -ruN a/rtl/ymir_allocator.sv b/rtl/ymir_allocator.sv
        if (!rst_n) begin
          active[s] <= 1'b1;
 diff -ruN a/rtl/ymir_cancel.sv b/rtl/ymir_cancel.sv
---- a/rtl/ymir_cancel.sv	2026-12-21 11:10:38.998341904 +0000
-+++ b/rtl/ymir_cancel.sv	2026-12-21 11:12:24.234783476 +0000
+--- a/rtl/ymir_cancel.sv
++++ b/rtl/ymir_cancel.sv
 @@ -3,6 +3,7 @@
  (
    input  logic                           clk,
@@ -165,8 +165,8 @@ diff -ruN a/rtl/ymir_cancel.sv b/rtl/ymir_cancel.sv
        for (int i = 0; i < LEAD; i++) begin
          queue[i] <= '0;
 diff -ruN a/rtl/ymir_correlator.sv b/rtl/ymir_correlator.sv
---- a/rtl/ymir_correlator.sv	2026-12-21 11:10:38.998304185 +0000
-+++ b/rtl/ymir_correlator.sv	2026-12-21 11:23:08.107460798 +0000
+--- a/rtl/ymir_correlator.sv
++++ b/rtl/ymir_correlator.sv
 @@ -90,7 +90,18 @@
  
    assign last_error = integrate_error && &(error_count | ~count_mask);
@@ -259,8 +259,8 @@ diff -ruN a/rtl/ymir_correlator.sv b/rtl/ymir_correlator.sv
      .insert(report && covered[report_upper] == '0),
      .insert_ref(report_ref),
 diff -ruN a/rtl/ymir_crossbar.sv b/rtl/ymir_crossbar.sv
---- a/rtl/ymir_crossbar.sv	2026-12-21 11:10:38.998430989 +0000
-+++ b/rtl/ymir_crossbar.sv	2026-12-21 11:15:58.515550098 +0000
+--- a/rtl/ymir_crossbar.sv
++++ b/rtl/ymir_crossbar.sv
 @@ -5,6 +5,7 @@
  ) (
    input  logic                            clk,
@@ -285,19 +285,19 @@ diff -ruN a/rtl/ymir_crossbar.sv b/rtl/ymir_crossbar.sv
    // the read's destination follows it through the macro and the register
    logic [SEGMENTS:0] macro_load;
    logic [1:0]        macro_ref;
-@@ -49,6 +41,34 @@
+@@ -49,6 +41,36 @@
      end
    end
  
 +  // One register behind each macro output, no logic in between. It loads only in the cycle after
-+  // a read of its macro, whose output holds between reads.
-+  // verilator lint_off MULTIDRIVEN
++  // a read of its macro, whose output holds between reads. Each register lies in its own branch,
++  // since an array written on several clocks reads as a memory.
 +  logic [WORD_BITS-1:0]  word [REFERENCES];
-+  // verilator lint_on MULTIDRIVEN
 +  logic [REFERENCES-1:0] word_load;
 +
 +  for (genvar q = 0; q < REFERENCES; q++) begin : gen_word
-+    logic word_clk;
++    logic                 word_clk;
++    logic [WORD_BITS-1:0] stored;
 +
 +    assign word_load[q] = macro_valid && |macro_load && macro_ref == 2'(q);
 +
@@ -309,8 +309,10 @@ diff -ruN a/rtl/ymir_crossbar.sv b/rtl/ymir_crossbar.sv
 +    );
 +
 +    always_ff @(posedge word_clk) begin
-+      word[q] <= read_words[q*WORD_BITS +: WORD_BITS];
++      stored <= read_words[q*WORD_BITS +: WORD_BITS];
 +    end
++
++    assign word[q] = stored;
 +  end
 +
    assign feed_word = feed_valid ? word[feed_ref] : '0;
@@ -321,8 +323,8 @@ diff -ruN a/rtl/ymir_crossbar.sv b/rtl/ymir_crossbar.sv
 +
  endmodule
 diff -ruN a/rtl/ymir_history.sv b/rtl/ymir_history.sv
---- a/rtl/ymir_history.sv	2026-12-21 11:10:38.998482223 +0000
-+++ b/rtl/ymir_history.sv	2026-12-21 11:12:24.233717541 +0000
+--- a/rtl/ymir_history.sv
++++ b/rtl/ymir_history.sv
 @@ -22,11 +22,20 @@
  
    logic       write_enable;
@@ -355,8 +357,8 @@ diff -ruN a/rtl/ymir_history.sv b/rtl/ymir_history.sv
          assembly <= {symbol, assembly[ASSEMBLY_BITS-1:SYMBOL_BITS]};
        end
 diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
---- a/rtl/ymir_lane.sv	2026-12-21 11:10:38.998394908 +0000
-+++ b/rtl/ymir_lane.sv	2026-12-21 11:15:58.515039456 +0000
+--- a/rtl/ymir_lane.sv
++++ b/rtl/ymir_lane.sv
 @@ -65,11 +65,30 @@
      err_valid_q <= err_valid;
      err_data_q <= err_data;
@@ -505,8 +507,8 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
      .ce(ce),
      .sweep_end(sweep_end),
 diff -ruN a/rtl/ymir_lms.sv b/rtl/ymir_lms.sv
---- a/rtl/ymir_lms.sv	2026-12-21 11:10:38.998951631 +0000
-+++ b/rtl/ymir_lms.sv	2026-12-21 11:12:30.327849150 +0000
+--- a/rtl/ymir_lms.sv
++++ b/rtl/ymir_lms.sv
 @@ -70,10 +70,20 @@
    assign err_lag = lag;
    assign err_value = error_data;
@@ -558,8 +560,8 @@ diff -ruN a/rtl/ymir_lms.sv b/rtl/ymir_lms.sv
          segment_energy <= '0;
        end else if (energy_due[s]) begin
 diff -ruN a/rtl/ymir_read_sched.sv b/rtl/ymir_read_sched.sv
---- a/rtl/ymir_read_sched.sv	2026-12-21 11:10:38.999057580 +0000
-+++ b/rtl/ymir_read_sched.sv	2026-12-21 11:12:24.234367718 +0000
+--- a/rtl/ymir_read_sched.sv
++++ b/rtl/ymir_read_sched.sv
 @@ -3,6 +3,7 @@
  (
    input  logic                  clk,
@@ -587,8 +589,8 @@ diff -ruN a/rtl/ymir_read_sched.sv b/rtl/ymir_read_sched.sv
        frame_word <= 6'd1;
        frame_wrapped <= 1'b0;
 diff -ruN a/rtl/ymir_segment.sv b/rtl/ymir_segment.sv
---- a/rtl/ymir_segment.sv	2026-12-21 11:10:38.999188975 +0000
-+++ b/rtl/ymir_segment.sv	2026-12-21 11:12:24.233193159 +0000
+--- a/rtl/ymir_segment.sv
++++ b/rtl/ymir_segment.sv
 @@ -17,6 +17,7 @@
  );
  
@@ -614,8 +616,8 @@ diff -ruN a/rtl/ymir_segment.sv b/rtl/ymir_segment.sv
        spare <= '0;
      end else if (feed_load) begin
 diff -ruN a/rtl/ymir_sum_tree.sv b/rtl/ymir_sum_tree.sv
---- a/rtl/ymir_sum_tree.sv	2026-12-21 11:10:38.999238275 +0000
-+++ b/rtl/ymir_sum_tree.sv	2026-12-21 11:11:43.196860394 +0000
+--- a/rtl/ymir_sum_tree.sv
++++ b/rtl/ymir_sum_tree.sv
 @@ -2,6 +2,9 @@
    import ymir_pkg::*;
  (
@@ -668,8 +670,8 @@ diff -ruN a/rtl/ymir_sum_tree.sv b/rtl/ymir_sum_tree.sv
    end
  
 diff -ruN a/rtl/ymir_tap_mult.sv b/rtl/ymir_tap_mult.sv
---- a/rtl/ymir_tap_mult.sv	2026-12-21 11:10:38.999303875 +0000
-+++ b/rtl/ymir_tap_mult.sv	2026-12-21 11:11:37.540919444 +0000
+--- a/rtl/ymir_tap_mult.sv
++++ b/rtl/ymir_tap_mult.sv
 @@ -1,7 +1,8 @@
  module ymir_tap_mult
    import ymir_pkg::*;

@@ -246,6 +246,37 @@ def plant(args):
     return 0
 
 
+def sink_range(report, path):
+    found = read_report(path)
+    corner = one(found, "corner")
+    registers = [entry for entry in found["sinks"] if entry[1] == "register"]
+    ok = report.check(found["complete"] and not found["unparsed"] and corner and len(registers) == 1,
+                      f"{path}: complete, every line read, one register group"
+                      + "".join(f"; unparsed line: {line}" for line in found["unparsed"][:3]))
+    if not ok:
+        return None, None
+    entry = registers[0]
+    return corner[0], (float(entry[4]), float(entry[6]))
+
+
+def insertion(args):
+    report = Report()
+    for released, new in zip(args.released, args.new):
+        corner, before = sink_range(report, released)
+        new_corner, after = sink_range(report, new)
+        if before is None or after is None:
+            continue
+        report.check(corner == new_corner, f"{new}: corner {new_corner}, as the released report's {corner}")
+        for name, old, value in (("earliest", before[0], after[0]), ("latest", before[1], after[1])):
+            report.check(abs(value - old) <= args.limit,
+                         f"{corner} {name} register clock arrival {value:.1f} ps, released {old:.1f} ps, "
+                         f"{value - old:+.1f} ps (at most {args.limit:g} ps either way)")
+    report.check(args.released and len(args.released) == len(args.new), "each new report has a released one")
+    print(f"{report.failures} failed")
+    print("INSERTION FAIL" if report.failures else "INSERTION PASS")
+    return 1 if report.failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -262,8 +293,13 @@ def main():
     fault.add_argument("out")
     fault.add_argument("--scale", type=float, required=True)
 
+    delay = commands.add_parser("insertion", help="compare a lane's clock arrival at its registers with a released lane's")
+    delay.add_argument("--released", action="append", required=True, help="report of the released lane, a corner each")
+    delay.add_argument("--new", action="append", required=True, help="report of the new lane, in the same order")
+    delay.add_argument("--limit", type=float, required=True, help="largest change of the earliest and latest arrival, ps")
+
     args = parser.parse_args()
-    return check(args) if args.command == "check" else plant(args)
+    return {"check": check, "plant": plant, "insertion": insertion}[args.command](args)
 
 
 if __name__ == "__main__":
