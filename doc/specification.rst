@@ -579,6 +579,54 @@ enable on ``scan_en``. Each segment has one gate for its coefficients and one
 for its window, the correlator has one, and the lane and top register blocks
 have one each.
 
+In release 1.2 the lane has 51 gates. Every register group that loads on a
+known condition is behind one, and only the port input registers, the strobe
+delays and about 160 control flops take every edge. A gate's enable is the
+group's load condition with the reset, or a wider condition taken from
+registers where the exact one goes through an energy comparison, so that these
+groups hold their release 1.1 value in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gate enable
+   * - segment and correlation-window spare words
+     - ``feed_load | ~rst_n``
+   * - history assembly and pointers
+     - ``strobe | ~rst_n``
+   * - ``frame_word``, ``frame_wrapped``
+     - ``reload | ~rst_n``
+   * - cancel queue and pointers
+     - ``push | strobe | ~rst_n``
+   * - LMS ``turn`` and ``energy_c12``
+     - ``err_apply | ~rst_n``
+   * - LMS ``segment_energy``, a gate each segment
+     - ``clears[s] | energy_due[s]``
+   * - correlator window sequence
+     - ``integrate_error | fill_strobe | window_fresh | !rst_n``
+   * - correlator taps and error sample
+     - ``integrate_error``
+   * - correlator accumulators
+     - ``mac_cluster != 0 | energy_phase != 0 | !rst_n``
+   * - correlator energy step and ranked table
+     - ``energy_phase != 0 | sweep_apply | !rst_n``
+   * - allocator sweep state
+     - ``sweep_end | tick != 0 | !rst_n``
+   * - allocator ``work``
+     - ``sweep_apply | total | residual_load != 0 | !rst_n``
+   * - allocator placement and fill
+     - ``seg_move != 0 | strobe & active != '1 | !rst_n``
+
+Four groups load only in the cycle before their value is read, and hold in
+other cycles a value that nothing reads. For a strobe in cycle c, the odd
+products load in c + 1 and c + 2, the even products in c + 2, the segment sums
+in c + 3 and the estimate in c + 4, which the queue takes in c + 5. This relies
+on strobes at least two cycles apart (Symbol timing). A crossbar word loads in
+the cycle after a read of its macro, and the register-port fields of a lane
+load in the cycle of ``cfg_req``. An assertion in the RTL checks for each of
+these that a value is read only in the cycle after its load.
+
 Every flip-flop is a scan flop except the six of the three reset
 synchronizers (two for the core reset, two for the register-port reset and two
 for the register-port reset in ``clk``). They assert asynchronously, and ASAP7

@@ -1,0 +1,230 @@
+Release 1.2 lane power recovery
+===============================
+
+Release 1.2 cuts the lane's logic power by clock gating, with no change of
+function, throughput, latency, outline or pins. This record holds the
+breakdown of release 1.1 that the measures came from, each measure's estimate
+at placement, the layout and the sign-off figures. The breakdown itself is
+generated into ``runs/power_breakdown.rst`` by ``make power-breakdown``.
+
+Where the power of release 1.1 goes
+-----------------------------------
+
+Sign-off's run of the 1.1 lane (``ymir_lane_search`` in the release run of
+commit 5453113) gives 36.83 mW on the workload at TT. The macros take 27.89 mW
+of it: 19.89 mW of their own Liberty power and the 2 mW that the limits state
+for each. The logic takes 8.94 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - scan flops
+     - 4.30
+   * - clock buffers and gates
+     - 1.91
+   * - data cells
+     - 1.79
+   * - repair buffers
+     - 0.91
+   * - hold cells
+     - 0.03
+   * - logic
+     - 8.94
+   * - macros
+     - 27.89
+
+A flop clocked on every edge draws about 1.05 uW at TT, nearly all of it in
+its clock pin. 2,661 of the 5,847 flops were clocked on every edge and drew
+3.25 mW between them, although most of them load a new value on under 3% of
+the edges (the allocator's state, the segments' spare words, the crossbar
+words, the LMS energies). Only 13 clock gates existed.
+
+The Release 1.2 section of the plan takes the 28.83 mW that the per-instance
+table adds up to as the lane's logic power. That sum holds the macros' own
+19.89 mW, so the 3.73 mW to be cut is 41.7% of the lane's logic power, not
+12.9%. The target of 33.1 mW stands as the plan states it.
+
+Measures
+--------
+
+In the order tried, with the gain expected from the breakdown:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Expected
+     - Why
+   * - M1. A clock gate on every register group with a 1.1 load enable, with
+       that enable or a wider one taken from registers
+     - 1.6 mW in the flops, 0.8 to 1.2 mW in the buffers under closed gates
+     - 1,900 flops on every edge that load on 0 to 23% of them
+   * - M2. The estimate pipeline (``product_odd``, ``product_even``,
+       ``segment_sum``, ``estimate``) loaded only when its value is read
+     - 0.6 mW
+     - 845 flops on every edge that need two loads a symbol or one
+   * - M3. The crossbar words and the register-port fields loaded only when
+       their value is read
+     - 0.23 mW
+     - 229 flops on every edge with no 1.1 enable, read on under 5% of the edges
+   * - M4. Power recovery on the global routes: cells with slack sized down
+       or moved to a higher threshold
+     - up to 0.3 mW
+     - 9,500 LVT and SLVT data cells draw 1.35 mW
+   * - M5. Clock tree settings: larger sink clusters, clock gates free to be
+       sized
+     - 0.1 to 0.2 mW
+     - 1,000 clock buffers, most of them small leaves
+
+The gates sit where the placement puts them, and each is one gate for its
+group, never one a bit. The enables are listed in the specification (Clocks,
+gating and scan).
+
+Estimates at placement
+----------------------
+
+Each measure is estimated on the database after the clock tree, with
+placement parasitics, on the workload run with lane 0 as that database's
+netlist (``make power-estimates``). The estimator reads the run's activity in
+the timer at TT. On the routed 1.1 lane with sign-off's extraction it gave
+28.826 mW for the cells, against sign-off's 28.830 mW.
+
+The 1.1 RTL laid out by the 1.2 flow is the reference (before), and the 1.2
+RTL (M1 to M3) the measure (after). Figures in mW, the macros' stated 8 mW
+left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - 1.1 RTL
+     - 1.2 RTL
+     - Change
+   * - registers
+     - 4.305
+     - 1.836
+     - -2.469
+   * - clock network
+     - 1.875
+     - 1.073
+     - -0.802
+   * - combinational
+     - 2.684
+     - 2.656
+     - -0.028
+   * - logic
+     - 8.864
+     - 5.565
+     - -3.299
+
+M1 to M3 together take 3.30 mW off at placement, 0.43 mW short of the 3.73 mW
+needed. Under the 51 gates, 899 clock cells now draw 0.48 mW; the trunk above
+the gates, 163 cells with the gates, draws 0.59 mW, and 19 of its cells are
+``BUFx12f``.
+
+M4 was tried on the global routes (``repair_timing -recover_power 100`` ahead
+of the lane's last slew repair). It sized no cell down and moved none to
+another threshold, rebuilt 154 logic cones for a 0.1% change of area, and
+brought the worst setup slack from 15.3 to 13.6 ps. It was dropped, since it
+gave nothing to keep.
+
+M5 was tried on the placed 1.2 database, at the clock tree stage alone. Sink
+clusters of 40 in place of the flow's size built 1,003 buffers in place of
+1,007 and put the latest register clock 12 ps later at SS; clock gates free to
+be sized left the tree exactly as it was. Both were dropped. Larger clusters
+are bounded by the lane's 10 um cluster span, which keeps clusters from
+spanning a macro, so the leaves cannot grow.
+
+Layout
+------
+
+The lane is laid out anew from the 1.2 RTL by the lane's own flow settings
+(``make power-lane``), in the 1.1 outline, with the macros where the flow
+puts them for that outline, which is where the 1.1 lane has them, and every
+pin where the 1.1 lane's pin placement put it. A first layout let the pin
+placer place the pins, which moved 49 of them; the pins are now taken from
+the released lane's placement.
+
+Sign-off
+--------
+
+The first whole run of ``ymir_lane_power``, on the layout before the last
+change of the crossbar words, gave:
+
+.. code-block:: text
+
+   FAIL  goals        2 of 3 items passed
+           fail power_mw: 33.41 (at most 33.1)
+   ERROR rtl          0 of 1 items passed
+           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+   SIGNOFF FAIL ymir_lane_power (not signed off): 27 passed; failed: rtl, goals, record
+
+The rtl check read the crossbar's words, one array written under four gated
+clocks, as a memory that it could not map. The words are now one register in
+each branch of their loop, and the lane was synthesized and laid out again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (TT, workload)
+     - 1.1
+     - 1.2, first run
+   * - total
+     - 36.83
+     - 33.41
+   * - clock network
+     - 1.906
+     - 1.008
+   * - registers
+     - 4.297
+     - 1.818
+   * - combinational
+     - 2.732
+     - 2.690
+   * - macros
+     - 27.894
+     - 27.894
+   * - internal
+     - 24.982
+     - 22.346
+   * - switching
+     - 3.286
+     - 2.505
+   * - leakage
+     - 0.562
+     - 0.558
+   * - logic
+     - 8.935
+     - 5.516
+
+The other figures of that run: setup +24.5 ps at SS, hold +7.3 ps at FF,
+largest clock-net transition 38.2 ps, static drop 0.53%, lines 99.6%, branches
+96.2%, mutants 26 of 30 and 17 of 20 (bars 85% and 70%), 37,921 placed cells.
+
+What stays open
+---------------
+
+- Lane power is 33.41 mW against 33.1 mW. The kept measures remove 3.42 mW of
+  the 3.73 mW. What remains of the logic is the datapath's own switching: the
+  segment windows, which shift every symbol (0.34 mW), the odd products, which
+  load twice a symbol (0.34 mW), the accumulators, the repair buffers that hold
+  data nets to their 90 ps aim (0.86 mW) and the clock trunk that reaches the
+  51 gates (0.59 mW). Three attempts (M1 to M3, M4, M5) are recorded above;
+  the target stays in the pending list with this figure.
+- The clock reaches the registers later than in release 1.1
+  (``make power-clock-insertion``): at SS the earliest register 253.6 ps
+  against 215.4 ps and the latest 342.7 ps against 292.2 ps, at FF 135.6 and
+  187.9 ps against 115.9 and 162.0 ps, all over the 10 ps allowed. Each gate
+  adds its own delay and a stage behind it, and the tree balances the ungated
+  registers to the gated branches. A later lane clock takes setup slack from
+  the top's paths at the lane pins (+121 ps in release 1.1) and adds hold
+  slack; the top's sign-off over the 1.2 views is still to be run.
+- The mutants of the first run: four of 30 and three of 20 survive, against
+  one and none in release 1.1. One of them removes the reset term from the
+  enable of the correlator's sequence gate, which the bench cannot see, since
+  its registers start at 0 in the simulator. The sign-off's prover could not
+  try them while the RTL held the crossbar memory.
+- The top, the extended-temperature lane's sign-off and the release run are
+  still to be made.
