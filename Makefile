@@ -25,7 +25,7 @@ include flow/power.mk
 
 .PHONY: all sim latency-fault cases allocation-runs allocation-runs-fault allocation-fault pin-order handoff \
 	handoff-base handoff-eco handoff-check handoff-check-fault reproducible-views reproducible-views-fault \
-	vt-share vt-share-fault check-floorplan check-floorplan-fault early equiv formal formal-fault ci ci-lane ci-top ci-search signoff release signoff-lane signoff-top clean \
+	vt-share vt-share-fault check-floorplan check-floorplan-fault early equiv formal formal-fault ci ci-lane ci-top ci-search ci-power signoff release signoff-lane signoff-top clean \
 	vt-share-search check-floorplan-search handoff-search handoff-search-base handoff-search-eco handoff-check-search
 
 all: lane-place top-place
@@ -393,7 +393,7 @@ early: lane-place top-synth
 	signoff run signoff/ymir_ec.toml --early build/ymir_ec/synth/ymir_ec.v --out build/signoff/ymir_ec.early
 
 # what CI runs on every landing, one step at a time
-CI_STEPS := ci-lane ci-top ci-search lane-place lane-timing check-floorplan check-floorplan-fault \
+CI_STEPS := ci-lane ci-top ci-search ci-power lane-place lane-timing check-floorplan check-floorplan-fault \
 	equiv equiv-fault xcheck xcheck-fault latency-fault early
 
 ci-lane:
@@ -405,6 +405,10 @@ ci-top:
 # the bench of release 1.1 on the patched copy of the sources
 ci-search: search-sources
 	signoff run signoff/ymir_ec_search.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_search
+
+# the same bench on the 1.2 RTL
+ci-power: power-sources
+	signoff run signoff/ymir_lane_power.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_power
 
 ci:
 	@passed=0; failed=0; \

@@ -502,6 +502,61 @@ check stop before any timing session while a 1.1 sign-off run is missing.
      - times the 1.1 folders against the 1.1 sign-off runs
      - as ``handoff-check``
 
+Release 1.2
+-----------
+
+Release 1.2 cuts the lane's power by clock gating. Its RTL change is
+``eco/power.patch``, which ``make power-sources`` applies after
+``eco/search.patch`` to a copy of the 1.1 RTL in ``build/power``; the bench,
+its cases and the model stay those of release 1.1 in ``build/search``. The
+lane is laid out anew from that copy in the 1.1 outline with the 1.1 pins,
+and the tops of release 1.0 are signed off again over its views. The run
+record Release 1.2 lane power recovery gives the measures and their figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+     - What it proves
+   * - ``power-sources``
+     - the copy in ``build/power``
+     - the patch applies on the 1.1 copy
+   * - ``power-sim``
+     - every run of the 1.1 bench, ``allocation`` included, on the 1.2 RTL
+     - the 1.2 RTL against the 1.1 model in every run, held values never read
+   * - ``power-lane``
+     - synthesis, layout, GDS, extraction and views of the 1.2 lane in
+       ``build/ymir_lane_power``, pins taken from the released lane's pin
+       placement
+     - the lane's own checks at each stage
+   * - ``power-lane-eco``
+     - the 1.0 ECO scripts on a copy of the routed 1.2 lane, in
+       ``build/ymir_lane_eco_power``, with their budget and timing
+     - the extended-temperature revision within 3% and 8%
+   * - ``power-top``, ``power-top-eco``
+     - the 1.0 tops' databases with the 1.2 lanes' views and GDS
+     - the tops' own cells unchanged
+   * - ``power-estimates``
+     - the workload run with lane 0 as a database's netlist, and the timer's
+       power at TT from that run's activity, after the clock tree and after
+       global route
+     - a measure's gain before routing
+   * - ``power-breakdown``
+     - ``runs/power_breakdown.rst`` from the lane's sign-off runs
+     - where the power goes, by kind, cell class, unit and register group
+   * - ``power-clock-insertion``
+     - the register clock arrival of each 1.2 lane revision against its 1.1
+       revision at SS and FF
+     - the lane's insertion delay within 10 ps of release 1.1's
+   * - ``power-mode-views``, ``mode-pin-views-power``
+     - the lane's views of each mode for the hand-off, and the lane pins over
+       the functional views against flat timing
+     - the functional views carry no test-mode arc and agree with flat timing
+   * - ``ci-power``
+     - sign-off's lock, design and bench checks of ``ymir_lane_power``
+     - the 1.2 bench in CI
+
 Fault targets
 -------------
 
@@ -514,6 +569,18 @@ check fails on it, and on the expected line.
    * - Target
      - Planted fault
      - The check must
+   * - ``power-assert-fault``
+     - the 1.2 segment sums loaded one cycle late
+     - fail the run ``strobes`` first on a held-value assertion, while the
+       clean copy passes it
+   * - ``power-breakdown-fault``
+     - a per-instance table with a line it cannot read, and one with an
+       instance 0.1 mW off sign-off's figures
+     - exit 2 on the first and 1 on the second
+   * - ``power-clock-insertion-fault``
+     - the released lane's SS report with its latest register arrival 11 ps
+       later, and one with an unreadable line
+     - pass the report against itself and fail on both
    * - ``latency-fault``
      - ``tests/faults/latency_extra_stage.patch``, a register between the
        lane's error input register and the update

@@ -90,7 +90,8 @@ $(POWER_LANE_BUILD)/4_cts.def: $(POWER_LANE_BUILD)/cts.stamp
 # global route, with repair on its parasitics
 $(POWER_LANE_BUILD)/grt.stamp: $(POWER_LANE_BUILD)/4_cts.def FORCE
 	$(call lane_stamp,$(POWER_LANE_BUILD)/4_cts.odb $(POWER_LANE_BUILD)/4_cts.sdc $(POWER_CONFIG) $(LANE_CONFIG) \
-		$(LANE_SCRIPTS)/lane_rc.tcl $(LANE_SCRIPTS)/lane_grt_repair.tcl,threads $(PNR_THREADS),$(pnr_version))
+		$(LANE_SCRIPTS)/lane_rc.tcl $(LANE_SCRIPTS)/lane_grt_repair.tcl $(POWER_FLOW_DIR)/power/power_grt_repair.tcl,\
+		threads $(PNR_THREADS),$(pnr_version))
 
 $(POWER_LANE_BUILD)/5_1_grt.def: $(POWER_LANE_BUILD)/grt.stamp
 	rm -f $(POWER_LANE_BUILD)/5_1_*
@@ -345,17 +346,18 @@ power_insertion = python3 $(CLOCK_CHECK) insertion --limit $(POWER_INSERTION_LIM
 .PHONY: power-clock-insertion power-clock-insertion-fault
 power-clock-insertion: $(foreach name,released power released_eco power_eco,\
 		$(foreach corner,$(POWER_INSERTION_CORNERS),$(POWER_INSERTION)/$(name)_$(corner).txt)) $(CLOCK_CHECK)
-	$(call power_insertion,released,power)
-	$(call power_insertion,released_eco,power_eco)
+	$(call power_insertion,released,power); base=$$?; $(call power_insertion,released_eco,power_eco) && exit $$base
 
-# The comparison must fail on a copy of the new lane's SS report whose latest register arrival is
-# 11 ps later, and on one with a line that it cannot read.
-power-clock-insertion-fault: $(foreach name,released power,$(foreach corner,$(POWER_INSERTION_CORNERS),\
-		$(POWER_INSERTION)/$(name)_$(corner).txt)) $(CLOCK_CHECK)
+# The released lane's SS report must pass against itself, and fail against a copy whose latest
+# register arrival is 11 ps later and against one with a line that it cannot read.
+power-clock-insertion-fault: $(POWER_INSERTION)/released_slow.txt $(CLOCK_CHECK)
 	rm -rf $(POWER_INSERTION)/fault && mkdir -p $(POWER_INSERTION)/fault
-	awk '$$1 == "sinks" && $$3 == "register" { $$8 += 11 } 1' $(POWER_INSERTION)/power_slow.txt \
+	python3 $(CLOCK_CHECK) insertion --limit $(POWER_INSERTION_LIMIT) --released $(POWER_INSERTION)/released_slow.txt \
+		--new $(POWER_INSERTION)/released_slow.txt > $(POWER_INSERTION)/fault/same.log 2>&1 \
+		|| { cat $(POWER_INSERTION)/fault/same.log; echo "the comparison failed a report against itself"; exit 1; }
+	awk '$$1 == "sinks" && $$3 == "register" { $$8 += 11 } 1' $(POWER_INSERTION)/released_slow.txt \
 		> $(POWER_INSERTION)/fault/late_slow.txt
-	sed '0,/^sinks clk register/s//sinks clk register unreadable/' $(POWER_INSERTION)/power_slow.txt \
+	sed '0,/^sinks clk register/s//sinks clk register unreadable/' $(POWER_INSERTION)/released_slow.txt \
 		> $(POWER_INSERTION)/fault/unparsed_slow.txt
 	for fault in late unparsed; do \
 		! python3 $(CLOCK_CHECK) insertion --limit $(POWER_INSERTION_LIMIT) --released $(POWER_INSERTION)/released_slow.txt \

@@ -20,6 +20,12 @@ The repository holds no tags. Each release is named by its commit.
 | 1.1 | 5453113 | the automatic search held to its specified window, a functional ECO of both 1.0 revisions; the 1.0 views written again from sign-off's extraction and without time stamps | one `make release` on a fresh clone of 5453113, all eight configurations of both releases ([Whole sign-off by make](runs/make_signoff.rst)) |
 | 1.0 | fc4b3f4 (sources, flow and scripts of fae66ce) | base and extended-temperature revisions, both levels | one `make release` on a fresh clone of fae66ce ([Whole sign-off by make](runs/make_signoff.rst)) |
 
+Release 1.2, the lane's power recovered by clock gating in both revisions, is
+in progress and not released. Its lane is laid out and has its first sign-off
+runs; its power of 33.41 mW misses the 33.1 mW target and its clock reaches
+the registers later than release 1.1's, both listed in `signoff/pending`
+([Release 1.2 lane power recovery](runs/power_recovery.rst)).
+
 ## Targets of release 1.1
 
 Figures of the four 1.1 sign-off runs and the own checks of the release run
@@ -63,7 +69,8 @@ off. SIGNOFF OPEN means that all that failed stands in `signoff/pending`, and
 SIGNOFF PARTIAL that checks were left out, as in CI. A pending row names a
 configuration and a check or one of its items, with the reason. The check
 still runs, a row under which nothing fails must be removed, and the release
-bars allow no open row. The list is empty in both releases.
+bars allow no open row. The list is empty in both releases, and holds the
+open items of release 1.2.
 
 Synthesis, place and route, simulation and equivalence run on four tools,
 listed by step with their versions in [tools/](tools/README.rst). Open tools
