@@ -150,63 +150,75 @@ the released lane's placement.
 Sign-off
 --------
 
-The first whole run of ``ymir_lane_power``, on the layout before the last
-change of the crossbar words, gave:
+The first whole run of ``ymir_lane_power``, on a layout with the power
+recovery step and the crossbar words still one array, gave 33.41 mW and failed
+the rtl check: its reader took the crossbar's words, one array written under
+four gated clocks, as a memory that it could not map. The words are now one
+register in each branch of their loop. The second run, on the layout of
+commit 424dd11 without the power recovery step:
 
 .. code-block:: text
 
-   FAIL  goals        2 of 3 items passed
-           fail power_mw: 33.41 (at most 33.1)
-   ERROR rtl          0 of 1 items passed
-           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
-   SIGNOFF FAIL ymir_lane_power (not signed off): 27 passed; failed: rtl, goals, record
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+   OPEN  goals        power_mw: 33.23 (at most 33.1)
+   SIGNOFF FAIL ymir_lane_power (not signed off): 27 passed; failed: electrical; open: goals
 
-The rtl check read the crossbar's words, one array written under four gated
-clocks, as a memory that it could not map. The words are now one register in
-each branch of their loop, and the lane was synthesized and laid out again.
+Timing repair had tied a NAND of the reset selection straight to ``rst_n``,
+beside its input buffer. The global-route hook of commit 0952edc moves such
+loads behind the buffer; a layout with it has ``rst_n`` on its buffer alone,
+at +25.8 ps of setup and +7.5 ps of hold in the flow's own timing. Its whole
+sign-off run is still to be made.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (TT, workload)
      - 1.1
-     - 1.2, first run
+     - 1.2, second run
    * - total
-     - 36.83
-     - 33.41
+     - 36.830
+     - 33.228
    * - clock network
      - 1.906
-     - 1.008
+     - 0.963
    * - registers
      - 4.297
-     - 1.818
+     - 1.814
    * - combinational
      - 2.732
-     - 2.690
+     - 2.557
    * - macros
      - 27.894
      - 27.894
    * - internal
      - 24.982
-     - 22.346
+     - 22.251
    * - switching
      - 3.286
-     - 2.505
+     - 2.426
    * - leakage
      - 0.562
-     - 0.558
+     - 0.551
    * - logic
      - 8.935
-     - 5.516
+     - 5.334
 
-The other figures of that run: setup +24.5 ps at SS, hold +7.3 ps at FF,
-largest clock-net transition 38.2 ps, static drop 0.53%, lines 99.6%, branches
-96.2%, mutants 26 of 30 and 17 of 20 (bars 85% and 70%), 37,921 placed cells.
+The other figures of the second run: setup +37.2 ps at SS, hold +6.8 ps at FF,
+largest clock-net transition 38.2 ps, static drop 0.53%, lines 99.6%,
+branches 96.2%, mutants 29 of 30 and 20 of 20, 37,268 placed cells. The first
+run had 33.41 mW; the two layouts differ in the power recovery step, which
+the second leaves out, and in the crossbar words.
+
+The 1.0 ECO scripts were tried on the routed base of the second run
+(``make power-lane-eco``): 43 cells added and 4 resized, 47 changes or 0.12%
+of the base's 39,106 instances against 3%, with hold buffers at 1.14% of the
+cell area against 8%. Release 1.0's ECO made 17 changes at 1.03%.
 
 What stays open
 ---------------
 
-- Lane power is 33.41 mW against 33.1 mW. The kept measures remove 3.42 mW of
+- Lane power is 33.23 mW against 33.1 mW. The kept measures remove 3.60 mW of
   the 3.73 mW. What remains of the logic is the datapath's own switching: the
   segment windows, which shift every symbol (0.34 mW), the odd products, which
   load twice a symbol (0.34 mW), the accumulators, the repair buffers that hold
@@ -214,17 +226,23 @@ What stays open
   51 gates (0.59 mW). Three attempts (M1 to M3, M4, M5) are recorded above;
   the target stays in the pending list with this figure.
 - The clock reaches the registers later than in release 1.1
-  (``make power-clock-insertion``): at SS the earliest register 253.6 ps
-  against 215.4 ps and the latest 342.7 ps against 292.2 ps, at FF 135.6 and
-  187.9 ps against 115.9 and 162.0 ps, all over the 10 ps allowed. Each gate
+  (``make power-clock-insertion``, layout of the second run): at SS the
+  earliest register 243.6 ps against 215.4 ps and the latest 324.1 ps against
+  292.2 ps, at FF 127.1 and 172.2 ps against 115.9 and 162.0 ps, all over the
+  10 ps allowed. The first layout was later still, by 38 to 50 ps at SS; the
+  extended-temperature revision has the same tree as its base. Each gate
   adds its own delay and a stage behind it, and the tree balances the ungated
   registers to the gated branches. A later lane clock takes setup slack from
   the top's paths at the lane pins (+121 ps in release 1.1) and adds hold
   slack; the top's sign-off over the 1.2 views is still to be run.
-- The mutants of the first run: four of 30 and three of 20 survive, against
-  one and none in release 1.1. One of them removes the reset term from the
-  enable of the correlator's sequence gate, which the bench cannot see, since
-  its registers start at 0 in the simulator. The sign-off's prover could not
-  try them while the RTL held the crossbar memory.
-- The top, the extended-temperature lane's sign-off and the release run are
-  still to be made.
+- In the first run four of 30 and three of 20 mutants survived, since the
+  sign-off's prover could not try them while the RTL held the crossbar
+  memory. One of them removes the reset term from the enable of the
+  correlator's sequence gate, which the bench cannot see, because those
+  registers start at 0 in the simulator; the four-state run passes on it too.
+  The second run caught 29 of 30 and 20 of 20.
+- The whole sign-off of the lane with the port fix, of the
+  extended-temperature lane, and of both tops, the proofs of the 1.2 RTL
+  against 1.1, the lane pins over the per-mode views, and the release run are
+  still to be made. The top's power is expected at 8 x 33.23 + 2.06 =
+  267.9 mW against 267 mW.
