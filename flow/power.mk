@@ -207,7 +207,7 @@ $(eval $(call power_estimate,power_final,$(POWER_LANE_BUILD)/6_final.odb,$(abspa
 # where its run exists, written to the record
 POWER_BREAKDOWN_SCRIPT := $(POWER_ROOT)/scripts/power_breakdown.py
 POWER_BREAKDOWN_RECORD ?= $(POWER_ROOT)/runs/power_breakdown.rst
-POWER_BREAKDOWN_RUNS ?= 1.1=$(POWER_ROOT)/build/signoff/ymir_lane_search
+POWER_BREAKDOWN_RUNS ?= 1.1=$(POWER_ROOT)/build/signoff/ymir_lane_search 1.2=$(POWER_ROOT)/build/signoff/ymir_lane_power
 POWER_BREAKDOWN_FAULT := $(POWER_ROOT)/build/targets/power_breakdown_fault
 
 .PHONY: power-breakdown power-breakdown-fault

@@ -166,19 +166,23 @@ commit 424dd11 without the power recovery step:
 
 Timing repair had tied a NAND of the reset selection straight to ``rst_n``,
 beside its input buffer. The global-route hook of commit 0952edc moves such
-loads behind the buffer; a layout with it has ``rst_n`` on its buffer alone,
-at +25.8 ps of setup and +7.5 ps of hold in the flow's own timing. Its whole
-sign-off run is still to be made.
+loads behind the buffer, and the third run, on the layout of that commit,
+gave:
+
+.. code-block:: text
+
+   OPEN  goals        power_mw: 33.227 (at most 33.1)
+   SIGNOFF OPEN ymir_lane_power (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (TT, workload)
      - 1.1
-     - 1.2, second run
+     - 1.2
    * - total
      - 36.830
-     - 33.228
+     - 33.227
    * - clock network
      - 1.906
      - 0.963
@@ -187,7 +191,7 @@ sign-off run is still to be made.
      - 1.814
    * - combinational
      - 2.732
-     - 2.557
+     - 2.555
    * - macros
      - 27.894
      - 27.894
@@ -196,43 +200,92 @@ sign-off run is still to be made.
      - 22.251
    * - switching
      - 3.286
-     - 2.426
+     - 2.425
    * - leakage
      - 0.562
      - 0.551
    * - logic
      - 8.935
-     - 5.334
+     - 5.333
 
-The other figures of the second run: setup +37.2 ps at SS, hold +6.8 ps at FF,
-largest clock-net transition 38.2 ps, static drop 0.53%, lines 99.6%,
-branches 96.2%, mutants 29 of 30 and 20 of 20, 37,268 placed cells. The first
-run had 33.41 mW; the two layouts differ in the power recovery step, which
-the second leaves out, and in the crossbar words.
+By cell class, from sign-off's per-instance report (``runs/power_breakdown.rst``):
 
-The 1.0 ECO scripts were tried on the routed base of the second run
-(``make power-lane-eco``): 43 cells added and 4 resized, 47 changes or 0.12%
-of the base's 39,106 instances against 3%, with hold buffers at 1.14% of the
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.1 cells
+     - 1.1 mW
+     - 1.2 cells
+     - 1.2 mW
+   * - scan flops
+     - 5,847
+     - 4.297
+     - 5,847
+     - 1.814
+   * - clock buffers and gates
+     - 884
+     - 1.906
+     - 1,056
+     - 0.963
+   * - data cells
+     - 23,493
+     - 1.791
+     - 23,591
+     - 1.702
+   * - repair buffers
+     - 6,749
+     - 0.914
+     - 6,473
+     - 0.796
+   * - hold cells
+     - 733
+     - 0.027
+     - 789
+     - 0.058
+
+Register groups clocked on every edge fall from 78 groups with 2,661 flops
+(3.245 mW) to 36 groups with 160 flops (0.226 mW). The other figures of the
+third run: setup +35.9 ps at SS, hold +6.9 ps at FF, largest clock-net
+transition 38.3 ps, static drop 0.53%, lines 99.6%, branches 96.2%, mutants
+29 of 30 and 20 of 20, 37,268 placed cells. The first run had 33.41 mW and
+the second 33.23 mW; the layouts differ in the power recovery step, the
+crossbar words and the reset port.
+
+The 1.0 ECO scripts were tried on the routed base of the third run
+(``make power-lane-eco``): 33 cells added and 1 resized, 34 changes or 0.09%
+of the base's 39,106 instances against 3%, with hold buffers at 1.13% of the
 cell area against 8%. Release 1.0's ECO made 17 changes at 1.03%.
+
+The tops of release 1.0 over the 1.2 lanes' views (``make power-top``,
+``make power-top-eco``) need no repair: in the flow's own timing the base top
+has +56.3 ps of setup at SS and +8.8 ps of hold at FF, the
+extended-temperature top +56.2 ps and +5.1 ps at 10 ps of uncertainty. The
+1.1 tops had +121.0 and +120.9 ps of setup with the same hold; the later lane
+clock takes the difference.
 
 What stays open
 ---------------
 
-- Lane power is 33.23 mW against 33.1 mW. The kept measures remove 3.60 mW of
-  the 3.73 mW. What remains of the logic is the datapath's own switching: the
+- Lane power is 33.227 mW against 33.1 mW. The kept measures remove 3.60 mW
+  of the 3.73 mW. What remains of the logic is the datapath's own switching: the
   segment windows, which shift every symbol (0.34 mW), the odd products, which
   load twice a symbol (0.34 mW), the accumulators, the repair buffers that hold
   data nets to their 90 ps aim (0.86 mW) and the clock trunk that reaches the
   51 gates (0.59 mW). Three attempts (M1 to M3, M4, M5) are recorded above;
   the target stays in the pending list with this figure.
 - The clock reaches the registers later than in release 1.1
-  (``make power-clock-insertion``, layout of the second run): at SS the
-  earliest register 243.6 ps against 215.4 ps and the latest 324.1 ps against
-  292.2 ps, at FF 127.1 and 172.2 ps against 115.9 and 162.0 ps, all over the
-  10 ps allowed. The first layout was later still, by 38 to 50 ps at SS; the
-  extended-temperature revision has the same tree as its base. Each gate
-  adds its own delay and a stage behind it, and the tree balances the ungated
-  registers to the gated branches. A later lane clock takes setup slack from
+  (``make power-clock-insertion``, third run's layout): at SS the earliest
+  register 244.2 ps against 215.4 ps and the latest 323.9 ps against
+  292.2 ps, at FF 126.9 and 171.4 ps against 115.9 and 162.0 ps. Only the
+  latest at FF is within the 10 ps allowed. The extended-temperature revision
+  has the same tree. Each gate adds its own delay and a stage behind it, and
+  the tree balances the ungated registers to the gated branches. Three tree
+  settings were tried at the clock tree stage, with placement parasitics:
+  sink clusters of 10 and 40 put the latest register 32 and 12 ps later, and
+  a 30 ps aim for clock transitions brought it to 14 ps over release 1.1's
+  at SS (326 against 313 ps at that stage), for 66 more clock buffers, while
+  a 25 ps aim was later again (385 ps); none was kept. A later lane clock takes setup slack from
   the top's paths at the lane pins (+121 ps in release 1.1) and adds hold
   slack; the top's sign-off over the 1.2 views is still to be run.
 - In the first run four of 30 and three of 20 mutants survived, since the
@@ -241,8 +294,5 @@ What stays open
   correlator's sequence gate, which the bench cannot see, because those
   registers start at 0 in the simulator; the four-state run passes on it too.
   The second run caught 29 of 30 and 20 of 20.
-- The whole sign-off of the lane with the port fix, of the
-  extended-temperature lane, and of both tops, the proofs of the 1.2 RTL
-  against 1.1, the lane pins over the per-mode views, and the release run are
-  still to be made. The top's power is expected at 8 x 33.23 + 2.06 =
-  267.9 mW against 267 mW.
+- The top's power is expected at 8 x 33.227 + 2.07 = 267.9 mW against
+  267 mW.
