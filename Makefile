@@ -344,6 +344,37 @@ power-assert-fault: $(POWER_SIM)/Vymir_ec_tb
 		|| { grep -m3 -E '%Error|MISMATCH|BENCH FAIL|watchdog expired' $(POWER_FAULT)/fault.log; \
 			echo "the bench failed, but not first on a held-value assertion"; exit 1; }
 
+# Release 1.2 against 1.1 through the registers that may hold a value unlike 1.1's, by a miter
+# of both lanes from reset under the strobe and reset rules. The rest of the lane is paired
+# register by register by the equivalence checker (power-equiv).
+POWER_FORMAL := build/power_formal
+POWER_SBY := tests/formal/power_pipeline.sby
+POWER_FORMAL_FAULT := $(POWER_FORMAL)/fault_rtl
+
+.PHONY: power-formal power-formal-fault
+
+# $(call power_formal_task,TASK,STATUS) runs one task of the miter, which must end with STATUS
+power_formal_task = mkdir -p $(POWER_FORMAL) && rm -f $(POWER_FORMAL)/$(1)/status; \
+	sby --link -f -d $(POWER_FORMAL)/$(1) $(POWER_SBY) $(1) > $(POWER_FORMAL)/$(1).log 2>&1; \
+	grep -E 'summary: .*(Elapsed clock|returned|failed assertion)|DONE' $(POWER_FORMAL)/$(1).log; \
+	read -r result rest < $(POWER_FORMAL)/$(1)/status && [ "$$result" = $(2) ] \
+		|| { grep -v Warning $(POWER_FORMAL)/$(1).log | tail -20; echo "power formal $(1): $(2) expected"; exit 1; }
+
+power-formal: $(POWER_STAMP)
+	@$(call power_formal_task,prove,PASS)
+
+# A 1.2 copy whose segment sums load one cycle late must fail the same proof.
+power-formal-fault: $(POWER_STAMP)
+	rm -rf $(POWER_FORMAL_FAULT) && mkdir -p $(POWER_FORMAL_FAULT)/sim
+	cp $(POWER)/rtl/*.sv $(POWER_FORMAL_FAULT)/ && cp $(POWER)/rtl/sim/*.sv $(POWER_FORMAL_FAULT)/sim/
+	sed -i 's/assign sum_load = strobe_delay\[3\];/assign sum_load = strobe_delay[4];/' $(POWER_FORMAL_FAULT)/ymir_lane.sv
+	! cmp -s $(POWER)/rtl/ymir_lane.sv $(POWER_FORMAL_FAULT)/ymir_lane.sv || { echo "fault not planted"; exit 1; }
+	@$(call power_formal_task,fault,FAIL)
+	@grep -q 'failed assertion .*power_pipeline\.sv' $(POWER_FORMAL)/fault.log \
+		|| { echo "the fault run failed, but not on the miter's assertion"; exit 1; }
+
+include tools/power_equiv.mk
+
 # register port's read-data rule, proved and covered
 FORMAL_BUILD := build/formal
 FORMAL_SBY := tests/formal/reg_port_reload.sby
