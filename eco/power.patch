@@ -359,11 +359,40 @@ diff -ruN a/rtl/ymir_history.sv b/rtl/ymir_history.sv
 diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
 --- a/rtl/ymir_lane.sv
 +++ b/rtl/ymir_lane.sv
-@@ -65,11 +65,30 @@
+@@ -59,17 +59,56 @@
+ 
+   always_ff @(posedge clk) begin
+     rx_valid_q <= rx_valid;
+-    rx_sample_q <= rx_sample;
+     ref_valid_q <= ref_valid;
+-    ref_symbol_q <= ref_symbol;
      err_valid_q <= err_valid;
-     err_data_q <= err_data;
+-    err_data_q <= err_data;
      cfg_req_ungated <= cfg_req;
 +  end
++
++  // The samples, symbols and errors are read only in the cycle after their valid, so they load
++  // with the valids alone, straight from the pins.
++  logic port_load;
++  logic port_clk;
++
++  assign port_load = rx_valid | ref_valid | err_valid;
++
++  ymir_clock_gate u_port_gate (
++    .clk(clk),
++    .enable(port_load),
++    .test_enable(scan_en),
++    .clk_gated(port_clk)
++  );
++
++  always_ff @(posedge port_clk) begin
++    rx_sample_q <= rx_sample;
++    ref_symbol_q <= ref_symbol;
++    err_data_q <= err_data;
++  end
++
++  port_source: assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1)
++    rx_valid_q || ref_valid_q || err_valid_q |-> $past(port_load));
 +
 +  // The access fields are valid only with cfg_req and read only in the cycle after it, so they
 +  // load with the request alone. The enable comes straight from the pin.
@@ -390,43 +419,42 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
    logic strobe;
    logic error_valid;
    logic mismatch;
-@@ -95,6 +114,35 @@
+@@ -95,6 +134,34 @@
      end
    end
  
 +  // Each pipeline register loads only in the cycle before the next stage takes its value, and holds
-+  // a stale value in the other cycles: the odd products in both tap cycles, the even products in
-+  // the second, the sums in the third and the estimate in the fourth, which the queue takes in the
-+  // fifth. Strobes are never in consecutive cycles, so the tap cycles of two strobes never overlap.
-+  logic [SEGMENTS-1:0] odd_load;
-+  logic                even_load;
++  // a stale value in the other cycles: the even products in the first cycle after the strobe, the
++  // odd products in the second, the sums in the third and the estimate in the fourth, which the
++  // queue takes in the fifth. Strobes are never in consecutive cycles, so the even products hold
++  // through the second cycle.
++  logic [SEGMENTS-1:0] even_load;
++  logic                odd_load;
 +  logic                sum_load;
 +  logic                estimate_load;
 +
-+  assign odd_load = even_tap | {SEGMENTS{strobe_delay[2]}};
-+  assign even_load = strobe_delay[2];
++  assign even_load = even_tap;
++  assign odd_load = strobe_delay[2];
 +  assign sum_load = strobe_delay[3];
 +  assign estimate_load = strobe_delay[4];
 +
 +  strobe_spacing: assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1) strobe |=> !strobe);
 +
-+  // each load takes a register loaded in the cycle before
-+  even_source: assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1)
-+    even_load |-> &$past(odd_load));
++  // each load takes registers loaded for it and not loaded again since
 +  sum_source: assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1)
-+    sum_load |-> &$past(odd_load) && $past(even_load));
++    sum_load |-> $past(odd_load) && &$past(even_load, 2) && !(|$past(even_load)));
 +  estimate_source: assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1)
 +    estimate_load |-> $past(sum_load));
 +  queue_source: assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1)
 +    strobe_delay[5] |-> $past(estimate_load));
 +
 +  // strobes two cycles apart, the closest spacing
-+  cover property (@(posedge clk) disable iff (lane_rst_n !== 1'b1) strobe_delay[4] && even_load);
++  cover property (@(posedge clk) disable iff (lane_rst_n !== 1'b1) sum_load && even_load[0]);
 +
    // control outputs
    logic [SEGMENTS*2-1:0]                seg_ref;
    logic [SEGMENTS*6-1:0]                seg_idx;
-@@ -132,6 +180,7 @@
+@@ -132,6 +199,7 @@
    ymir_read_sched u_read_sched (
      .clk(clk),
      .rst_n(lane_rst_n),
@@ -434,7 +462,7 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
      .strobe(strobe),
      .symbol_pos(symbol_pos),
      .seg_ref(seg_ref),
-@@ -149,6 +198,7 @@
+@@ -149,6 +217,7 @@
    ymir_crossbar u_crossbar (
      .clk(clk),
      .rst_n(lane_rst_n),
@@ -442,7 +470,7 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
      .read_words(read_words),
      .read_load(read_load),
      .read_ref(read_ref),
-@@ -164,6 +214,8 @@
+@@ -164,6 +233,8 @@
  
    for (genvar s = 0; s < SEGMENTS; s++) begin : gen_segment
      logic [WINDOW_BITS-1:0] window;
@@ -451,21 +479,21 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
  
      ymir_segment u_segment (
        .clk(clk),
-@@ -179,11 +231,27 @@
+@@ -179,11 +250,27 @@
      // update taps are S[4] to S[23]
      assign update_window[s*SPAN_BITS +: SPAN_BITS] = window[LEAD*SYMBOL_BITS +: SPAN_BITS];
  
 +    // product gates
 +    ymir_clock_gate u_odd_gate (
 +      .clk(clk),
-+      .enable(odd_load[s]),
++      .enable(odd_load),
 +      .test_enable(scan_en),
 +      .clk_gated(odd_clk)
 +    );
 +
 +    ymir_clock_gate u_even_gate (
 +      .clk(clk),
-+      .enable(even_load),
++      .enable(even_load[s]),
 +      .test_enable(scan_en),
 +      .clk_gated(even_clk)
 +    );
@@ -480,7 +508,7 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
          .even(even_tap[s]),
          .symbol_even(window[2*k*SYMBOL_BITS +: SYMBOL_BITS]),
          .symbol_odd(window[(2*k+1)*SYMBOL_BITS +: SYMBOL_BITS]),
-@@ -216,6 +284,9 @@
+@@ -216,6 +303,9 @@
  
    ymir_sum_tree u_sum_tree (
      .clk(clk),
@@ -490,7 +518,7 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
      .products(products),
      .estimate(estimate)
    );
-@@ -223,6 +294,7 @@
+@@ -223,6 +313,7 @@
    ymir_cancel u_cancel (
      .clk(clk),
      .rst_n(lane_rst_n),
@@ -498,7 +526,7 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
      .push(strobe_delay[5]),
      .estimate(estimate),
      .strobe(strobe),
-@@ -314,6 +386,7 @@
+@@ -314,6 +405,7 @@
    ymir_allocator u_allocator (
      .clk(clk),
      .rst_n(lane_rst_n),
@@ -682,16 +710,18 @@ diff -ruN a/rtl/ymir_tap_mult.sv b/rtl/ymir_tap_mult.sv
  
    input  logic                              even,
    input  logic signed [SYMBOL_BITS-1:0]     symbol_even,
-@@ -23,8 +24,11 @@
+@@ -23,9 +24,12 @@
  
    // even tap in the first cycle after the strobe, odd tap in the second,
    // so both products stand side by side in the third
 -  always_ff @(posedge clk) begin
-+  always_ff @(posedge odd_clk) begin
-     product_odd <= product;
++  always_ff @(posedge even_clk) begin
++    product_even <= product;
 +  end
 +
-+  always_ff @(posedge even_clk) begin
-     product_even <= product_odd;
++  always_ff @(posedge odd_clk) begin
+     product_odd <= product;
+-    product_even <= product_odd;
    end
  
+ endmodule
