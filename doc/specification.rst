@@ -581,7 +581,7 @@ have one each.
 
 In release 1.2 the lane has 51 gates. Every register group that loads on a
 known condition is behind one, and only the port input registers, the strobe
-delays and about 160 control flops take every edge. A gate's enable is the
+delays and about 120 control flops take every edge. A gate's enable is the
 group's load condition with the reset, or a wider condition taken from
 registers where the exact one goes through an energy comparison, so that these
 groups hold their release 1.1 value in every cycle.
@@ -618,14 +618,18 @@ groups hold their release 1.1 value in every cycle.
    * - allocator placement and fill
      - ``seg_move != 0 | strobe & active != '1 | !rst_n``
 
-Four groups load only in the cycle before their value is read, and hold in
-other cycles a value that nothing reads. For a strobe in cycle c, the odd
-products load in c + 1 and c + 2, the even products in c + 2, the segment sums
-in c + 3 and the estimate in c + 4, which the queue takes in c + 5. This relies
-on strobes at least two cycles apart (Symbol timing). A crossbar word loads in
-the cycle after a read of its macro, and the register-port fields of a lane
-load in the cycle of ``cfg_req``. An assertion in the RTL checks for each of
-these that a value is read only in the cycle after its load.
+Four groups load only for a cycle in which their value is read, and hold in
+other cycles a value that nothing reads. For a strobe in cycle c, the even
+products load from the multiplier at the end of c + 1, the odd products at the
+end of c + 2, the segment sums at the end of c + 3 and the estimate at the end
+of c + 4, which the queue takes in c + 5. This relies on strobes at least two
+cycles apart (Symbol timing), so that the even products hold through c + 2. A
+crossbar word loads in the cycle after a read of its macro, and the
+register-port fields of a lane in the cycle of ``cfg_req``. Assertions in the
+RTL check for each of these that a value is read only when it was loaded for
+that cycle. The sample, symbol and error registers take every edge: their
+valids, gated straight from the pins, would arrive at a gate's enable through
+the top's distribution too late for the gate's early clock.
 
 Every flip-flop is a scan flop except the six of the three reset
 synchronizers (two for the core reset, two for the register-port reset and two

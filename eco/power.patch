@@ -359,40 +359,11 @@ diff -ruN a/rtl/ymir_history.sv b/rtl/ymir_history.sv
 diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
 --- a/rtl/ymir_lane.sv
 +++ b/rtl/ymir_lane.sv
-@@ -59,17 +59,56 @@
- 
-   always_ff @(posedge clk) begin
-     rx_valid_q <= rx_valid;
--    rx_sample_q <= rx_sample;
-     ref_valid_q <= ref_valid;
--    ref_symbol_q <= ref_symbol;
+@@ -65,11 +65,30 @@
      err_valid_q <= err_valid;
--    err_data_q <= err_data;
+     err_data_q <= err_data;
      cfg_req_ungated <= cfg_req;
 +  end
-+
-+  // The samples, symbols and errors are read only in the cycle after their valid, so they load
-+  // with the valids alone, straight from the pins.
-+  logic port_load;
-+  logic port_clk;
-+
-+  assign port_load = rx_valid | ref_valid | err_valid;
-+
-+  ymir_clock_gate u_port_gate (
-+    .clk(clk),
-+    .enable(port_load),
-+    .test_enable(scan_en),
-+    .clk_gated(port_clk)
-+  );
-+
-+  always_ff @(posedge port_clk) begin
-+    rx_sample_q <= rx_sample;
-+    ref_symbol_q <= ref_symbol;
-+    err_data_q <= err_data;
-+  end
-+
-+  port_source: assert property (@(posedge clk) disable iff (lane_rst_n !== 1'b1)
-+    rx_valid_q || ref_valid_q || err_valid_q |-> $past(port_load));
 +
 +  // The access fields are valid only with cfg_req and read only in the cycle after it, so they
 +  // load with the request alone. The enable comes straight from the pin.
@@ -419,7 +390,7 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
    logic strobe;
    logic error_valid;
    logic mismatch;
-@@ -95,6 +134,34 @@
+@@ -95,6 +114,34 @@
      end
    end
  
@@ -454,7 +425,7 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
    // control outputs
    logic [SEGMENTS*2-1:0]                seg_ref;
    logic [SEGMENTS*6-1:0]                seg_idx;
-@@ -132,6 +199,7 @@
+@@ -132,6 +179,7 @@
    ymir_read_sched u_read_sched (
      .clk(clk),
      .rst_n(lane_rst_n),
@@ -462,7 +433,7 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
      .strobe(strobe),
      .symbol_pos(symbol_pos),
      .seg_ref(seg_ref),
-@@ -149,6 +217,7 @@
+@@ -149,6 +197,7 @@
    ymir_crossbar u_crossbar (
      .clk(clk),
      .rst_n(lane_rst_n),
@@ -470,7 +441,7 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
      .read_words(read_words),
      .read_load(read_load),
      .read_ref(read_ref),
-@@ -164,6 +233,8 @@
+@@ -164,6 +213,8 @@
  
    for (genvar s = 0; s < SEGMENTS; s++) begin : gen_segment
      logic [WINDOW_BITS-1:0] window;
@@ -479,7 +450,7 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
  
      ymir_segment u_segment (
        .clk(clk),
-@@ -179,11 +250,27 @@
+@@ -179,11 +230,27 @@
      // update taps are S[4] to S[23]
      assign update_window[s*SPAN_BITS +: SPAN_BITS] = window[LEAD*SYMBOL_BITS +: SPAN_BITS];
  
@@ -508,7 +479,7 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
          .even(even_tap[s]),
          .symbol_even(window[2*k*SYMBOL_BITS +: SYMBOL_BITS]),
          .symbol_odd(window[(2*k+1)*SYMBOL_BITS +: SYMBOL_BITS]),
-@@ -216,6 +303,9 @@
+@@ -216,6 +283,9 @@
  
    ymir_sum_tree u_sum_tree (
      .clk(clk),
@@ -518,7 +489,7 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
      .products(products),
      .estimate(estimate)
    );
-@@ -223,6 +313,7 @@
+@@ -223,6 +293,7 @@
    ymir_cancel u_cancel (
      .clk(clk),
      .rst_n(lane_rst_n),
@@ -526,7 +497,7 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
      .push(strobe_delay[5]),
      .estimate(estimate),
      .strobe(strobe),
-@@ -314,6 +405,7 @@
+@@ -314,6 +385,7 @@
    ymir_allocator u_allocator (
      .clk(clk),
      .rst_n(lane_rst_n),

@@ -77,6 +77,13 @@ In the order tried, with the gain expected from the breakdown:
        sized
      - 0.1 to 0.2 mW
      - 1,000 clock buffers, most of them small leaves
+   * - M6. Each product register loaded once a symbol, the even products
+       straight from the multiplier, and the lane's sample, symbol and error
+       registers loaded with their valids
+     - 0.15 mW
+     - after M1 to M3 the odd products, loaded twice a symbol, were the
+       second largest register group (0.34 mW), and 42 port data registers
+       still took every edge
 
 The gates sit where the placement puts them, and each is one gate for its
 group, never one a bit. The enables are listed in the specification (Clocks,
@@ -136,6 +143,40 @@ clusters of 40 in place of the flow's size built 1,003 buffers in place of
 be sized left the tree exactly as it was. Both were dropped. Larger clusters
 are bounded by the lane's 10 um cluster span, which keeps clusters from
 spanning a macro, so the leaves cannot grow.
+
+M6 was estimated on the layout of the third sign-off run below, with its own
+clock tree stage as the reference, both parts together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - before M6
+     - with M6
+     - Change
+   * - registers
+     - 1.830
+     - 1.637
+     - -0.193
+   * - clock network
+     - 1.017
+     - 0.949
+     - -0.068
+   * - combinational
+     - 2.584
+     - 2.589
+     - +0.005
+   * - logic
+     - 5.432
+     - 5.176
+     - -0.256
+
+The top over the views of a lane laid out with both parts missed setup at
+``u_lane3/ref_valid`` by 24.0 ps at SS, and had 2.1 ps at ``u_lane2/rx_valid``:
+the valids, gated straight from the pins, reach a gate's enable whose clock
+is early, where the released lane takes them in a register on a leaf. The
+port part was dropped, and the products' part kept. The breakdown puts the
+port part at about 0.045 mW.
 
 Layout
 ------

@@ -11,7 +11,7 @@ cd ..
 flatten
 
 # what the rest of the lane reads
-expose w:strobe w:lane_rst_n w:error_valid w:gen_segment?*?.window w:corr_window
+expose w:strobe w:lane_rst_n w:error_valid w:ref_symbol_q w:err_data_q w:gen_segment?*?.window w:corr_window
 expose w:step w:integ_log2 w:manual w:hysteresis w:place_write w:seg_ref w:seg_idx w:seg_move w:seg_active
 
 # pipeline values in the cycles that read them
@@ -24,7 +24,6 @@ connect -set u_hold_view.segment_sums[83:63] u_sum_tree.segment_sum[3]
 connect -set u_hold_view.segment_sums[104:84] u_sum_tree.segment_sum[4]
 cd ..
 expose w:u_hold_view.products_seen w:u_hold_view.sums_seen w:u_hold_view.estimate_seen
-expose w:u_hold_view.symbol_seen w:u_hold_view.error_seen
 
 # coefficients and the allocator's search, inside their units
 opt -fast

@@ -4,25 +4,17 @@ module power_hold_view
   input logic [5:2]                            strobe_delay,
   input logic [SEGMENTS*TAPS*PRODUCT_BITS-1:0] products,
   input logic [ESTIMATE_BITS-1:0]              estimate,
-  input logic [SEGMENTS*(PRODUCT_BITS+3)-1:0]  segment_sums,
-  input logic                                  ref_valid_q,
-  input logic [23:0]                           ref_symbol_q,
-  input logic                                  err_valid_q,
-  input logic [ERROR_BITS-1:0]                 err_data_q
+  input logic [SEGMENTS*(PRODUCT_BITS+3)-1:0]  segment_sums
 );
 
   // each pipeline value in the cycles that read it, zero in the others
   logic [SEGMENTS*TAPS*PRODUCT_BITS-1:0] products_seen;
   logic [SEGMENTS*(PRODUCT_BITS+3)-1:0]  sums_seen;
   logic [ESTIMATE_BITS-1:0]              estimate_seen;
-  logic [23:0]                           symbol_seen;
-  logic [ERROR_BITS-1:0]                 error_seen;
 
   assign products_seen = strobe_delay[3] ? products : '0;
   assign sums_seen = strobe_delay[4] ? segment_sums : '0;
   assign estimate_seen = strobe_delay[5] ? estimate : '0;
-  assign symbol_seen = ref_valid_q ? ref_symbol_q : '0;
-  assign error_seen = err_valid_q ? err_data_q : '0;
 
 endmodule
 
@@ -31,9 +23,5 @@ bind ymir_lane power_hold_view u_hold_view (
   .strobe_delay(strobe_delay),
   .products(products),
   .estimate(estimate),
-  .segment_sums(),
-  .ref_valid_q(ref_valid_q),
-  .ref_symbol_q(ref_symbol_q),
-  .err_valid_q(err_valid_q),
-  .err_data_q(err_data_q)
+  .segment_sums()
 );
