@@ -534,9 +534,15 @@ record Release 1.2 lane power recovery gives the measures and their figures.
      - the 1.0 ECO scripts on a copy of the routed 1.2 lane, in
        ``build/ymir_lane_eco_power``, with their budget and timing
      - the extended-temperature revision within 3% and 8%
-   * - ``power-top``, ``power-top-eco``
-     - the 1.0 tops' databases with the 1.2 lanes' views and GDS
-     - the tops' own cells unchanged
+   * - ``power-top``, ``power-top-same``
+     - the 1.0 base top's database with the 1.2 lane's views and GDS, and its
+       DEF against the 1.0 top's
+     - the base top's own cells unchanged
+   * - ``power-top-eco``
+     - the 1.0 ECO scripts on a copy of the routed 1.0 extended-temperature
+       top over the 1.2 lane's views, with the whole change counted from the
+       routed 1.0 base top
+     - the revised top within 3% and 8%, data nets at 100 ps
    * - ``power-estimates``
      - the workload run with lane 0 as a database's netlist, and the timer's
        power at TT from that run's activity, after the clock tree and after

@@ -291,12 +291,72 @@ POWER_TOP_ECO_BUILD ?= $(POWER_ROOT)/build/ymir_ec_eco_power
 .PHONY: power-top power-top-eco
 power-top: $(POWER_TOP_BUILD)/6_final.gds $(POWER_TOP_BUILD)/abstract/ymir_ec.lef $(POWER_TOP_BUILD)/reports/eco_timing.txt
 power-top-eco: $(POWER_TOP_ECO_BUILD)/6_final.gds $(POWER_TOP_ECO_BUILD)/abstract/ymir_ec.lef \
-	$(POWER_TOP_ECO_BUILD)/reports/eco_timing.txt
+	$(POWER_TOP_ECO_BUILD)/reports/eco_timing.txt $(POWER_TOP_ECO_BUILD)/reports/eco_budget.txt
 
 $(eval $(call search_top,$(TOP_BUILD),$(POWER_TOP_BUILD),$(POWER_LANE_BUILD),$(abspath $(POWER_ROOT)/constraints),\
 	$(TOP_BUILD)/extracted.spef))
-$(eval $(call search_top,$(TOP_ECO_BUILD),$(POWER_TOP_ECO_BUILD),$(POWER_LANE_ECO_BUILD),$(abspath $(ECO_CONSTRAINTS)),\
-	$(TOP_ECO_BUILD)/6_final.spef))
+
+# The extended-temperature top over the 1.2 lane's views drives four lane pins over the 100 ps that
+# the revision holds data nets to, so the 1.0 ECO scripts repair a copy of the routed 1.0 revision
+# with those views, and its whole change counts from the routed 1.0 base top.
+POWER_TOP_ECO_VIEWS := $(POWER_LANE_ECO_BUILD)/abstract/ymir_lane.lef \
+	$(foreach corner,$(LANE_CORNERS),$(POWER_LANE_ECO_BUILD)/abstract/ymir_lane_$(corner).lib)
+POWER_TOP_ECO_LAYOUT_INPUTS = TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
+	TOP_LANE_LEF=$(abspath $(POWER_LANE_ECO_BUILD))/abstract/ymir_lane.lef \
+	TOP_LANE_LIBS=$(abspath $(POWER_LANE_ECO_BUILD))/abstract TOP_LANE_GDS=$(abspath $(POWER_LANE_ECO_BUILD))/6_final.gds
+power_top_eco_layout = $(call layout,$(TOP_CONFIG),$(POWER_TOP_ECO_BUILD),$(POWER_TOP_ECO_LAYOUT_INPUTS) $(1))
+POWER_TOP_ECO_LEFS = $(LANE_LEFS) $(POWER_LANE_ECO_BUILD)/abstract/ymir_lane.lef
+POWER_TOP_ECO_ENV = TOP_CONSTRAINTS=$(abspath $(TOP_ROOT)/constraints) \
+	ECO_LANE_VIEWS=$(abspath $(POWER_LANE_ECO_BUILD))/abstract
+$(POWER_TOP_ECO_BUILD)/%: private PNR_THREADS := $(ECO_THREADS)
+
+$(POWER_TOP_ECO_BUILD)/eco.stamp: $(TOP_ECO_BUILD)/6_final.def $(POWER_TOP_ECO_VIEWS) FORCE
+	cmp $(TOP_LANE_LEF) $(POWER_LANE_ECO_BUILD)/abstract/ymir_lane.lef \
+		|| { echo "the revised lane's LEF differs from the one in the top"; exit 1; }
+	$(call lane_stamp,$(addprefix $(TOP_ECO_BUILD)/6_final.,odb def v) $(POWER_TOP_ECO_VIEWS) $(TOP_ECO_SDC) \
+		$(TOP_FLOW_SDC) $(TOP_ROOT)/constraints/ymir_ec.ports.sdc $(TOP_CONFIG) $(TOP_FLOW_DIR)/scripts/top_rc.tcl \
+		$(ECO_COMMON_SCRIPTS),$(ECO_STAMP_SETTINGS),$(pnr_version))
+
+$(POWER_TOP_ECO_BUILD)/6_final.def: $(POWER_TOP_ECO_BUILD)/eco.stamp
+	$(call eco_repair,$(TOP_ECO_BUILD),$(POWER_TOP_ECO_BUILD),$(TOP_ECO_SDC),$(TOP_FLOW_DIR)/scripts/top_rc.tcl,\
+		$(call power_top_eco_layout,),$(POWER_TOP_ECO_LEFS),$(POWER_TOP_ECO_ENV))
+
+$(POWER_TOP_ECO_BUILD)/gds.stamp: $(POWER_TOP_ECO_BUILD)/6_final.def $(POWER_LANE_ECO_BUILD)/6_final.gds FORCE
+	$(call lane_stamp,$(POWER_TOP_ECO_BUILD)/6_final.def $(POWER_LANE_ECO_BUILD)/6_final.gds $(TOP_CONFIG) \
+		$(ECO_CLEAR_DATES),,$(pnr_version))
+
+$(POWER_TOP_ECO_BUILD)/6_final.gds: $(POWER_TOP_ECO_BUILD)/gds.stamp
+	rm -f $@ $(POWER_TOP_ECO_BUILD)/6_1_merged.gds
+	$(call top_stream,$(POWER_TOP_ECO_BUILD),$(POWER_TOP_ECO_LAYOUT_INPUTS))
+
+$(POWER_TOP_ECO_BUILD)/abstract/ymir_ec.lef: $(POWER_TOP_ECO_BUILD)/6_final.def $(POWER_TOP_ECO_VIEWS) \
+		$(call top_hooks,abstract libs rc) $(ECO_CONSTRAINTS)/ymir_ec.func.sdc $(TOP_ROOT)/constraints/ymir_ec.func.sdc \
+		$(TOP_ROOT)/constraints/ymir_ec.ports.sdc
+	rm -rf $(@D)
+	mkdir -p $(@D)/eco
+	cp $(ECO_CONSTRAINTS)/ymir_ec.func.sdc $(@D)/eco/
+	cp $(TOP_ROOT)/constraints/ymir_ec.func.sdc $(@D)/
+	sed '/set_driving_cell/d' $(TOP_ROOT)/constraints/ymir_ec.ports.sdc > $(@D)/ymir_ec.ports.sdc
+	$(foreach corner,$(TOP_CORNERS),PLATFORM_DIR=$(ECO_PLATFORM) LAYOUT_CORNER=$(corner) \
+		TOP_LANE_LIBS=$(abspath $(POWER_LANE_ECO_BUILD))/abstract LAYOUT_ODB=$(POWER_TOP_ECO_BUILD)/6_final.odb \
+		LAYOUT_SPEF=$(POWER_TOP_ECO_BUILD)/6_final.spef LAYOUT_SDC=$(abspath $(@D))/eco/ymir_ec.func.sdc \
+		LAYOUT_LIB=$(@D)/ymir_ec_$(corner).lib $(if $(filter slow,$(corner)),LAYOUT_LEF=$@.new) \
+		$(pnr_script) $(TOP_FLOW_DIR)/scripts/top_abstract.tcl > $(POWER_TOP_ECO_BUILD)/logs/abstract_$(corner).log &&) true
+	mv $@.new $@
+
+$(POWER_TOP_ECO_BUILD)/reports/eco_timing.txt: $(POWER_TOP_ECO_BUILD)/6_final.def $(call top_hooks,timing libs rc) \
+		$(ECO_SCRIPTS)/eco_check.tcl $(foreach mode,$(ECO_MODES),$(ECO_CONSTRAINTS)/ymir_ec.$(mode).sdc)
+	$(call eco_timing,$(POWER_TOP_ECO_BUILD),$(TOP_FLOW_DIR)/scripts/top_timing.tcl,ymir_ec,$(TOP_FLOW_DIR)/scripts/top_rc.tcl,\
+		TOP_LANE_LIBS=$(abspath $(POWER_LANE_ECO_BUILD))/abstract $(POWER_TOP_ECO_ENV))
+
+# the whole change from the routed 1.0 base top, the top's own cells and the whole design
+$(POWER_TOP_ECO_BUILD)/reports/eco_budget.txt: $(POWER_TOP_ECO_BUILD)/6_final.def $(POWER_LANE_ECO_BUILD)/6_final.def \
+		$(ECO_ROOT)/scripts/eco_budget.py
+	python3 $(ECO_ROOT)/scripts/eco_budget.py $(TOP_BUILD)/6_final.def $(POWER_TOP_ECO_BUILD)/6_final.def \
+		$(addprefix --lef ,$(POWER_TOP_ECO_LEFS)) --block ymir_lane=$(POWER_LANE_ECO_BUILD)/6_final.def > $@.new \
+		|| { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
 
 # views of each mode for the hand-off, and the lane pins over the functional ones
 $(call mode_views,$(POWER_LANE_BUILD),$(POWER_LANE_BUILD)/extracted.spef,$(VIEWS_CONSTRAINTS))
@@ -366,3 +426,9 @@ power-clock-insertion-fault: $(POWER_INSERTION)/released_slow.txt $(CLOCK_CHECK)
 		grep '^FAIL' $(POWER_INSERTION)/fault/$$fault.log; done
 
 $(POWER_INSERTION)/%.txt: private PNR_THREADS := 4
+
+# The 1.2 base top's DEF must equal the 1.0 top's byte for byte, as the 1.1 tops' do.
+.PHONY: power-top-same
+power-top-same: $(POWER_TOP_BUILD)/6_final.def
+	cmp $(TOP_BUILD)/6_final.def $(POWER_TOP_BUILD)/6_final.def
+	@echo "the 1.2 base top has the layout of the 1.0 top"

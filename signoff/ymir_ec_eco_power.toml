@@ -127,19 +127,19 @@ lef = "build/ymir_lane_eco_power/abstract/ymir_lane.lef"
 gds = "build/ymir_lane_eco_power/6_final.gds"
 lib = { slow = "build/ymir_lane_eco_power/abstract/ymir_lane_slow.lib", fast = "build/ymir_lane_eco_power/abstract/ymir_lane_fast.lib", typical = "build/ymir_lane_eco_power/abstract/ymir_lane_typical.lib" }
 
-# Release 1.2: the top's logic and layout are those of release 1.0; only the lanes' views and
-# layout are new. The frozen check refuses a start equal to the final layout, which the
-# unchanged DEF is, so it compares the netlist of release 1.0; make power-top-same requires the
-# DEF to equal release 1.0's byte for byte.
+# Release 1.2 extended temperature: the 1.0 ECO scripts on a copy of the routed 1.0 revision over
+# the 1.2 lane's views. The change counts from the routed 1.0 base top, which the 1.0 revision's
+# own base copy holds.
 [frozen]
-start = "build/ymir_ec_eco/6_final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "release 1.2 changes only the lanes; the top of release 1.0 is signed off again over them"
+start = "build/ymir_ec_eco/base/6_final.def"
+keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "hold and transition ECO on the routed top for the extended-temperature SKU, over the 1.2 lanes"
 
+# at most 3% of the top's own placed cells added, removed, resized or moved
 [[goal]]
-figure = "power_top_changed_cells"
-value = "cells_added + cells_removed + cells_resized"
-max = 0
+figure = "eco_changed_pct"
+value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
+max = 3.0
 
 # eight 1.2 lanes and the top's own logic on the workload run at TT
 [[goal]]
