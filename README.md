@@ -22,7 +22,7 @@ The repository holds no tags. Each release is named by its commit.
 
 Release 1.2, the lane's power recovered by clock gating in both revisions, is
 in progress and not released. Its lane is laid out and has its first sign-off
-runs; its power of 33.23 mW misses the 33.1 mW target and its clock reaches
+runs; its power of 33.186 mW misses the 33.1 mW target and its clock reaches
 the registers later than release 1.1's, both listed in `signoff/pending`
 ([Release 1.2 lane power recovery](runs/power_recovery.rst)).
 
