@@ -52,6 +52,28 @@ clock tree from its ``clk`` pin, and its clock source latency is zero. The
 top's views leave out path exceptions given with ``-through`` or ``-to``, so
 they can be tighter than the layout.
 
+Release 1.2 keeps the lane's outline, pins, pin order, LEF and macro places and
+lays the lane out anew, and the tops keep their 1.0 layout; the
+extended-temperature top adds two repair cells. Its lane also has a set of
+timing views for each sign-off mode, ``views_func`` and ``views_shift``, each
+with the LEF and the Liberty views at SS, FF and TT (``make
+power-mode-views``). Each set is written from the lane's own constraints of
+its mode, so ``scan_en`` and ``test_mode`` are held at 0 in the functional set
+and at 1 in the shift set, and the arcs at ``rst_n`` take only that mode's
+reset path. The shift set also leaves the clock gates' scan enable
+undetermined, as the shift constraints do. A chip that times the lane in one
+mode should read that mode's set. The views of all modes leave the test pins
+free and are the ones the top's sign-off reads, since it times both modes over
+one set; in the functional mode they are pessimistic at ``rst_n``. The LEF is
+the same in every set. Over the functional set every lane pin of the top is
+timed within 2 ps of flat timing, except the setup of ``rst_n`` on the path
+from the top's ``rst_n`` pin. That path is bounded with
+``-ignore_clock_latency``, so over any view it gains the lane's clock
+insertion delay (Lane pin timing through the views of each mode, Differences
+over the limit). The 1.2 lane's clock reaches its registers later than release
+1.1's (Release 1.2 lane power recovery, What stays open), which the 1.2 views
+carry.
+
 Constraints
 -----------
 
