@@ -329,5 +329,8 @@ What stays open
   correlator's sequence gate, which the bench cannot see, because those
   registers start at 0 in the simulator; the four-state run passes on it too.
   The later runs caught 29 of 30 and 20 of 20.
-- The top's power follows the lane's: eight lanes at 33.186 mW and the top's
-  own 2.10 mW give 267.6 mW against 267 mW.
+- The top's power follows the lane's. The whole run of ``ymir_ec_power`` over
+  the fourth run's lane gave SIGNOFF OPEN, 28 passed, with the power goal and
+  the lane's level open: 267.59 mW against 267 mW (eight lanes at 33.186 mW and
+  2.10 mW of the top's own logic), static drop 1.776% against 1.8%, setup
+  +73.9 ps, hold +8.9 ps, mutants 29 of 30 and 20 of 20.
