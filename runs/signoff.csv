@@ -46,6 +46,22 @@ ymir_ec_eco_search,setup_slack_ns,0.120956
 ymir_ec_eco_search,synth_cells,1443
 ymir_ec_eco_search,timed_endpoints,3872
 ymir_ec_eco_search,wire_length_um,182933
+ymir_ec_power,bench_lane_msps,400.04
+ymir_ec_power,bench_rx_latency_cycles,4
+ymir_ec_power,cell_area_um2,785.527
+ymir_ec_power,core_area_um2,163305
+ymir_ec_power,die_area_um2,163560
+ymir_ec_power,excepted_endpoints,714
+ymir_ec_power,exceptions,14
+ymir_ec_power,hold_slack_ns,0.008945
+ymir_ec_power,max_delays_ns,1.111
+ymir_ec_power,period_ns,1.111
+ymir_ec_power,power_mw,267.586
+ymir_ec_power,power_top_changed_cells,0
+ymir_ec_power,setup_slack_ns,0.073943
+ymir_ec_power,synth_cells,1443
+ymir_ec_power,timed_endpoints,3872
+ymir_ec_power,wire_length_um,182698
 ymir_ec_search,bench_lane_msps,400.04
 ymir_ec_search,bench_rx_latency_cycles,4
 ymir_ec_search,cell_area_um2,785.527
@@ -106,6 +122,20 @@ ymir_lane_eco_search,setup_slack_ns,0.040361
 ymir_lane_eco_search,synth_cells,28776
 ymir_lane_eco_search,timed_endpoints,24000
 ymir_lane_eco_search,wire_length_um,205672
+ymir_lane_power,bench_lane_msps,400.04
+ymir_lane_power,bench_rx_latency_cycles,4
+ymir_lane_power,cell_area_um2,5326.92
+ymir_lane_power,core_area_um2,10800
+ymir_lane_power,die_area_um2,11253.6
+ymir_lane_power,excepted_endpoints,0
+ymir_lane_power,exceptions,4
+ymir_lane_power,hold_slack_ns,0.007553
+ymir_lane_power,period_ns,1.111
+ymir_lane_power,power_mw,33.186
+ymir_lane_power,setup_slack_ns,0.030865
+ymir_lane_power,synth_cells,28450
+ymir_lane_power,timed_endpoints,24076
+ymir_lane_power,wire_length_um,206999
 ymir_lane_search,bench_lane_msps,400.04
 ymir_lane_search,bench_rx_latency_cycles,4
 ymir_lane_search,cell_area_um2,5268.99
