@@ -551,6 +551,9 @@ record Release 1.2 lane power recovery gives the measures and their figures.
    * - ``power-breakdown``
      - ``runs/power_breakdown.rst`` from the lane's sign-off runs
      - where the power goes, by kind, cell class, unit and register group
+   * - ``clock-slew-power``, ``clock-slew-eco-power``
+     - the clock check of ``clock-slew`` on both 1.2 revisions, lane and top
+     - every clock net at 80 ps or under
    * - ``power-clock-insertion``
      - the register clock arrival of each 1.2 lane revision against its 1.1
        revision at SS and FF

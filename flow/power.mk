@@ -432,3 +432,17 @@ $(POWER_INSERTION)/%.txt: private PNR_THREADS := 4
 power-top-same: $(POWER_TOP_BUILD)/6_final.def
 	cmp $(TOP_BUILD)/6_final.def $(POWER_TOP_BUILD)/6_final.def
 	@echo "the 1.2 base top has the layout of the 1.0 top"
+
+# the clock nets of both 1.2 revisions at 80 ps, lane and top, by the project's clock check
+.PHONY: clock-slew-power clock-slew-eco-power
+clock-slew-power:
+	$(MAKE) --no-print-directory clock-slew CLOCK_BUILD=$(POWER_ROOT)/build/targets/clock_slew_power \
+		CLOCK_LANE_DIR=$(POWER_LANE_BUILD) CLOCK_TOP_DIR=$(POWER_TOP_BUILD) CLOCK_LANE_ABSTRACT=$(POWER_LANE_BUILD)/abstract \
+		CLOCK_LANE_SPEF=$(POWER_LANE_BUILD)/extracted.spef CLOCK_TOP_SPEF=$(POWER_TOP_BUILD)/6_final.spef
+
+clock-slew-eco-power:
+	$(MAKE) --no-print-directory clock-slew CLOCK_BUILD=$(POWER_ROOT)/build/targets/clock_slew_eco_power \
+		CLOCK_LANE_DIR=$(POWER_LANE_ECO_BUILD) CLOCK_TOP_DIR=$(POWER_TOP_ECO_BUILD) \
+		CLOCK_LANE_ABSTRACT=$(POWER_LANE_ECO_BUILD)/abstract \
+		CLOCK_LANE_SPEF=$(POWER_LANE_ECO_BUILD)/6_final.spef CLOCK_TOP_SPEF=$(POWER_TOP_ECO_BUILD)/6_final.spef \
+		CLOCK_LANE_SDC=$(ECO_CONSTRAINTS)/ymir_lane.func.sdc CLOCK_TOP_SDC=$(ECO_CONSTRAINTS)/ymir_ec.func.sdc
