@@ -562,6 +562,22 @@ record Release 1.2 lane power recovery gives the measures and their figures.
      - the lane's views of each mode for the hand-off, and the lane pins over
        the functional views against flat timing
      - the functional views carry no test-mode arc and agree with flat timing
+   * - ``check-floorplan-power``, ``vt-share-power``, ``scan-shift-power``,
+       ``xcheck-power``
+     - the floorplan, threshold share, scan shift and four-state checks of the
+       other releases on both 1.2 revisions
+     - as their 1.0 targets, whose fault runs show them failing
+   * - ``power-equiv``
+     - the equivalence checker on the 1.2 RTL's reference against the
+       synthesized 1.1 lane, the held-value registers cut to inputs and the
+       rest paired by name
+     - the 1.2 registers that hold their 1.1 value do so; it ends
+       INCONCLUSIVE and stays open
+   * - ``power-formal``, ``power-formal-fault``
+     - a miter of the 1.1 and 1.2 lanes from reset under the strobe and reset
+       rules, and the same on a copy with the sums loaded a cycle late
+     - the held-value groups at the lane's outputs; the induction does not
+       close and stays open, and the fault copy is refuted
    * - ``ci-power``
      - sign-off's lock, design and bench checks of ``ymir_lane_power``
      - the 1.2 bench in CI

@@ -446,3 +446,26 @@ clock-slew-eco-power:
 		CLOCK_LANE_ABSTRACT=$(POWER_LANE_ECO_BUILD)/abstract \
 		CLOCK_LANE_SPEF=$(POWER_LANE_ECO_BUILD)/6_final.spef CLOCK_TOP_SPEF=$(POWER_TOP_ECO_BUILD)/6_final.spef \
 		CLOCK_LANE_SDC=$(ECO_CONSTRAINTS)/ymir_lane.func.sdc CLOCK_TOP_SDC=$(ECO_CONSTRAINTS)/ymir_ec.func.sdc
+
+# the own checks of the other releases on both 1.2 revisions
+.PHONY: check-floorplan-power vt-share-power scan-shift-power xcheck-power
+check-floorplan-power:
+	$(foreach lane,$(POWER_LANE_BUILD) $(POWER_LANE_ECO_BUILD),\
+		python3 $(POWER_ROOT)/scripts/check_floorplan.py lane $(lane)/6_final.def $(LANE_CONFIG) \
+			--floorplan $(LANE_BUILD)/2_1_floorplan.def &&) true
+
+vt-share-power:
+	$(MAKE) --no-print-directory vt-share VT_BUILD=$(POWER_ROOT)/build/targets/vt_share_power \
+		VT_LANE_NETLIST=$(POWER_LANE_BUILD)/6_final.v VT_TOP_NETLIST=$(POWER_TOP_BUILD)/6_final.v
+	$(MAKE) --no-print-directory vt-share VT_BUILD=$(POWER_ROOT)/build/targets/vt_share_eco_power \
+		VT_LANE_NETLIST=$(POWER_LANE_ECO_BUILD)/6_final.v VT_TOP_NETLIST=$(POWER_TOP_ECO_BUILD)/6_final.v
+
+scan-shift-power:
+	$(MAKE) --no-print-directory scan-shift SCAN_BUILD=$(POWER_ROOT)/build/scan_shift_power/power \
+		SCAN_LANE_NETLIST=$(POWER_LANE_BUILD)/6_final.v SCAN_TOP_NETLIST=$(POWER_TOP_BUILD)/6_final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_BUILD=$(POWER_ROOT)/build/scan_shift_power/eco_power \
+		SCAN_LANE_NETLIST=$(POWER_LANE_ECO_BUILD)/6_final.v SCAN_TOP_NETLIST=$(POWER_TOP_ECO_BUILD)/6_final.v
+
+xcheck-power: $(POWER_COPY)/sources.sha256
+	$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(POWER_ROOT)/build/xcheck_power \
+		XCHECK_RTL="$(addprefix $(POWER_COPY)/,$(RTL))" XCHECK_MODELS="$(addprefix $(POWER_COPY)/,$(SIM_MODELS))"
