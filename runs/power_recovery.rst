@@ -277,6 +277,12 @@ The 1.0 ECO scripts were tried on the routed base of the fourth run
 of the base's 39,411 instances against 3%, with hold buffers at 1.50% of the
 cell area against 8%. Release 1.0's ECO made 17 changes at 1.03%.
 
+The whole run of ``ymir_lane_eco_power`` on that revision gave SIGNOFF FAIL,
+28 passed, with only the power goal failing: 33.187 mW, setup +30.9 ps, hold
++3.5 ps at 10 ps of uncertainty, 28 instances changed (0.074% against 3%),
+mutants 29 of 30 and 20 of 20. Its power goal stands in the pending list with
+the base's.
+
 The base top of release 1.0 over the 1.2 lane's views (``make power-top``)
 needs no repair: in the flow's own timing it has +73.9 ps of setup at SS and
 +8.8 ps of hold at FF, and its DEF equals the 1.0 top's (``make

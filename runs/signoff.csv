@@ -107,6 +107,21 @@ ymir_lane_eco,setup_slack_ns,0.040361
 ymir_lane_eco,synth_cells,28933
 ymir_lane_eco,timed_endpoints,24000
 ymir_lane_eco,wire_length_um,205449
+ymir_lane_eco_power,bench_lane_msps,400.04
+ymir_lane_eco_power,bench_rx_latency_cycles,4
+ymir_lane_eco_power,cell_area_um2,5328.49
+ymir_lane_eco_power,core_area_um2,10800
+ymir_lane_eco_power,die_area_um2,11253.6
+ymir_lane_eco_power,eco_changed_pct,0.0744681
+ymir_lane_eco_power,excepted_endpoints,0
+ymir_lane_eco_power,exceptions,4
+ymir_lane_eco_power,hold_slack_ns,0.003485
+ymir_lane_eco_power,period_ns,1.111
+ymir_lane_eco_power,power_mw,33.1872
+ymir_lane_eco_power,setup_slack_ns,0.030865
+ymir_lane_eco_power,synth_cells,28450
+ymir_lane_eco_power,timed_endpoints,24076
+ymir_lane_eco_power,wire_length_um,207022
 ymir_lane_eco_search,bench_lane_msps,400.04
 ymir_lane_eco_search,bench_rx_latency_cycles,4
 ymir_lane_eco_search,cell_area_um2,5269.98

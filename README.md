@@ -21,9 +21,10 @@ The repository holds no tags. Each release is named by its commit.
 | 1.0 | fc4b3f4 (sources, flow and scripts of fae66ce) | base and extended-temperature revisions, both levels | one `make release` on a fresh clone of fae66ce ([Whole sign-off by make](runs/make_signoff.rst)) |
 
 Release 1.2, the lane's power recovered by clock gating in both revisions, is
-in progress and not released. Its lane is laid out and has its first sign-off
-runs; its power of 33.186 mW misses the 33.1 mW target and its clock reaches
-the registers later than release 1.1's, both listed in `signoff/pending`
+in progress and not released. Both levels and both revisions are laid out and
+have whole sign-off runs. The lane draws 33.186 mW against its 33.1 mW target
+and the top 267.59 mW against 267 mW, so those goals, the later clock of the
+new lane and the open proofs stand in `signoff/pending`
 ([Release 1.2 lane power recovery](runs/power_recovery.rst)).
 
 ## Targets of release 1.1
