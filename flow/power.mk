@@ -469,3 +469,12 @@ scan-shift-power:
 xcheck-power: $(POWER_COPY)/sources.sha256
 	$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(POWER_ROOT)/build/xcheck_power \
 		XCHECK_RTL="$(addprefix $(POWER_COPY)/,$(RTL))" XCHECK_MODELS="$(addprefix $(POWER_COPY)/,$(SIM_MODELS))"
+
+# picture of the routed 1.2 lane
+.PHONY: power-image
+power-image: $(POWER_LANE_BUILD)/lane.png
+
+$(POWER_LANE_BUILD)/lane.png: $(POWER_LANE_BUILD)/6_final.def $(LANE_SCRIPTS)/lane_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LANE_PLATFORM) LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) \
+		LAYOUT_IMAGE_WIDTH=480 \
+		openroad -no_init -no_splash -exit $(LANE_SCRIPTS)/lane_image.tcl > $(POWER_LANE_BUILD)/logs/image.log 2>&1

@@ -181,6 +181,11 @@ port part at about 0.045 mW.
 Layout
 ------
 
+.. figure:: ../doc/images/ymir_lane_power.png
+   :width: 480
+
+   The routed 1.2 lane of the fourth sign-off run, written by ``make power-image``.
+
 The lane is laid out anew from the 1.2 RTL by the lane's own flow settings
 (``make power-lane``), in the 1.1 outline, with the macros where the flow
 puts them for that outline, which is where the 1.1 lane has them, and every
