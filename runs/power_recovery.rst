@@ -297,7 +297,12 @@ scripts repair a copy of it (``make power-top-eco``): 2 cells added, and the
 whole change from the routed 1.0 base top is 3 added and 1 resized (0.02%),
 with hold buffers at 5.44% of the top's own cell area and 1.57% with the
 lanes; setup +73.7 ps, hold +5.1 ps at 10 ps of uncertainty, data nets at
-most 94.8 ps.
+most 94.8 ps. The whole run of ``ymir_ec_eco_power`` gave SIGNOFF FAIL, 28
+passed, failed levels and goals: 267.59 mW against 267 mW, and the level
+check read the extended-temperature lane's FAIL, which its power goal alone
+caused before that goal was listed as pending. Static drop 1.776%, setup
++73.8 ps, hold +5.1 ps, 0.056% of the top's cells changed, mutants 29 of 30
+and 20 of 20.
 
 What stays open
 ---------------

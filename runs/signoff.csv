@@ -30,6 +30,22 @@ ymir_ec_eco,setup_slack_ns,0.120945
 ymir_ec_eco,synth_cells,1443
 ymir_ec_eco,timed_endpoints,3872
 ymir_ec_eco,wire_length_um,182933
+ymir_ec_eco_power,bench_lane_msps,400.04
+ymir_ec_eco_power,bench_rx_latency_cycles,4
+ymir_ec_eco_power,cell_area_um2,785.731
+ymir_ec_eco_power,core_area_um2,163305
+ymir_ec_eco_power,die_area_um2,163560
+ymir_ec_eco_power,eco_changed_pct,0.0559362
+ymir_ec_eco_power,excepted_endpoints,714
+ymir_ec_eco_power,exceptions,14
+ymir_ec_eco_power,hold_slack_ns,0.005148
+ymir_ec_eco_power,max_delays_ns,1.111
+ymir_ec_eco_power,period_ns,1.111
+ymir_ec_eco_power,power_mw,267.593
+ymir_ec_eco_power,setup_slack_ns,0.073774
+ymir_ec_eco_power,synth_cells,1443
+ymir_ec_eco_power,timed_endpoints,3872
+ymir_ec_eco_power,wire_length_um,182939
 ymir_ec_eco_search,bench_lane_msps,400.04
 ymir_ec_eco_search,bench_rx_latency_cycles,4
 ymir_ec_eco_search,cell_area_um2,785.585
