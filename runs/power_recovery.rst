@@ -286,7 +286,8 @@ The whole run of ``ymir_lane_eco_power`` on that revision gave SIGNOFF FAIL,
 28 passed, with only the power goal failing: 33.187 mW, setup +30.9 ps, hold
 +3.5 ps at 10 ps of uncertainty, 28 instances changed (0.074% against 3%),
 mutants 29 of 30 and 20 of 20. Its power goal stands in the pending list with
-the base's.
+the base's; a second whole run with that row listed gave SIGNOFF OPEN, 29
+passed (its record compared), open: goals.
 
 The base top of release 1.0 over the 1.2 lane's views (``make power-top``)
 needs no repair: in the flow's own timing it has +73.9 ps of setup at SS and
@@ -300,7 +301,8 @@ lanes; setup +73.7 ps, hold +5.1 ps at 10 ps of uncertainty, data nets at
 most 94.8 ps. The whole run of ``ymir_ec_eco_power`` gave SIGNOFF FAIL, 28
 passed, failed levels and goals: 267.59 mW against 267 mW, and the level
 check read the extended-temperature lane's FAIL, which its power goal alone
-caused before that goal was listed as pending. Static drop 1.776%, setup
+caused before that goal was listed as pending. The top has not been run again
+over the lane's later OPEN run. Static drop 1.776%, setup
 +73.8 ps, hold +5.1 ps, 0.056% of the top's cells changed, mutants 29 of 30
 and 20 of 20.
 
