@@ -579,7 +579,7 @@ enable on ``scan_en``. Each segment has one gate for its coefficients and one
 for its window, the correlator has one, and the lane and top register blocks
 have one each.
 
-In release 1.2 the lane has 51 gates. Every register group that loads on a
+In release 1.2 the lane has 53 gates. Every register group that loads on a
 known condition is behind one, and only the port input registers, the strobe
 delays and about 120 control flops take every edge. A gate's enable is the
 group's load condition with the reset, or a wider condition taken from
@@ -601,14 +601,16 @@ groups hold their release 1.1 value in every cycle.
      - ``push | strobe | ~rst_n``
    * - LMS ``turn`` and ``energy_c12``
      - ``err_apply | ~rst_n``
+   * - LMS ``backlog``
+     - ``(strobe ^ advance) | ~rst_n``
    * - LMS ``segment_energy``, a gate each segment
      - ``clears[s] | energy_due[s]``
    * - correlator window sequence
      - ``integrate_error | fill_strobe | window_fresh | !rst_n``
    * - correlator taps and error sample
      - ``integrate_error``
-   * - correlator accumulators
-     - ``mac_cluster != 0 | energy_phase != 0 | !rst_n``
+   * - correlator accumulators, a gate each cluster c
+     - ``mac_cluster[c] | shifting[c] | !rst_n``
    * - correlator energy step and ranked table
      - ``energy_phase != 0 | sweep_apply | !rst_n``
    * - allocator sweep state

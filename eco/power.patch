@@ -187,42 +187,36 @@ diff -ruN a/rtl/ymir_correlator.sv b/rtl/ymir_correlator.sv
      if (!rst_n) begin
        window_ref <= '0;
        window_index <= '0;
-@@ -182,16 +193,32 @@
+@@ -182,14 +193,23 @@
      end
    end
  
 -  // clock gate for the datapath and the ranked table
-+  // clock gates for the taps, the accumulators, and the energy step with the ranked table
+-  logic corr_clk;
++  // clock gates for the taps, and the energy step with the ranked table; each cluster's
++  // accumulators have their own below
 +  logic tap_clk;
-   logic corr_clk;
 +  logic step_clk;
-+
-+  ymir_clock_gate u_tap_gate (
-+    .clk(clk),
-+    .enable(integrate_error),
-+    .test_enable(scan_en),
-+    .clk_gated(tap_clk)
-+  );
  
-   ymir_clock_gate u_gate (
+-  ymir_clock_gate u_gate (
++  ymir_clock_gate u_tap_gate (
      .clk(clk),
 -    .enable(integrate_error | mac_cluster != '0 | energy_phase != '0 | sweep_apply | !rst_n),
-+    .enable(mac_cluster != '0 | energy_phase != '0 | !rst_n),
++    .enable(integrate_error),
      .test_enable(scan_en),
-     .clk_gated(corr_clk)
-   );
- 
+-    .clk_gated(corr_clk)
++    .clk_gated(tap_clk)
++  );
++
 +  ymir_clock_gate u_step_gate (
 +    .clk(clk),
 +    .enable(energy_phase != '0 | sweep_apply | !rst_n),
 +    .test_enable(scan_en),
 +    .clk_gated(step_clk)
-+  );
-+
+   );
+ 
    // lag-selected taps
-   logic [CORR_WINDOW*SYMBOL_BITS-1:0] lagged_window;
-   logic signed [SYMBOL_BITS-1:0]      tap [DELAYS];
-@@ -206,7 +233,7 @@
+@@ -206,7 +226,7 @@
      end
    end
  
@@ -231,7 +225,63 @@ diff -ruN a/rtl/ymir_correlator.sv b/rtl/ymir_correlator.sv
      if (integrate_error) begin
        error_sample <= err_value;
        for (int k = 0; k < DELAYS; k++) begin
-@@ -284,7 +311,7 @@
+@@ -233,26 +253,38 @@
+     end
+   end
+ 
+-  // each cluster shifts out through its first accumulator and fills with zeros
+-  always_ff @(posedge corr_clk) begin
+-    if (!rst_n) begin
+-      for (int k = 0; k < DELAYS; k++) begin
+-        accumulator[k] <= '0;
+-      end
+-    end else begin
+-      for (int c = 0; c < CLUSTERS; c++) begin
+-        for (int j = 0; j < CLUSTER; j++) begin
+-          if (mac_cluster[c]) begin
+-            accumulator[CLUSTER*c + j] <= half_sum[j];
+-          end else if (shifting[c]) begin
+-            if (j == CLUSTER - 1) begin
+-              accumulator[CLUSTER*c + j] <= '0;
+-            end else begin
+-              accumulator[CLUSTER*c + j] <= accumulator[CLUSTER*c + (j < CLUSTER - 1 ? j + 1 : j)];
+-            end
++  // Each cluster shifts out through its first accumulator and fills with zeros. Its clock runs
++  // only in the cycles in which it takes a sum or shifts, which are all the cycles that load it.
++  // Each accumulator lies in its own branch, since an array written on several clocks reads as a
++  // memory.
++  logic [CLUSTERS-1:0] cluster_clk;
++
++  for (genvar c = 0; c < CLUSTERS; c++) begin : gen_cluster
++    ymir_clock_gate u_gate (
++      .clk(clk),
++      .enable(mac_cluster[c] | shifting[c] | !rst_n),
++      .test_enable(scan_en),
++      .clk_gated(cluster_clk[c])
++    );
++
++    for (genvar j = 0; j < CLUSTER; j++) begin : gen_accumulator
++      logic signed [ACC_BITS-1:0] value;
++
++      always_ff @(posedge cluster_clk[c]) begin
++        if (!rst_n) begin
++          value <= '0;
++        end else if (mac_cluster[c]) begin
++          value <= half_sum[j];
++        end else if (shifting[c]) begin
++          if (j == CLUSTER - 1) begin
++            value <= '0;
++          end else begin
++            value <= accumulator[CLUSTER*c + (j < CLUSTER - 1 ? j + 1 : j)];
+           end
+         end
+       end
++
++      assign accumulator[CLUSTER*c + j] = value;
+     end
+   end
+ 
+@@ -284,7 +316,7 @@
    end
  
    // the snapshot shifts out with its cluster's accumulators
@@ -240,7 +290,7 @@ diff -ruN a/rtl/ymir_correlator.sv b/rtl/ymir_correlator.sv
      for (int c = 0; c < CLUSTERS; c++) begin
        if (capture) begin
          covered[c] <= on_cluster[c];
-@@ -319,7 +346,7 @@
+@@ -319,7 +351,7 @@
      end
    end
  
@@ -249,7 +299,7 @@ diff -ruN a/rtl/ymir_correlator.sv b/rtl/ymir_correlator.sv
      for (int c = 0; c < CLUSTERS; c++) begin
        if (shifting[c]) begin
          level_magnitude[c] <= magnitude(tap_level[c]);
-@@ -357,7 +384,7 @@
+@@ -357,7 +389,7 @@
    assign residual_energy = report_energy;
  
    ymir_rank_table u_rank_table (
@@ -508,7 +558,41 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
 diff -ruN a/rtl/ymir_lms.sv b/rtl/ymir_lms.sv
 --- a/rtl/ymir_lms.sv
 +++ b/rtl/ymir_lms.sv
-@@ -70,10 +70,20 @@
+@@ -52,14 +52,31 @@
+     end
+   end
+ 
++  // The backlog moves only when a strobe comes without a paired error or the other way round, so
++  // its clock runs in those cycles alone.
++  logic backlog_clk;
++
++  ymir_clock_gate u_backlog_gate (
++    .clk(clk),
++    .enable((strobe ^ advance) | ~rst_n),
++    .test_enable(scan_en),
++    .clk_gated(backlog_clk)
++  );
++
++  always_ff @(posedge backlog_clk) begin
++    if (!rst_n) begin
++      backlog <= '0;
++    end else begin
++      backlog <= backlog_next;
++    end
++  end
++
+   // lag and reach are registered so that the update starts from flops
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      backlog <= '0;
+       in_reach <= 1'b0;
+       lag <= '0;
+     end else begin
+-      backlog <= backlog_next;
+       in_reach <= backlog_next != '0 && backlog_next <= BACKLOG_BITS'(MAX_LAG + 1);
+       lag <= 4'(backlog_next - BACKLOG_BITS'(1));
+     end
+@@ -70,10 +87,20 @@
    assign err_lag = lag;
    assign err_value = error_data;
  
@@ -530,7 +614,7 @@ diff -ruN a/rtl/ymir_lms.sv b/rtl/ymir_lms.sv
      if (!rst_n) begin
        turn <= SEGMENTS'(1);
      end else if (err_apply) begin
-@@ -176,7 +186,7 @@
+@@ -176,7 +203,7 @@
      end
    end
  
@@ -539,7 +623,7 @@ diff -ruN a/rtl/ymir_lms.sv b/rtl/ymir_lms.sv
      if (|updates) begin
        for (int j = 0; j < TAPS; j++) begin
          energy_c12[j] <= updated[j*COEF_BITS+USED_SHIFT +: COEF_USED_BITS];
-@@ -193,9 +203,17 @@
+@@ -193,9 +220,17 @@
    end
  
    for (genvar s = 0; s < SEGMENTS; s++) begin : gen_energy

@@ -98,16 +98,44 @@ $(POWER_LANE_BUILD)/5_1_grt.def: $(POWER_LANE_BUILD)/grt.stamp
 	$(call power_layout,do-5_1_grt)
 	$(call power_defs,5_1_grt)
 
-# detailed route, antennas, fill cells and the final database
+# Threshold recovery on the routed lane, ahead of fill and the final database: OpenROAD's
+# extraction of the routed layout as sign-off reads it, then each combinational data cell in LVT
+# or SLVT whose paths keep the margin at SS, under the flow's constraints, takes the RVT cell of
+# its footprint (an SLVT cell may stop at LVT). The clock tree, the clock gates, the registers and
+# the hold cells keep theirs, data nets keep the 90 ps of their repair, and no wire moves.
+POWER_VT_SCRIPT := $(LANE_SCRIPTS)/power_vt_recover.tcl
+POWER_VT_MARGIN_PS := 30
+POWER_VT_SLEW_PS := 90
+POWER_VT := $(POWER_LANE_BUILD)/vt
+
+# $(call power_vt,BUILD) recovers BUILD/5_route.odb in place, the routed database kept in BUILD/vt
+define power_vt
+	rm -rf $(1)/vt && mkdir -p $(1)/vt
+	cp $(1)/5_route.odb $(1)/vt/5_route_routed.odb
+	LAYOUT_ODB=$(1)/vt/5_route_routed.odb LAYOUT_DEF=$(1)/vt/5_route_routed.def \
+		$(pnr_script) $(LANE_SCRIPTS)/odb_to_def.tcl > $(1)/logs/5_4_vt_def.log
+	$(call eco_extract,$(1)/vt/5_route_routed.def,$(1)/vt/routed.spef,$(LANE_LEFS),$(1)/logs/5_4_vt_extract.log)
+	PLATFORM_DIR=$(LANE_PLATFORM) LAYOUT_CORNER=slow LAYOUT_ODB=$(abspath $(1))/vt/5_route_routed.odb \
+		LAYOUT_SPEF=$(abspath $(1))/vt/routed.spef LAYOUT_SDC=$(abspath $(LANE_FLOW_SDC)) \
+		LANE_CONSTRAINTS=$(abspath $(LANE_ROOT))/constraints VT_MARGIN_PS=$(POWER_VT_MARGIN_PS) \
+		VT_SLEW_PS=$(POWER_VT_SLEW_PS) VT_WORK=$(abspath $(1))/vt LAYOUT_OUT=$(abspath $(1))/5_route.odb \
+		$(pnr_script) $(POWER_VT_SCRIPT) > $(1)/logs/5_4_vt.log 2>&1 \
+		|| { tail -20 $(1)/logs/5_4_vt.log; echo "threshold recovery failed, log in $(1)/logs/5_4_vt.log"; exit 1; }
+	grep -E '^(start|candidates|end|swapped):' $(1)/logs/5_4_vt.log
+endef
+
+# detailed route, antennas, fill cells, threshold recovery and the final database
 $(POWER_LANE_BUILD)/route.stamp: $(POWER_LANE_BUILD)/5_1_grt.def FORCE
 	$(call lane_stamp,$(POWER_LANE_BUILD)/5_1_grt.odb $(POWER_LANE_BUILD)/5_1_grt.sdc $(POWER_CONFIG) $(LANE_CONFIG) \
-		$(LANE_SCRIPTS)/lane_rc.tcl,threads $(PNR_THREADS),$(pnr_version))
+		$(LANE_SCRIPTS)/lane_rc.tcl $(POWER_VT_SCRIPT) $(LANE_FLOW_SDC) $(LANE_PORTS_SDC) $(LANE_EXTRACT_INPUTS),\
+		threads $(PNR_THREADS) margin $(POWER_VT_MARGIN_PS) slew $(POWER_VT_SLEW_PS),$(pnr_version))
 
 $(POWER_LANE_BUILD)/6_final.def: $(POWER_LANE_BUILD)/route.stamp
 	rm -f $(POWER_LANE_BUILD)/5_[23]_* $(POWER_LANE_BUILD)/5_route.* $(POWER_LANE_BUILD)/6_1_fill.* \
 		$(addprefix $(POWER_LANE_BUILD)/6_final.,def odb sdc spef v)
-	$(call power_layout,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call power_layout,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call power_vt,$(POWER_LANE_BUILD))
+	$(call power_layout,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call power_defs,$(LANE_ROUTE_STAGES))
 
 # stream out, the dates cleared as the lane's are
@@ -136,7 +164,7 @@ $(POWER_LANE_BUILD)/reports/$(1)_timing.txt: $(POWER_LANE_BUILD)/$(1)_timing.sta
 	@mkdir -p $$(@D)
 	rm -f $$(@D)/$(1)_timing_*
 	$$(foreach corner,$(5),$$(foreach mode,$$(LANE_MODES),PLATFORM_DIR=$$(LANE_PLATFORM) \
-		LAYOUT_ODB=$(POWER_LANE_BUILD)/$(2).odb LAYOUT_PARASITICS=$(3) LAYOUT_CLOCKS=$(4) LAYOUT_CORNER=$$(corner) \
+		LAYOUT_ODB=$(POWER_LANE_BUILD)/$(2).odb LAYOUT_PARASITICS=$(3) LAYOUT_CLOCKS=$(strip $(4)) LAYOUT_CORNER=$$(corner) \
 		LAYOUT_SDC=$$(LANE_ROOT)/constraints/ymir_lane.$$(mode).sdc $$(pnr_script) $$(LANE_SCRIPTS)/lane_timing.tcl \
 		> $$(@D)/$(1)_timing_$$(mode)_$$(corner).txt &&)) true
 	@grep -E '^(mode|tns|wns|worst slack)' $$(@D)/$(1)_timing_*.txt > $$@
@@ -185,7 +213,7 @@ $(POWER_ESTIMATE)/$(1)/report.txt: $(2) $(POWER_CELL_MODELS) $(POWER_FLOW_DIR)/p
 	$$(@D)/bench +test=workload +period_ns=1.111 +saif=$$(@D)/lane.saif > $$(@D)/run.log 2>&1 \
 		&& grep -q '^BENCH PASS' $$(@D)/run.log || { tail -20 $$(@D)/run.log; echo "the workload run failed"; exit 1; }
 	PLATFORM_DIR=$$(LANE_PLATFORM) LAYOUT_CORNER=typical LAYOUT_ODB=$$(abspath $(2)) LAYOUT_PARASITICS=$(3) \
-		LAYOUT_CLOCKS=$(4) LAYOUT_SDC=$$(abspath $$(LANE_ROOT))/constraints/ymir_lane.func.sdc \
+		LAYOUT_CLOCKS=$(strip $(4)) LAYOUT_SDC=$$(abspath $$(LANE_ROOT))/constraints/ymir_lane.func.sdc \
 		LANE_CONSTRAINTS=$$(abspath $$(LANE_ROOT))/constraints POWER_SAIF=$$(abspath $$(@D))/lane.saif \
 		POWER_SCOPE=ymir_ec_tb/dut/u_lane0 POWER_TABLE=$$(abspath $$(@D))/instances.tsv \
 		$$(pnr_script) $(POWER_FLOW_DIR)/scripts/power_estimate.tcl > $$@.new 2>&1 \
@@ -478,3 +506,9 @@ $(POWER_LANE_BUILD)/lane.png: $(POWER_LANE_BUILD)/6_final.def $(LANE_SCRIPTS)/la
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LANE_PLATFORM) LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) \
 		LAYOUT_IMAGE_WIDTH=480 \
 		openroad -no_init -no_splash -exit $(LANE_SCRIPTS)/lane_image.tcl > $(POWER_LANE_BUILD)/logs/image.log 2>&1
+
+# the change of both 1.2 extended-temperature levels against the ECO's budget: the lane from the
+# 1.2 base, the top from the routed 1.0 base top
+.PHONY: eco-budget-power
+eco-budget-power: $(POWER_LANE_ECO_BUILD)/reports/eco_budget.txt $(POWER_TOP_ECO_BUILD)/reports/eco_budget.txt
+	cat $^
