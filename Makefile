@@ -22,6 +22,7 @@ include tools/timing.mk
 include tools/equiv.mk
 include tools/sim.mk
 include flow/power.mk
+include tools/timing_power.mk
 
 .PHONY: all sim latency-fault cases allocation-runs allocation-runs-fault allocation-fault pin-order handoff \
 	handoff-base handoff-eco handoff-check handoff-check-fault reproducible-views reproducible-views-fault \
@@ -550,13 +551,18 @@ handoff_build_search_ymir_lane = $(SEARCH_LANE_BUILD)
 handoff_build_search_ymir_ec = $(SEARCH_TOP_BUILD)
 handoff_build_eco_search_ymir_lane = $(SEARCH_LANE_ECO_BUILD)
 handoff_build_eco_search_ymir_ec = $(SEARCH_TOP_ECO_BUILD)
+handoff_build_power_ymir_lane = $(POWER_LANE_BUILD)
+handoff_build_power_ymir_ec = $(POWER_TOP_BUILD)
+handoff_build_eco_power_ymir_lane = $(POWER_LANE_ECO_BUILD)
+handoff_build_eco_power_ymir_ec = $(POWER_TOP_ECO_BUILD)
 handoff_build = $(handoff_build_$(1)_$(2))
 # the base lane's views from sign-off's extraction; the ECO lane's abstract is written from it
 handoff_views = $(if $(filter base_ymir_lane,$(1)_$(2)),views,abstract)
 HANDOFF_REVISIONS := base eco
 HANDOFF_SEARCH_REVISIONS := search eco_search
+HANDOFF_POWER_REVISIONS := power eco_power
 # the revisions under the ECO's constraints
-handoff_eco = $(filter eco eco_search,$(1))
+handoff_eco = $(filter eco eco_search eco_power,$(1))
 handoff_lane = $(if $(filter ymir_ec,$(2)),$(abspath $(HANDOFF)/$(1)/ymir_lane))
 handoff_view = $(patsubst SS,slow,$(patsubst FF,fast,$(patsubst TT,typical,$(1))))
 # the file that a chip team reads for one revision, level, mode and corner
@@ -573,6 +579,17 @@ handoff_parasitics_base = $(call handoff_extract,base,$(1))
 handoff_parasitics_eco = $(call handoff_copy,eco,$(1))
 handoff_parasitics_search = $(call handoff_copy,search,$(1))
 handoff_parasitics_eco_search = $(call handoff_copy,eco_search,$(1))
+# The 1.2 base lane carries OpenROAD's extraction of its routed DEF, which its views and sign-off
+# read; its top and the extended-temperature levels carry the extraction of their own build.
+handoff_parasitics_power = cp $(call handoff_build,power,$(1))/$(if $(filter ymir_lane,$(1)),extracted,6_final).spef \
+	$(HANDOFF)/power/$(1)/6_final.spef
+handoff_parasitics_eco_power = $(call handoff_copy,eco_power,$(1))
+# The 1.2 lanes also hand off their views of each mode, the LEF and the Liberty views at each corner.
+handoff_mode_views = $(foreach mode,$(VIEWS_MODES),mkdir -p $(HANDOFF)/$(1)/$(2)/views_$(mode) && \
+	cp $(addprefix $(call handoff_build,$(1),$(2))/views_$(mode)/,$(2).lef $(foreach corner,slow fast typical,$(2)_$(corner).lib)) \
+	$(HANDOFF)/$(1)/$(2)/views_$(mode)/ &&) true
+handoff_extra_power_ymir_lane = $(call handoff_mode_views,power,ymir_lane)
+handoff_extra_eco_power_ymir_lane = $(call handoff_mode_views,eco_power,ymir_lane)
 
 # $(call handoff_reference,REVISION,LEVEL,MODE,CORNERS) records the helper's choice on the folder's netlist
 handoff_reference = log=$(HANDOFF_WORK)/$(1)/$(2)/$(3).$(subst $(comma),_,$(4)); \
@@ -596,6 +613,7 @@ define handoff_level
 	python3 scripts/handoff_sdc.py $(2) $(HANDOFF)/$(1)/$(2) $(if $(call handoff_eco,$(1)),--eco) \
 		--shift-extra $(HANDOFF_SHIFT_EXTRA) --references \
 		$(foreach mode,$(HANDOFF_MODES),$(foreach set,$(HANDOFF_REFERENCES),$(HANDOFF_WORK)/$(1)/$(2)/$(mode).$(subst $(comma),_,$(set)).txt))
+	$(or $(handoff_extra_$(1)_$(2)),true)
 	cd $(HANDOFF)/$(1)/$(2) && sha256sum $$(find . -type f ! -name SHA256SUMS -printf '%P\n' | sort) > SHA256SUMS
 endef
 
@@ -607,7 +625,8 @@ handoff: lane-gds lane-abstract top-gds top-abstract
 
 # The folders alone, from the layouts as they stand. The extraction runs on 4 threads too, so
 # that both revisions' folders can be written side by side.
-handoff-base handoff-eco handoff-search-base handoff-search-eco: ECO_THREADS := $(HANDOFF_THREADS)
+handoff-base handoff-eco handoff-search-base handoff-search-eco handoff-power-base handoff-power-eco: \
+	ECO_THREADS := $(HANDOFF_THREADS)
 
 handoff-base:
 	$(call handoff_level,base,ymir_lane)
@@ -636,6 +655,24 @@ handoff-search-eco:
 	$(call handoff_level,eco_search,ymir_ec)
 	cp $(HANDOFF_DOCS) runs/eco.rst runs/search_eco.rst $(HANDOFF)/eco_search/
 
+# release 1.2: both revisions over the 1.2 lanes, each lane with its views of each mode
+.PHONY: handoff-power handoff-power-base handoff-power-eco
+handoff-power:
+	$(MAKE) --no-print-directory power-sources power-lane power-lane-eco power-top power-top-eco power-mode-views
+	$(MAKE) --no-print-directory handoff-power-base
+	$(MAKE) --no-print-directory handoff-power-eco
+	@ls -R $(HANDOFF)/power $(HANDOFF)/eco_power
+
+handoff-power-base:
+	$(call handoff_level,power,ymir_lane)
+	$(call handoff_level,power,ymir_ec)
+	cp $(HANDOFF_DOCS) runs/power_recovery.rst $(HANDOFF)/power/
+
+handoff-power-eco:
+	$(call handoff_level,eco_power,ymir_lane)
+	$(call handoff_level,eco_power,ymir_ec)
+	cp $(HANDOFF_DOCS) runs/eco.rst runs/power_recovery.rst $(HANDOFF)/eco_power/
+
 # The hand-off read on its own, with the kit's Liberty, one session a revision, level, mode and
 # corner. Every port's worst setup and hold slack must be within 1 ps of sign-off's.
 HANDOFF_CHECK := build/handoff_check
@@ -663,7 +700,7 @@ $(call handoff_report,$(1),$(2),$(3),$(4)): flow/scripts/handoff_check.tcl flow/
 		|| { rm -f $$@; tail -20 $$(@:.tsv=.log); echo "timing session failed, log in $$(@:.tsv=.log)"; exit 1; }
 endef
 handoff_check_eval = $(eval $(call handoff_check_rule,$(1),$(2),$(3),$(4)))
-$(call handoff_runs,handoff_check_eval,$(HANDOFF_REVISIONS) $(HANDOFF_SEARCH_REVISIONS))
+$(call handoff_runs,handoff_check_eval,$(HANDOFF_REVISIONS) $(HANDOFF_SEARCH_REVISIONS) $(HANDOFF_POWER_REVISIONS))
 
 # $(call handoff_compare,REVISIONS,SUMMARY) checks the folders' checksums and compares every session
 define handoff_compare
@@ -682,6 +719,12 @@ handoff-check: $(call handoff_runs,handoff_report,$(HANDOFF_REVISIONS)) scripts/
 handoff-check-search: $(SEARCH_SIGNOFF_FILES) $(call handoff_runs,handoff_report,$(HANDOFF_SEARCH_REVISIONS)) \
 		scripts/handoff_check.py
 	$(call handoff_compare,$(HANDOFF_SEARCH_REVISIONS),$(HANDOFF_CHECK)/summary_search.txt)
+
+# the 1.2 folders against the 1.2 sign-off runs
+.PHONY: handoff-check-power
+handoff-check-power: $(POWER_SIGNOFF_FILES) $(call handoff_runs,handoff_report,$(HANDOFF_POWER_REVISIONS)) \
+		scripts/handoff_check.py
+	$(call handoff_compare,$(HANDOFF_POWER_REVISIONS),$(HANDOFF_CHECK)/summary_power.txt)
 
 # The session must fail on the base lane's folder without its parasitics, and again without its
 # port constraints. The comparison must fail on a copy of a report in which one port's paths are
@@ -801,6 +844,101 @@ reproducible-views-fault: lane-gds scripts/compare_views.py scripts/clear_dates.
 		{ python3 scripts/clear_dates.py $(REPRODUCIBLE_FAULT)/$(file) > $(REPRODUCIBLE_FAULT)/$(file).txt 2>&1; status=$$?; \
 		cat $(REPRODUCIBLE_FAULT)/$(file).txt; [ $$status -eq 2 ] || { echo "the clearing gave exit $$status on $(file)"; exit 1; }; } && \
 		{ cmp $(REPRODUCIBLE_FAULT)/$(file) $(REPRODUCIBLE_FAULT)/$(file).before || { echo "the clearing changed $(file)"; exit 1; }; } &&) true
+
+# Release 1.2: every level of both revisions streamed out and extracted twice from the build's
+# databases, one build after the other, and compared with each other, with the build's own
+# layouts and parasitics and with any further folders named in REPRODUCIBLE_POWER_ALSO.
+REPRODUCIBLE_POWER := build/reproducible_views_power
+REPRODUCIBLE_POWER_VIEWS := $(foreach revision,$(HANDOFF_POWER_REVISIONS),$(foreach level,ymir_lane ymir_ec,\
+	$(revision)/$(level)/6_final.gds $(revision)/$(level)/6_final.spef))
+REPRODUCIBLE_POWER_ALSO ?=
+
+reproducible_power_lane = $(call handoff_build,$(1),ymir_lane)
+reproducible_power_stream_ymir_lane = $(call layout,$(POWER_CONFIG),$(2),SYNTH_NETLIST_FILES=$(abspath $(POWER_NETLIST)) do-gds) \
+	&& python3 $(LANE_CLEAR_DATES) $(2)/6_final.gds
+reproducible_power_stream_ymir_ec = $(call top_stream,$(2),TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
+	TOP_LANE_LEF=$(abspath $(call reproducible_power_lane,$(1)))/abstract/ymir_lane.lef \
+	TOP_LANE_LIBS=$(abspath $(call reproducible_power_lane,$(1)))/abstract TOP_LANE_GDS=$(abspath $(2)/../ymir_lane)/6_final.gds)
+# the build's own file of a view
+reproducible_power_spef = $(call handoff_build,$(1),$(2))/$(if $(filter power_ymir_lane,$(1)_$(2)),extracted,6_final).spef
+
+# $(call reproducible_power_level,FOLDER,REVISION,LEVEL)
+reproducible_power_level = mkdir -p $(1)/$(2)/$(3)/logs && ln -s $(abspath $(call handoff_build,$(2),$(3)))/6_final.def $(1)/$(2)/$(3)/ \
+	&& { $(call reproducible_power_stream_$(3),$(2),$(1)/$(2)/$(3)); } > $(1)/$(2)/$(3)/stream.log 2>&1 \
+	|| { tail -20 $(1)/$(2)/$(3)/stream.log; exit 1; }; \
+	$(call eco_extract,$(call handoff_build,$(2),$(3))/6_final.def,$(1)/$(2)/$(3)/6_final.spef,\
+		$(LANE_LEFS) $(if $(filter ymir_ec,$(3)),$(call reproducible_power_lane,$(2))/abstract/ymir_lane.lef),$(1)/$(2)/$(3)/extract.log)
+
+define reproducible_power_build
+	@echo "$(1) build from $$(date -u '+%F %T')"
+	$(foreach revision,$(HANDOFF_POWER_REVISIONS),$(foreach level,ymir_lane ymir_ec,
+	$(call reproducible_power_level,$(REPRODUCIBLE_POWER)/$(1),$(revision),$(level))))
+	@echo "$(1) build until $$(date -u '+%F %T')"
+endef
+
+.PHONY: reproducible-views-power
+reproducible-views-power: ECO_THREADS := $(HANDOFF_THREADS)
+reproducible-views-power: scripts/compare_views.py
+	$(MAKE) --no-print-directory power-sources power-lane power-lane-eco power-top power-top-eco
+	rm -rf $(REPRODUCIBLE_POWER) && mkdir -p $(REPRODUCIBLE_POWER)
+	$(call reproducible_power_build,first)
+	$(call reproducible_power_build,second)
+	$(foreach revision,$(HANDOFF_POWER_REVISIONS),$(foreach level,ymir_lane ymir_ec,\
+		mkdir -p $(REPRODUCIBLE_POWER)/build/$(revision)/$(level) && \
+		ln -s $(abspath $(call handoff_build,$(revision),$(level)))/6_final.gds $(REPRODUCIBLE_POWER)/build/$(revision)/$(level)/ && \
+		ln -s $(abspath $(call reproducible_power_spef,$(revision),$(level))) \
+			$(REPRODUCIBLE_POWER)/build/$(revision)/$(level)/6_final.spef &&)) true
+	python3 scripts/compare_views.py $(addprefix --folder ,first=$(REPRODUCIBLE_POWER)/first second=$(REPRODUCIBLE_POWER)/second \
+		build=$(REPRODUCIBLE_POWER)/build $(REPRODUCIBLE_POWER_ALSO)) --partial build $(REPRODUCIBLE_POWER_VIEWS) \
+		> $(REPRODUCIBLE_POWER)/summary.txt 2>&1; status=$$?; cat $(REPRODUCIBLE_POWER)/summary.txt; exit $$status
+
+# Whole sign-off of release 1.2: each lane ahead of its top, both revisions, then the project's
+# own checks of the 1.2 databases, the function checks, the hand-off, its check against the runs
+# and the reproduced views. The checks whose items stand open in signoff/pending run last, and
+# the target fails while any of them fails.
+POWER_SIGNOFF := build/signoff
+POWER_CHECKS := check-floorplan-power xcheck-power scan-shift-power flat-timing-power flat-timing-eco-power \
+	clock-slew-power clock-slew-eco-power vt-share-power eco-budget-power power-top-same power-clock-insertion-fault \
+	worst-paths-power power-breakdown power-breakdown-fault
+POWER_FUNCTION_CHECKS := power-sim power-assert-fault power-formal-fault mode-pin-views-power
+POWER_OPEN_CHECKS := power-clock-insertion power-equiv power-formal
+
+.PHONY: signoff-power release-power power-open-checks signoff-lane-power signoff-top-power signoff-lane-eco-power \
+	signoff-top-eco-power
+signoff-power: signoff-top-power
+	$(MAKE) signoff-top-eco-power
+	$(MAKE) $(POWER_CHECKS)
+	$(MAKE) $(POWER_FUNCTION_CHECKS)
+	$(MAKE) handoff-power
+	$(MAKE) -j2 handoff-check-power
+	$(MAKE) reproducible-views-power REPRODUCIBLE_POWER_ALSO=handoff=$(HANDOFF)
+	$(MAKE) power-open-checks
+
+release-power:
+	$(MAKE) signoff-power SIGNOFF_FLAGS=--release
+
+signoff-lane-power:
+	$(MAKE) power-sources power-lane
+	signoff run signoff/ymir_lane_power.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(POWER_SIGNOFF)/ymir_lane_power
+
+signoff-top-power: signoff-lane-power
+	$(MAKE) power-top
+	signoff run signoff/ymir_ec_power.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(POWER_SIGNOFF)/ymir_ec_power
+
+signoff-lane-eco-power:
+	$(MAKE) power-sources power-lane-eco
+	signoff run signoff/ymir_lane_eco_power.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(POWER_SIGNOFF)/ymir_lane_eco_power
+
+signoff-top-eco-power: signoff-lane-eco-power
+	$(MAKE) power-top-eco
+	signoff run signoff/ymir_ec_eco_power.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(POWER_SIGNOFF)/ymir_ec_eco_power
+
+# each check whose item stands open is run to its end; the target names those that fail
+power-open-checks:
+	@failed=; for check in $(POWER_OPEN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "open checks that failed, each listed in signoff/pending:$$failed"; exit 1; fi; \
+	echo "every open check passed: remove their rows from signoff/pending"
 
 # pin order of both levels for integration, from the routed layouts
 pin-order: lane-abstract top-route
