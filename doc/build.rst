@@ -505,7 +505,8 @@ check stop before any timing session while a 1.1 sign-off run is missing.
 Release 1.2
 -----------
 
-Release 1.2 cuts the lane's power by clock gating. Its RTL change is
+Release 1.2 cuts the lane's power by clock gating and by threshold recovery
+on the routed lane. Its RTL change is
 ``eco/power.patch``, which ``make power-sources`` applies after
 ``eco/search.patch`` to a copy of the 1.1 RTL in ``build/power``; the bench,
 its cases and the model stay those of release 1.1 in ``build/search``. The
@@ -528,8 +529,10 @@ record Release 1.2 lane power recovery gives the measures and their figures.
    * - ``power-lane``
      - synthesis, layout, GDS, extraction and views of the 1.2 lane in
        ``build/ymir_lane_power``, pins taken from the released lane's pin
-       placement
-     - the lane's own checks at each stage
+       placement; between detailed routing and fill, the threshold recovery
+       of ``flow/scripts/power_vt_recover.tcl`` (log ``logs/5_4_vt.log``)
+     - the lane's own checks at each stage; the recovery stops if setup or
+       any slew or capacitance limit got worse
    * - ``power-lane-eco``
      - the 1.0 ECO scripts on a copy of the routed 1.2 lane, in
        ``build/ymir_lane_eco_power``, with their budget and timing
@@ -578,6 +581,36 @@ record Release 1.2 lane power recovery gives the measures and their figures.
        rules, and the same on a copy with the sums loaded a cycle late
      - the held-value groups at the lane's outputs; the induction does not
        close and stays open, and the fault copy is refuted
+   * - ``flat-timing-power``, ``flat-timing-eco-power``
+     - the flat run of ``flat-timing`` on both 1.2 revisions
+     - the tops over the 1.2 lanes' views against both levels flat
+   * - ``eco-budget-power``
+     - the budget reports of both 1.2 extended-temperature levels
+     - the lane within 3% of the 1.2 base, the top within 3% of the routed
+       1.0 base top, hold buffers under 8%
+   * - ``worst-paths-power``
+     - ``runs/worst_paths_power.rst`` from the four 1.2 sign-off runs
+     - as ``worst-paths``
+   * - ``handoff-power``, ``handoff-check-power``
+     - ``build/handoff/power`` and ``build/handoff/eco_power``, each lane
+       folder with its views of each mode in ``views_func`` and
+       ``views_shift``; each folder timed on its own against the 1.2 runs
+     - as ``handoff`` and ``handoff-check``
+   * - ``reproducible-views-power``
+     - every 1.2 level streamed out and extracted twice, compared with each
+       other, with the build and with any folder in
+       ``REPRODUCIBLE_POWER_ALSO``
+     - the 1.2 GDS and SPEF repeat byte for byte
+   * - ``signoff-power``, ``release-power``
+     - both 1.2 revisions from the RTL to GDS with the 1.0 layouts they need,
+       the four 1.2 sign-off runs (with the release bars for
+       ``release-power``), the checks above, the hand-off and its check, the
+       reproduced views, then ``power-open-checks``
+     - release 1.2 as a whole; the target fails while an open check fails
+   * - ``power-open-checks``
+     - ``power-clock-insertion``, ``power-equiv`` and ``power-formal``, each
+       to its end
+     - names each that fails; each stands in ``signoff/pending``
    * - ``ci-power``
      - sign-off's lock, design and bench checks of ``ymir_lane_power``
      - the 1.2 bench in CI

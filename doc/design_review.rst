@@ -242,12 +242,12 @@ power recovery). A review of the plan for it found the cases below.
      - The base margins that kept the extended-temperature ECO small would be spent on power: a driver downsized after repair takes its net over the ECO's 100 ps, and each hold end left between 0 and 5 ps needs a new hold cell.
      - high
      - The 90 ps slew aim and the 5 ps hold margin of the lane's flow hold for the 1.2 lane, no hold cell is traded for power, and the 1.0 ECO scripts are tried on the routed 1.2 base first.
-     - ``make power-lane-eco`` on each 1.2 base before its sign-off: 28 changes (0.07%) and 1.50% hold-buffer area on the last. Sign-off of ``ymir_lane_eco_power``.
+     - ``make power-lane-eco`` on each 1.2 base before its sign-off: 22 changes (0.06%) and 1.35% hold-buffer area on the last. The threshold recovery keeps every data net at 90 ps or its slew before and touches no hold cell (``logs/5_4_vt.log``). Sign-off of ``ymir_lane_eco_power``: PASS at 32.948 mW.
    * - P2
      - A later clock at the product registers buys about 3 ps, since the same registers launch the sum-tree paths.
      - high
      - No useful skew is used; the tree is the lane flow's.
-     - The 1.2 lane's sign-off slack (+30.9 ps at SS, +7.6 ps at FF) and its worst paths in the sign-off reports.
+     - The 1.2 lane's sign-off slack (+30.1 ps at SS, +8.6 ps at FF), its worst paths in the sign-off reports and ``make worst-paths-power``.
    * - P3
      - A register-paired equivalence refutes every gated register whose held value differs from 1.1's.
      - medium
@@ -257,14 +257,14 @@ power recovery). A review of the plan for it found the cases below.
      - The first candidate misread the multiplier: ``product_odd`` loads on 8 of 9 edges; and every clock gate is already ``ICGx1``.
      - medium
      - Candidates taken from the measured breakdown; routing only after a placed estimate.
-     - ``make power-breakdown`` (record Lane power breakdown) and the placed estimates (``make power-estimates``) in the record. The breakdown also shows the logic at 8.94 mW, not the 28.83 mW that the plan took, so the 3.73 mW needed is 41.7% of it.
+     - ``make power-breakdown`` (record Lane power breakdown) and the estimates (``make power-estimates``) in the record. The breakdown also shows the logic at 8.94 mW, not the 28.83 mW that the plan took, so the 3.73 mW needed is 41.7% of it. Eight measures are recorded; the kept ones take 3.88 mW off, to 32.948 mW.
    * - P5
      - A lane tree shorter at FF would leave the top's lane-output ends near 3.5 ps of hold.
      - medium
      - The new lane's insertion delay is held to within 10 ps of release 1.1's, and the top's extended-temperature change counts from the routed 1.0 top.
-     - ``make power-clock-insertion`` (fails: the 1.2 tree is later, open), the tops' hold over the 1.2 views in both configurations (+8.9 ps, and +5.1 ps at 10 ps), and the 1.2 top's ECO budget from the 1.0 base top.
+     - ``make power-clock-insertion`` (fails: the 1.2 tree is 38 to 59 ps later at SS and 19 to 23 ps at FF, open), the tops' hold over the 1.2 views in both configurations (+8.9 ps, and +5.1 ps at 10 ps), and the 1.2 top's ECO budget from the 1.0 base top (3 changes, 0.02%).
    * - P6
      - Gates at their sinks and fewer clock buffers work against power and the 80 ps clock-net limit.
      - low
      - One gate a register group, placed with its group; every clock net at most 80 ps.
-     - ``make clock-slew-power`` and ``make clock-slew-eco-power``: every clock net of the 1.2 lane at most 76.9 ps (the macros' clock nets, as in release 1.1), and of the tops 66.0 ps. The clock power in the breakdown, 1.906 to 1.015 mW.
+     - ``make clock-slew-power`` and ``make clock-slew-eco-power``: every clock net of the 1.2 lane at most 76.6 ps (the macros' clock nets, as in release 1.1), and of the tops 66.0 ps. The clock power in the breakdown, 1.906 to 0.969 mW.

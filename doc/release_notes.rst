@@ -18,6 +18,13 @@ The repository holds no tags. Each release is named by its commit.
      - Commit
      - Contents
      - Status
+   * - 1.2
+     - not yet released (layouts of 835d812)
+     - the lane's power recovered by clock gating and threshold recovery,
+       both revisions: 32.948 mW a lane, 265.68 mW at the top
+     - SIGNOFF PASS in its four configurations, run by run; the release run
+       of release 1.2 (``make release-power``) is to come, and three items
+       stay open (Release 1.2, Open items)
    * - 1.1
      - 5453113
      - the automatic search held to its window, a functional ECO of both 1.0
@@ -31,6 +38,343 @@ The repository holds no tags. Each release is named by its commit.
      - base and extended-temperature revisions, both levels
      - released; SIGNOFF PASS with the release bars in all four
        configurations, one ``make release`` on a fresh clone of fae66ce
+
+Release 1.2
+-----------
+
+Release 1.2 cuts the lane's power on the workload, with no change of
+function, throughput, latency, outline, pins, pin order or macro places, in
+both revisions. It is not released yet: its own sign-off runs and checks pass
+as listed below, but the release run of all three releases (``make release``
+for releases 1.0 and 1.1, then ``make release-power`` for release 1.2, split
+since one run of all three would take more than five hours) is still to be
+run: a first run of its first part stopped on a full disk after six of the
+eight 1.0 and 1.1 configurations had given SIGNOFF PASS (``runs/make_signoff.rst``).
+Three items stay open in the pending list (Open items below).
+
+The change
+~~~~~~~~~~
+
+Release 1.1 drew 36.83 mW a lane, 8.94 mW of it in the logic, and 2,661 of the
+lane's 5,847 flops took every clock edge while loading on a few per cent of
+them. Release 1.2 puts 53 clock gates on the register groups by their load
+conditions, loads the estimate pipeline, the crossbar words and the
+register-port fields only for the cycles that read them (RTL assertions check
+that a held value is never read), loads each product register once a symbol,
+and after detailed routing moves the data cells that have slack to a higher
+threshold. The function is release 1.1's in every cycle at the lane's ports.
+The RTL change is ``eco/power.patch``, applied after ``eco/search.patch`` to a
+copy of the 1.1 RTL; ``rtl/``, the bench, the model and the vectors stay as
+released. The specification (Clocks, gating and scan) lists every gate and
+its enable, and the record Release 1.2 lane power recovery gives the
+breakdown of release 1.1, the measures and every run.
+
+Power by kind
+~~~~~~~~~~~~~
+
+Sign-off's figures on the workload (``+test=workload``, lane 0) at TT, in mW
+(``runs/power_breakdown.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 lane
+     - 1.2 lane
+   * - total
+     - 36.830
+     - 32.948
+   * - clock network
+     - 1.906
+     - 0.969
+   * - registers
+     - 4.297
+     - 1.577
+   * - combinational
+     - 2.732
+     - 2.509
+   * - macros (with their stated 8 mW)
+     - 27.894
+     - 27.894
+   * - internal
+     - 24.982
+     - 22.052
+   * - switching
+     - 3.286
+     - 2.361
+   * - leakage
+     - 0.562
+     - 0.535
+   * - logic
+     - 8.935
+     - 5.054
+
+The top draws 265.68 mW against 296.7 mW in release 1.1, and its static
+drop is 1.763% against 1.97%.
+
+Measures kept
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Gain
+   * - M1 to M3: a gate on every register group with a 1.1 load condition;
+       the estimate pipeline, crossbar words and register-port fields loaded
+       only when read
+     - 3.30 mW at the clock-tree stage
+   * - M6: each product register loaded once a symbol
+     - 0.26 mW at the clock-tree stage
+   * - M7: a gate for each accumulator cluster and one for the LMS backlog
+     - registers 0.039 mW at the clock-tree stage; the accumulators 0.150 to 0.088 mW
+       and the backlog 0.022 to 0.000 mW in sign-off's breakdown
+   * - M8: threshold recovery on the routed lane, 30 ps of setup margin at SS,
+       data nets held at their 90 ps
+     - 0.069 mW on the routed lane before M7; 6,325 cells moved on the
+       released layout
+   * - whole change
+     - 3.882 mW a lane, sign-off to sign-off
+
+Power recovery by sizing on the global routes (M4) and three clock-tree
+settings (M5) gave nothing and were dropped, as was the port-register part of
+M6, whose valids reached a gate's enable too late at the top.
+
+ECO
+~~~
+
+The ECO scripts of release 1.0, unchanged, make the extended-temperature
+revision of each level from its 1.2 base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Changed
+     - Hold buffers
+     - Counted from
+   * - lane
+     - 22 added (0.06%, limit 3%)
+     - 1.35% of the cell area (limit 8%)
+     - the routed 1.2 base lane
+   * - top
+     - 2 added, 1 resized; 3 in all (0.02%, limit 3%)
+     - 5.44% of the top's own cell area, 1.62% with the lanes (limit 8%)
+     - the routed 1.0 base top
+
+The base top keeps the 1.0 top's layout byte for byte (``make
+power-top-same``) and is signed off again over the 1.2 lane's views and GDS.
+
+Figures
+~~~~~~~
+
+From the four 1.2 sign-off runs of commit 835d812 (``runs/power_recovery.rst``),
+at SS unless noted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane, base
+     - Top, base
+     - Lane, extended temperature
+     - Top, extended temperature
+   * - Verdict
+     - PASS, 29 passed
+     - PASS, 30 passed
+     - PASS, 29 passed
+     - PASS, 30 passed
+   * - Setup WNS
+     - +30.1 ps
+     - +23.0 ps
+     - +30.3 ps
+     - +22.8 ps
+   * - Hold WNS at FF
+     - +8.6 ps
+     - +8.9 ps
+     - +5.1 ps (10 ps uncertainty)
+     - +5.1 ps (10 ps uncertainty)
+   * - Workload power (target)
+     - 32.948 mW (33.1)
+     - 265.68 mW (267)
+     - 32.948 mW (33.1)
+     - 265.69 mW (267)
+   * - Static drop
+     - 0.53%
+     - 1.763% (1.8%)
+     - 0.53%
+     - 1.763% (1.8%)
+   * - Lines and branches
+     - 99.6%, 95.8%
+     - 99.7%, 95.6%
+     - 99.6%, 95.8%
+     - 99.7%, 95.6%
+   * - Mutants (all, control)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The own checks on both 1.2 revisions pass: floorplan, SLVT share, scan shift,
+four-state, flat timing (setup +22.3 ps and hold +8.6 ps flat at the base),
+clock nets at 80 ps, the ECO budgets, the base top's DEF equal to the 1.0
+top's, the bench on the 1.2 RTL (13 runs), the held-value assertion fault and
+the formal fault run, and the lane pins over the functional views within 2 ps
+of flat timing but for the ``rst_n`` setup that note (c) of the record Lane
+pin timing through the views of each mode explains.
+
+Views
+~~~~~
+
+``make handoff-power`` writes ``build/handoff/power`` and
+``build/handoff/eco_power``, one folder a level, with the files of the 1.1
+folders. Each lane folder also holds ``views_func`` and ``views_shift``, the
+lane's LEF and Liberty views at SS, FF and TT written from each mode's own
+constraints, with ``scan_en`` and ``test_mode`` held at 0 in the functional
+set (Integration notes). ``make handoff-check-power`` times each folder on its
+own against the 1.2 sign-off runs, and ``make reproducible-views-power`` writes
+every 1.2 GDS and SPEF twice and compares them with each other, with the
+build and with the hand-off.
+
+Checksums
+^^^^^^^^^
+
+The ``SHA256SUMS`` of the 1.2 folders as a working build of commit
+835d812 wrote them. The release run will show whether a build on a fresh
+clone gives the same files.
+
+.. code-block:: text
+
+   power/ymir_lane
+   a78d7c36ed7c129b140218f3450d141b807e3370406346ea98d380efb87b48b8  6_final.gds
+   eed72cd1cc11bb999be1e286746a63557ad2533e16d7e750a2794b708efc3af2  6_final.spef
+   5aeeb0e636e8f83f7c46dbaf3a42b0055a3a9c8a82f31200b4f87a78d0d5c23d  6_final.v
+   7f2d6c8758ed8b57018952490f92a3cd4be2a0ba344860bd250a940e8bbc59d1  views_func/ymir_lane.lef
+   6fbc5bbc63b37f4b9a67811131c911ae2b6ee2833fb2b23d96ebc1fe3768c700  views_func/ymir_lane_fast.lib
+   d40bb4d9bf513bced9a9f05b70f2a7c98ee6b6c2746a42fc255d0f02cb3716be  views_func/ymir_lane_slow.lib
+   5fe4710eeaf1d2c3af2fedc3611b0c69dc4cd35dd72c557e38df92b52fb74bb4  views_func/ymir_lane_typical.lib
+   7f2d6c8758ed8b57018952490f92a3cd4be2a0ba344860bd250a940e8bbc59d1  views_shift/ymir_lane.lef
+   5592cdcc06d0682233ee6c81cb838a40075596871584d2d32cf226c23d7bcc84  views_shift/ymir_lane_fast.lib
+   1e604ebe20cb48797f9b2cf83b4dec434e3ae2448def9d2017acd1a993f0de5a  views_shift/ymir_lane_slow.lib
+   eb3608b9b66f842ba514396b5aa5d56d3b2f02705c5694ff0cf2e5fb872f4b1a  views_shift/ymir_lane_typical.lib
+   79ea53474ba3c1f2a9c072a6f596240c0e79d065e411dd3ecc6c0cc8284f166b  ymir_lane.func.FF.sdc
+   21602ef1da76dfe9fb6168351bb3409cb94861da0f48d501e8233befd9207993  ymir_lane.func.SS.sdc
+   927ecaa1f1b40e6053f4520bc078b2445db3af7f3e2b69c3c2a35caf3fee08c1  ymir_lane.func.TT.sdc
+   7f2d6c8758ed8b57018952490f92a3cd4be2a0ba344860bd250a940e8bbc59d1  ymir_lane.lef
+   e6469603807e10510715aad55f6d7a642ef8b99b923a4dacea6754f68cb5f5e5  ymir_lane.ports.FF.sdc
+   b28acf9cd35c92369e8f86d9e7b0ea55844be690e1ebe88bee38c5d64e13daea  ymir_lane.ports.SS.sdc
+   51da85869fa396ce590542e2554eae4e9d8f558d0136465dfbe10d2ad1d6401e  ymir_lane.ports.TT.sdc
+   0e337a427f0a2e0609dcf89a7b650e66ba50e9323cdff9bd3d7afeb7cd69bdb4  ymir_lane.shift.FF.sdc
+   d16b55fe6701e1fad4e3f5601fc4e8ac87a776fc5cf0ae7e2b2878f7dfff1159  ymir_lane.shift.SS.sdc
+   6dcddf28bee77b2387d03acc2b37653d9f349d9e57732fad0c4439a19258752f  ymir_lane.shift.TT.sdc
+   41ac610e545b40bdabbe8640b28f6340cb755057467081c337b1f7b8af91b0a8  ymir_lane_fast.lib
+   7aa9e9544ccc9c409bc2b3dca73606d3529e8ff7e3ac630a92fb2b11d8da4c7b  ymir_lane_slow.lib
+   92c9af80e9be0814d49170d679df2504bc7f6f15dc556b8f0bd9af4e6ba43581  ymir_lane_typical.lib
+
+   power/ymir_ec
+   54e5c13f2b492a74847020752f3d2c03f8ad2b477e7319200dfe72783448d9b9  6_final.gds
+   e5d9b404961269c73f2899d475324cf89e0e1ba1264af1b6f606b8ca64ef043e  6_final.spef
+   7e59aebefe43bcfffcd1f68e32d58b020f7b7aecbd60c19f72ace0ec588a9a2e  6_final.v
+   a4afa91356acf1e5fbe140d179487d3d2fe6e0108b170a8a46124028003b3165  ymir_ec.func.FF.sdc
+   45d675a0fd43afdf92f65fcd2a7c60426bb4c79b4736afc14489abb9d3f29aff  ymir_ec.func.SS.sdc
+   8f9f4103f5d10f4f9898bfd98c74b1167e5e67097d57ce7b45d81473178231d6  ymir_ec.func.TT.sdc
+   6b20a65ddf3f30dd5ee40b387a83661189cddc599b943352a7d265c0cda55e70  ymir_ec.lef
+   5085cfebcd0dd97daa511966919d04c133d08cb3aab19f109e3df7338015a585  ymir_ec.ports.FF.sdc
+   b67f6711fb4d80c3aaef9259ab40ebf90029c55d5e68b89d6012e30bbd74e489  ymir_ec.ports.SS.sdc
+   367e98eafaacf531f58ac68e5b0e5f3b605c2914889d08f4165298d313ee5c4d  ymir_ec.ports.TT.sdc
+   4e400966215f7191ba708b16faa1e96433b6585009ca6d41d04df63e17941b16  ymir_ec.shift.FF.sdc
+   3062302891f017da304a6340927e66ab09a63358b9cc31f6e92d6f01882193c2  ymir_ec.shift.SS.sdc
+   f22f6e98f7f6d90dc97239e1c78efa190d70fa01b9fd7d604d1e997350740a7d  ymir_ec.shift.TT.sdc
+   95de2055c5d90114c5a080190908ef6d4e34d0914050af579bb4cadaf5a35f0c  ymir_ec_fast.lib
+   8b664a86e3d43871894607063da8ccfdab5c76f597b58c9f62410b31acbe61c4  ymir_ec_slow.lib
+   0c7e859d215e93ef2a08d28646b41257b42128faadf510758a7991fbf3cc60f4  ymir_ec_typical.lib
+
+   eco_power/ymir_lane
+   67d58a73f496e6e7ea57fe764a8ab5c2c7c8dcaa520cc3a35e7fa7e2d0cd9624  6_final.gds
+   c590fc3dc00373dbd2061dd19a0d80fe94be4a46b0f42bc7b2c9ea873feb93ab  6_final.spef
+   f20c1cc55dbcc9b987aa0f626af3d3b23ac5241dfc63c40c1678e142d6316a62  6_final.v
+   e12701fe0c90f1d1d626d02b5065fbbe6c5b1266bca40273bfe1ea3f4e25aaa8  eco/ymir_lane.func.FF.sdc
+   6620c633d29a98219cc821b118e3d9cf2a79b399aefe1aa3d1e165b494898d7d  eco/ymir_lane.func.SS.sdc
+   5193e9cadfa457b2ae386730a5a80d351f6a3a7ab17f5538fcc5a7b8bdaa6037  eco/ymir_lane.func.TT.sdc
+   530cb86746132d38832fdca73fc40aef6c267cbd2f9d4f77e248f9c818805752  eco/ymir_lane.shift.FF.sdc
+   03366b0b1788b77647f535194b8572f76dfe9273ce74bf8e89fb0541e4d0058e  eco/ymir_lane.shift.SS.sdc
+   6673a68460d219530fb1b700c7f2eb06eea537f4ce526fa151cb82c7e8729d94  eco/ymir_lane.shift.TT.sdc
+   7f2d6c8758ed8b57018952490f92a3cd4be2a0ba344860bd250a940e8bbc59d1  views_func/ymir_lane.lef
+   3905c076ac239ea5d9093e5337885bfe650e1d2c30f0e99ab23561880503ec70  views_func/ymir_lane_fast.lib
+   3a7747371fc91a156e9763db6cfb29228de670bf897bd43400500c6c1a2d4594  views_func/ymir_lane_slow.lib
+   ad0383c001174e8035af7e4d231ea91c87383ada789769258332250ba47341a6  views_func/ymir_lane_typical.lib
+   7f2d6c8758ed8b57018952490f92a3cd4be2a0ba344860bd250a940e8bbc59d1  views_shift/ymir_lane.lef
+   647a10a042649d48b71fbb206ee6d0b40f4b85af5f685e0a81c7c2c96dc657b1  views_shift/ymir_lane_fast.lib
+   19828809815322cc39ade9640c14b0c41d00e99e81c32d0dd4e4ccf1859861dd  views_shift/ymir_lane_slow.lib
+   f3366cf231b46ef179778d1357a2069128aafabe88f50871447951d16471e1c5  views_shift/ymir_lane_typical.lib
+   79ea53474ba3c1f2a9c072a6f596240c0e79d065e411dd3ecc6c0cc8284f166b  ymir_lane.func.FF.sdc
+   21602ef1da76dfe9fb6168351bb3409cb94861da0f48d501e8233befd9207993  ymir_lane.func.SS.sdc
+   927ecaa1f1b40e6053f4520bc078b2445db3af7f3e2b69c3c2a35caf3fee08c1  ymir_lane.func.TT.sdc
+   7f2d6c8758ed8b57018952490f92a3cd4be2a0ba344860bd250a940e8bbc59d1  ymir_lane.lef
+   e6469603807e10510715aad55f6d7a642ef8b99b923a4dacea6754f68cb5f5e5  ymir_lane.ports.FF.sdc
+   b28acf9cd35c92369e8f86d9e7b0ea55844be690e1ebe88bee38c5d64e13daea  ymir_lane.ports.SS.sdc
+   51da85869fa396ce590542e2554eae4e9d8f558d0136465dfbe10d2ad1d6401e  ymir_lane.ports.TT.sdc
+   0e337a427f0a2e0609dcf89a7b650e66ba50e9323cdff9bd3d7afeb7cd69bdb4  ymir_lane.shift.FF.sdc
+   d16b55fe6701e1fad4e3f5601fc4e8ac87a776fc5cf0ae7e2b2878f7dfff1159  ymir_lane.shift.SS.sdc
+   6dcddf28bee77b2387d03acc2b37653d9f349d9e57732fad0c4439a19258752f  ymir_lane.shift.TT.sdc
+   0d79ceec9bba7b5d262d66bb74a2f49d89e8de1697b1c5b58287ee47068cd9fc  ymir_lane_fast.lib
+   6d82772aab59e1df7c8eed88145d07308daadde1b53aa2d19d433a0bd57767df  ymir_lane_slow.lib
+   97f49b69b37e68dd9f2fff4743f859caead93c97e0302ad7e6f7a6a9b246294b  ymir_lane_typical.lib
+
+   eco_power/ymir_ec
+   2c89db0e4d0dd32854d58e6af285a899bb14aa849eaf1394c51acfa54b245a9a  6_final.gds
+   44718913bdc30a526ca565d46b78d8087c25ddb254f2d3a93e307544cdee5da5  6_final.spef
+   70248236673cc0cd5ca2f4a29981cbac5a5cbf89512da7b1f9c513c369202cf3  6_final.v
+   ea1fb131772b8b5294f4bdb651f6ab1d5e8b96c2e43a440260f80517ccee3ee2  eco/ymir_ec.func.FF.sdc
+   01aef5546b7f2a2a42e5805b0bde445ab662647fe005e13a98622977561441bf  eco/ymir_ec.func.SS.sdc
+   ffd62ef0c35ef9e51edf9f90be9a65d3259cd71d347c1c31c3131d70c9cbb606  eco/ymir_ec.func.TT.sdc
+   459137e520001831e38e5b0a3032c900236de4c63cbd381b9e5975ecf2eec0b6  eco/ymir_ec.shift.FF.sdc
+   3969c9669e58b128a1479da2e57aefcb6897314cfd0b0898871e4591d4d21d71  eco/ymir_ec.shift.SS.sdc
+   7ec48c5563011102618f3c663adf01bc7aaa577e5cd37e6decc2b32f04cd0f0c  eco/ymir_ec.shift.TT.sdc
+   a4afa91356acf1e5fbe140d179487d3d2fe6e0108b170a8a46124028003b3165  ymir_ec.func.FF.sdc
+   45d675a0fd43afdf92f65fcd2a7c60426bb4c79b4736afc14489abb9d3f29aff  ymir_ec.func.SS.sdc
+   8f9f4103f5d10f4f9898bfd98c74b1167e5e67097d57ce7b45d81473178231d6  ymir_ec.func.TT.sdc
+   6b20a65ddf3f30dd5ee40b387a83661189cddc599b943352a7d265c0cda55e70  ymir_ec.lef
+   79db99f690a0d9db4a901def87729b7cb49bab550c22c7649ba3bcbfc411dc5c  ymir_ec.ports.FF.sdc
+   2027979fcaf6a47df775e71b34902184300f3e3a66982211cec90904610d48ec  ymir_ec.ports.SS.sdc
+   81cd9222328cea8b4298af23e909cd22de3e9766dd90e29ff516f347620380d2  ymir_ec.ports.TT.sdc
+   4e400966215f7191ba708b16faa1e96433b6585009ca6d41d04df63e17941b16  ymir_ec.shift.FF.sdc
+   3062302891f017da304a6340927e66ab09a63358b9cc31f6e92d6f01882193c2  ymir_ec.shift.SS.sdc
+   f22f6e98f7f6d90dc97239e1c78efa190d70fa01b9fd7d604d1e997350740a7d  ymir_ec.shift.TT.sdc
+   42d5bc25881da0b5540308507f3f40b91ad3fa5631cf1705577b7b877c6185c8  ymir_ec_fast.lib
+   73ba1597826a7f25242054056bab9c0740d947cc64d7a66a3f7e2e43e7317b35  ymir_ec_slow.lib
+   908e8e3237d909f566044e63683bcb233025f4e41bc45284f2e4b5ee6fd40704  ymir_ec_typical.lib
+
+Open items
+~~~~~~~~~~
+
+- The lane's clock reaches its registers later than in release 1.1 (``make
+  power-clock-insertion``): 38.3 ps (earliest) and 58.6 ps (latest) at SS,
+  18.7 and 22.5 ps at FF, against 10 ps allowed, in both revisions. Each gate
+  adds its own delay and a stage behind it. Three clock-tree settings were
+  tried and none brought it within. The tops keep their hold and lose setup
+  at the lane pins (+23.0 ps against +121.1 ps in release 1.1).
+- The register-paired equivalence of the 1.2 RTL against 1.1 (``make
+  power-equiv``) and the sequential miter (``make power-formal``) do not
+  pass: the first is INCONCLUSIVE, the second holds for 24 steps from reset
+  without closing its induction. The 1.2 netlists are proved against the 1.2
+  RTL by sign-off's equiv check, and the bench passes on both.
+- Two mutants survive in both lanes' runs: the allocator's sweep gate with its
+  enable held at 1, which leaves every register's value as it was and shows
+  only in power, and the history write enable with its strobe term held at
+  1, which also writes the macro in the cycles between strobes while the
+  symbol pointer stands at 7, at the same address, where the bench then reads
+  the same words. The locked bench cannot be extended to see either; each
+  needs a check of its own (for the second, an RTL assertion that a reference
+  word is written once a symbol), which is not written yet.
+- A mutant that drops the reset term from the correlator's sequence gate
+  enable is invisible to the locked bench, whose registers start at 0, and to
+  the four-state run (caught in the earlier runs' draws, not drawn in this
+  one).
+- The bench gaps of release 1.1 stay listed while the bench is locked: no
+  register write in the exact cycle of the 56th fill strobe, no MANUAL write
+  in the cycles around a sweep's apply, traffic on port 0 only in
+  ``short_windows``.
 
 Release 1.1
 -----------

@@ -84,6 +84,21 @@ In the order tried, with the gain expected from the breakdown:
      - after M1 to M3 the odd products, loaded twice a symbol, were the
        second largest register group (0.34 mW), and 42 port data registers
        still took every edge
+   * - M7. A clock gate for each of the correlator's two accumulator
+       clusters and one for the LMS backlog, each on the exact condition that
+       loads its registers
+     - 0.09 mW
+     - after M6 the accumulators (416 flops, 0.150 mW) ran on the one gate of
+       both clusters, open on 30% of the edges where each cluster loads on
+       15%, and the backlog (20 flops, 0.022 mW) took every edge for a value
+       that changes on 0.1% of them
+   * - M8. Threshold recovery on the routed lane: each combinational data
+       cell in LVT or SLVT whose paths keep 30 ps of setup slack at SS takes
+       the RVT cell of its footprint (an SLVT cell may stop at LVT)
+     - 0.07 mW
+     - after M6, 21,000 LVT and SLVT cells drew 1.66 mW, 5,400 of the SLVT
+       cells with 40 ps or more to spare; an SLVT cell draws 10 to 20% more
+       internal power than its RVT twin and, on this lane, about 80 times its leakage
 
 The gates sit where the placement puts them, and each is one gate for its
 group, never one a bit. The enables are listed in the specification (Clocks,
@@ -178,13 +193,35 @@ is early, where the released lane takes them in a register on a leaf. The
 port part was dropped, and the products' part kept. The breakdown puts the
 port part at about 0.045 mW.
 
+M8 was estimated on the routed lane of the fourth sign-off run below, with
+that run's activity, before any RTL change: the recovery at margins of 40, 35
+and 30 ps swapped 6,010 to 6,339 cells and gave 33.122, 33.120 and
+33.117 mW, 0.064 to 0.069 mW off, with the worst setup slack unchanged or
+better (29.4 to 30.0 ps) and no slew or capacitance limit broken. Its first
+version judged each swap by the paths through the cell alone, and left the
+worst path 0.65 ps worse: the timer keeps the worst slew at a pin from any of
+its arcs, so a slower cell beside the worst path slowed the next cell on it.
+Each swap now also keeps the slack at the outputs of the cells that the cell
+drives and of its drivers. The recovery is the stage between detailed routing
+and fill (``flow/scripts/power_vt_recover.tcl``): it times the routed lane on
+OpenROAD's extraction under the flow's constraints, keeps the clock tree, the
+clock gates, the registers and the hold cells as they are, and holds every
+data net at the 90 ps of its repair or at its slew before the swap. M8 alone
+left the lane 0.017 mW over its target, so M7 was added.
+
+M7 gates by the exact load conditions, so the gated registers hold their 1.1
+value in every cycle. With the flow taking minutes, the lane with M7 and M8
+was routed and signed off first (runs 5 and 6 below); the clock-tree stage
+estimate of M7 against M6 follows in the estimates' table of the record's
+last section.
+
 Layout
 ------
 
 .. figure:: ../doc/images/ymir_lane_power.png
    :width: 480
 
-   The routed 1.2 lane of the fourth sign-off run, written by ``make power-image``.
+   The routed 1.2 lane of the sixth and seventh sign-off runs, written by ``make power-image``.
 
 The lane is laid out anew from the 1.2 RTL by the lane's own flow settings
 (``make power-lane``), in the 1.1 outline, with the macros where the flow
@@ -196,7 +233,7 @@ the released lane's placement.
 Sign-off
 --------
 
-Four whole runs of ``ymir_lane_power`` were made, each on a new layout:
+Seven whole runs of ``ymir_lane_power`` were made, each of the first six on a new layout:
 
 .. list-table::
    :header-rows: 1
@@ -221,101 +258,172 @@ Four whole runs of ``ymir_lane_power`` were made, each on a new layout:
      - M6, the products' single loads (commit e0450c4)
      - 33.186 mW
      - OPEN: goals
+   * - 5
+     - M7 with each cluster's accumulators written into the one array, and M8
+     - 33.081 mW
+     - FAIL: rtl (the accumulator array, written on two clocks, read as a
+       memory that it could not map), goals (the power row still listed)
+   * - 6
+     - each accumulator one register in its own branch (commit 835d812)
+     - 32.948 mW
+     - FAIL: goals (nothing failed under the power row, which was then
+       removed), record (wire length 2.0028e+05 um against 2.07e+05 recorded)
+   * - 7
+     - the sixth run's layout, the power row removed, the record renewed
+     - 32.948 mW
+     - PASS
 
-The fourth run is the one that stands:
+The seventh run is the one that stands:
 
 .. code-block:: text
 
-   OPEN  goals        power_mw: 33.186 (at most 33.1)
-   SIGNOFF OPEN ymir_lane_power (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  goals        3 of 3 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ymir_lane_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (TT, workload)
      - 1.1
-     - 1.2
+     - 1.2, fourth run
+     - 1.2, seventh run
    * - total
      - 36.830
      - 33.186
+     - 32.948
    * - clock network
      - 1.906
      - 1.015
+     - 0.969
    * - registers
      - 4.297
      - 1.674
+     - 1.577
    * - combinational
      - 2.732
      - 2.603
+     - 2.509
    * - macros
+     - 27.894
      - 27.894
      - 27.894
    * - internal
      - 24.982
      - 22.204
+     - 22.052
    * - switching
      - 3.286
      - 2.429
+     - 2.361
    * - leakage
      - 0.562
      - 0.553
+     - 0.535
    * - logic
      - 8.935
      - 5.292
+     - 5.054
 
-By cell class (``runs/power_breakdown.rst``), in mW: scan flops 4.297 to
-1.674, clock buffers and gates 1.906 to 1.015, data cells 1.791 to 1.703,
-repair buffers 0.914 to 0.822, hold cells 0.027 to 0.078. Register groups
-clocked on every edge fall from 78 groups with 2,661 flops (3.245 mW) to 36
-groups with 160 flops (0.228 mW). The other figures: setup +30.9 ps at SS,
-hold +7.6 ps at FF, static drop 0.53%, lines 99.6%, branches 96.2%, mutants
-29 of 30 and 20 of 20, 37,573 placed cells.
+By cell class (``runs/power_breakdown.rst``, seventh run), in mW: scan flops
+4.297 to 1.577, clock buffers and gates 1.906 to 0.969, data cells 1.791 to
+1.635, repair buffers 0.914 to 0.800, hold cells 0.027 to 0.073. The
+accumulators draw 0.088 mW against 0.150 mW in the fourth run, and the
+backlog 0.000 against 0.022. The other figures of the seventh run: setup
++30.1 ps at SS, hold +8.6 ps at FF, static drop 0.53%, lines 99.6%, branches
+95.8%, mutants 29 of 30 and 19 of 20, 37,217 placed cells, 53 clock gates and
+1,064 clock cells.
 
-M6 took 0.14 mW off the registers against the third run, but this layout's
-clock tree has 1,129 cells against 1,056 and its hold repair 1,082 cells
-against 789, which gave back 0.10 mW. From one layout to the next the same
-RTL and settings moved the figure by up to 0.18 mW (runs 1 to 3), so the
-gaps to the target that remain are of the size of the layout's own spread.
+In the fourth run, M6 took 0.14 mW off the registers against the third run,
+but that layout's clock tree had 1,129 cells against 1,056 and its hold repair
+1,082 cells against 789, which gave back 0.10 mW. From one layout to the next
+the same RTL and settings moved the figure by up to 0.18 mW (runs 1 to 3).
 
-The 1.0 ECO scripts were tried on the routed base of the fourth run
-(``make power-lane-eco``): 27 cells added and 1 resized, 28 changes or 0.07%
-of the base's 39,411 instances against 3%, with hold buffers at 1.50% of the
-cell area against 8%. Release 1.0's ECO made 17 changes at 1.03%.
+M7 at the clock-tree stage of the seventh run's layout, against the M6
+layout's own clock-tree stage above (``make power-estimates``), in mW:
+registers 1.637 to 1.598, clock network 0.949 to 1.027, combinational 2.589 to
+2.587, logic 5.176 to 5.211. The registers fell as expected, but this
+layout's tree drew 0.077 mW more at that stage, within the layout's spread;
+after routing, sign-off's clock network is 0.969 mW against the fourth run's
+1.015 mW. Sign-off to sign-off, M7 and M8 took 0.238 mW off (33.186 to
+32.948 mW).
 
-The whole run of ``ymir_lane_eco_power`` on that revision gave SIGNOFF FAIL,
-28 passed, with only the power goal failing: 33.187 mW, setup +30.9 ps, hold
-+3.5 ps at 10 ps of uncertainty, 28 instances changed (0.074% against 3%),
-mutants 29 of 30 and 20 of 20. Its power goal stands in the pending list with
-the base's; a second whole run with that row listed gave SIGNOFF OPEN, 29
-passed (its record compared), open: goals.
+The 1.0 ECO scripts were tried on the routed base of each run. On the fourth
+run's (``make power-lane-eco``) they made 27 cells added and 1 resized, 28
+changes or 0.07% of the base's 39,411 instances against 3%, with hold buffers
+at 1.50% of the cell area against 8%; on the seventh run's base, 22 cells
+added (0.06% of the base's 39,055 instances) and 1.35%. Release 1.0's ECO made 17 changes at 1.03%.
+
+The whole runs of ``ymir_lane_eco_power`` on the fourth run's revision gave
+SIGNOFF FAIL and then OPEN, on the power goal alone (33.187 mW). On the
+seventh run's revision, with the power row removed and the record renewed, it
+gave SIGNOFF PASS, 29 passed: 32.948 mW, setup +30.3 ps, hold +5.1 ps at 10 ps
+of uncertainty, 22 instances changed (0.059% against 3%), mutants 29 of 30 and
+19 of 20.
 
 The base top of release 1.0 over the 1.2 lane's views (``make power-top``)
-needs no repair: in the flow's own timing it has +73.9 ps of setup at SS and
-+8.8 ps of hold at FF, and its DEF equals the 1.0 top's (``make
-power-top-same``). Over the extended-temperature views four lane pins of the
-1.0 revision came out over its 100 ps transition limit, so the 1.0 ECO
-scripts repair a copy of it (``make power-top-eco``): 2 cells added, and the
-whole change from the routed 1.0 base top is 3 added and 1 resized (0.02%),
-with hold buffers at 5.44% of the top's own cell area and 1.57% with the
-lanes; setup +73.7 ps, hold +5.1 ps at 10 ps of uncertainty, data nets at
-most 94.8 ps. The whole run of ``ymir_ec_eco_power`` gave SIGNOFF FAIL, 28
-passed, failed levels and goals: 267.59 mW against 267 mW, and the level
-check read the extended-temperature lane's FAIL, which its power goal alone
-caused before that goal was listed as pending. The top has not been run again
-over the lane's later OPEN run. Static drop 1.776%, setup
-+73.8 ps, hold +5.1 ps, 0.056% of the top's cells changed, mutants 29 of 30
-and 20 of 20.
+needs no repair, and its DEF equals the 1.0 top's (``make power-top-same``).
+Over the extended-temperature views four lane pins of the 1.0 revision come
+out over its 100 ps transition limit, so the 1.0 ECO scripts repair a copy of
+it (``make power-top-eco``): 2 cells added, and the whole change from the
+routed 1.0 base top is 3 (2 added, 1 resized; 0.02%), with hold buffers at
+5.44% of the top's own cell area and 1.62% with the lanes.
+
+Over the fourth run's lanes the tops' runs gave SIGNOFF OPEN and FAIL, on the
+power goal (267.59 mW against 267 mW) and on the level check of the lanes'
+earlier runs. Over the seventh run's lanes, with the power rows removed and
+the records renewed, both gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS ymir_ec_power: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS ymir_ec_eco_power: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ymir_ec_power``
+     - ``ymir_ec_eco_power``
+   * - workload power at TT (goal 267 mW)
+     - 265.68 mW
+     - 265.69 mW
+   * - static drop (goal 1.8%)
+     - 1.763%
+     - 1.763%
+   * - setup at SS
+     - +23.0 ps
+     - +22.8 ps
+   * - hold at FF
+     - +8.9 ps
+     - +5.1 ps at 10 ps of uncertainty
+   * - top cells changed
+     - 0
+     - 0.028%
+   * - lines, branches
+     - 99.7%, 95.6%
+     - 99.7%, 95.6%
+   * - mutants (all, control)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The tops' setup fell from +73.9 ps over the fourth run's lanes to +23.0 ps.
+The worst path now starts at a lane's ``cfg_rdata[25]`` pin (clock to output
+617.6 ps at SS in the view) and ends at the register port's ``hold[25]``: the
+threshold recovery kept every lane path within the lane's own port budget,
+and at the top that path keeps 23 ps. Flat timing of the base gives +22.3 ps
+(``make flat-timing-power``).
 
 What stays open
 ---------------
 
-- Lane power is 33.186 mW against 33.1 mW. The kept measures remove 3.64 mW
-  of the 3.73 mW. What remains of the logic is the datapath's own switching: the
-  segment windows, which shift every symbol (0.34 mW), the products (0.36 mW),
-  the accumulators, the repair buffers that hold data nets to their 90 ps aim
-  (0.82 mW) and the clock trunk that reaches the 51 gates (about 0.6 mW). Four
-  attempts (M1 to M3, M4, M5 and M6) are recorded above; the target stays in
-  the pending list with this figure.
+- The power targets are met from the seventh run on: 32.948 mW a lane
+  against 33.1 mW in both revisions, 265.68 and 265.69 mW at the tops against
+  267 mW, with a static drop of 1.763% against 1.8%. What remains of the
+  logic is the datapath's own switching: the segment windows, which shift
+  every symbol (0.34 mW), the products (0.36 mW), the repair buffers that hold
+  data nets to their 90 ps aim (0.80 mW) and the clock trunk that reaches the
+  53 gates.
 - The proofs of the 1.2 RTL against 1.1 do not pass. The register-paired
   equivalence (``make power-equiv``) ends INCONCLUSIVE: the equivalence checker
   counts the new gates as registers without a partner, and the allocator's
@@ -326,29 +434,34 @@ What stays open
   proved against the 1.2 RTL by sign-off's equiv check, and the locked bench
   passes on the 1.2 RTL and netlists.
 - The clock reaches the registers later than in release 1.1
-  (``make power-clock-insertion``, fourth run's layout): at SS the earliest
-  register 264.2 ps against 215.4 ps and the latest 359.5 ps against
-  292.2 ps, at FF 138.5 and 184.7 ps against 115.9 and 162.0 ps, all over the
-  10 ps allowed. The third run's layout was 29 to 32 ps late at SS and 9 to
-  11 ps at FF. The extended-temperature revision has the same tree. Each gate
-  adds its own delay and a stage behind it, and the tree balances the
-  ungated registers to the gated branches. Three tree settings were tried at
-  the clock tree stage, with placement parasitics: sink clusters of 10 and 40
-  put the latest register 32 and 12 ps later, and a 30 ps aim for clock
+  (``make power-clock-insertion``, seventh run's layout, both revisions): at
+  SS the earliest register 253.7 ps against 215.4 ps and the latest 350.8 ps
+  against 292.2 ps, at FF 134.6 and 184.5 ps against 115.9 and 162.0 ps, all
+  over the 10 ps allowed. The fourth run's layout was 49 to 67 ps late at SS
+  and 23 ps at FF, the third run's 29 to 32 ps at SS and 9 to 11 ps at FF.
+  Each gate adds its own delay and a stage behind it, and the tree balances
+  the ungated registers to the gated branches. Three tree settings were tried
+  at the clock tree stage, with placement parasitics: sink clusters of 10 and
+  40 put the latest register 32 and 12 ps later, and a 30 ps aim for clock
   transitions brought it to 14 ps over release 1.1's at SS (326 against
   313 ps at that stage), for 66 more clock buffers, while a 25 ps aim was
-  later again (385 ps); none was kept. A later lane clock takes setup slack from
-  the top's paths at the lane pins and adds hold slack; the tops keep +73.7
-  ps of setup over the 1.2 views, against +121 ps in release 1.1, and their
-  hold.
+  later again (385 ps); none was kept. A later lane clock takes setup slack
+  from the top's paths at the lane pins and adds hold slack; the tops keep
+  their hold.
 - In the first run four of 30 and three of 20 mutants survived, since the
   sign-off's prover could not try them while the RTL held the crossbar
   memory. One of them removes the reset term from the enable of the
   correlator's sequence gate, which the bench cannot see, because those
   registers start at 0 in the simulator; the four-state run passes on it too.
-  The later runs caught 29 of 30 and 20 of 20.
-- The top's power follows the lane's. The whole run of ``ymir_ec_power`` over
-  the fourth run's lane gave SIGNOFF OPEN, 28 passed, with the power goal and
-  the lane's level open: 267.59 mW against 267 mW (eight lanes at 33.186 mW and
-  2.10 mW of the top's own logic), static drop 1.776% against 1.8%, setup
-  +73.9 ps, hold +8.9 ps, mutants 29 of 30 and 20 of 20.
+  The second to fourth runs caught 29 of 30 and 20 of 20.
+- In the seventh run's draws, the lanes keep two survivors: the allocator's
+  sweep gate with its enable held at 1, which leaves every register's value
+  as it was and shows only in power, and the history write enable with its
+  strobe term held at 1, which also writes the macro between strobes while
+  the symbol pointer stands at 7, at the same address. The tops keep the
+  register port's ``done_taken`` term held at 1 and, in the lane, the
+  ``!strobe`` term of the backlog's decrement held at 1: the backlog's gate is
+  closed in the cycles where that term matters, but the lag and reach
+  registers, which take every edge, follow the wrong next value for that
+  cycle, and the bench does not read them then. The locked bench cannot be
+  extended; each survivor needs a check of its own, which is not written yet.

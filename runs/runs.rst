@@ -317,3 +317,36 @@ means the run did not reach the stage that gives the figure.
      - 0
      - 5,268 lane, 785.5 top (1.0); 5,269 lane (1.1)
      - Whole sign-off by make
+   * - 1.2 lane, M1 to M3 and M6 (fourth run)
+     - e0450c4
+     - ``ymir_lane``, both revisions
+     - routed, sign-off: OPEN on the power goal alone (33.186 mW)
+     - 0 (+30.9)
+     - 0
+     - +7.6 (+3.5 at 10 ps)
+     - 0
+     - 0
+     - 5,327
+     - Release 1.2 lane power recovery
+   * - 1.2 lane, M7 and M8 (sixth and seventh runs)
+     - 835d812
+     - ``ymir_lane``, both revisions
+     - routed with threshold recovery, sign-off: PASS, 32.948 mW
+     - 0 (+30.1; +30.3 extended temperature)
+     - 0
+     - +8.6 (+5.1 at 10 ps)
+     - 0
+     - 0
+     - 5,303 base, 5,304 extended temperature
+     - Release 1.2 lane power recovery
+   * - 1.2 tops over the seventh run's lanes
+     - 835d812
+     - ``ymir_ec``, both revisions
+     - 1.0 layouts over the 1.2 views and GDS, the extended-temperature top repaired by 2 cells; sign-off: PASS, 265.68 and 265.69 mW, drop 1.763%
+     - 0 (+23.0; +22.8 extended temperature)
+     - 0
+     - +8.9 (+5.1 at 10 ps)
+     - 0
+     - 0
+     - 785.5 base, 785.6 extended temperature
+     - Release 1.2 lane power recovery

@@ -32,20 +32,20 @@ ymir_ec_eco,timed_endpoints,3872
 ymir_ec_eco,wire_length_um,182933
 ymir_ec_eco_power,bench_lane_msps,400.04
 ymir_ec_eco_power,bench_rx_latency_cycles,4
-ymir_ec_eco_power,cell_area_um2,785.731
+ymir_ec_eco_power,cell_area_um2,785.585
 ymir_ec_eco_power,core_area_um2,163305
 ymir_ec_eco_power,die_area_um2,163560
-ymir_ec_eco_power,eco_changed_pct,0.0559362
+ymir_ec_eco_power,eco_changed_pct,0.0279759
 ymir_ec_eco_power,excepted_endpoints,714
 ymir_ec_eco_power,exceptions,14
 ymir_ec_eco_power,hold_slack_ns,0.005148
 ymir_ec_eco_power,max_delays_ns,1.111
 ymir_ec_eco_power,period_ns,1.111
-ymir_ec_eco_power,power_mw,267.593
-ymir_ec_eco_power,setup_slack_ns,0.073774
+ymir_ec_eco_power,power_mw,265.686
+ymir_ec_eco_power,setup_slack_ns,0.022768
 ymir_ec_eco_power,synth_cells,1443
 ymir_ec_eco_power,timed_endpoints,3872
-ymir_ec_eco_power,wire_length_um,182939
+ymir_ec_eco_power,wire_length_um,182933
 ymir_ec_eco_search,bench_lane_msps,400.04
 ymir_ec_eco_search,bench_rx_latency_cycles,4
 ymir_ec_eco_search,cell_area_um2,785.585
@@ -72,9 +72,9 @@ ymir_ec_power,exceptions,14
 ymir_ec_power,hold_slack_ns,0.008945
 ymir_ec_power,max_delays_ns,1.111
 ymir_ec_power,period_ns,1.111
-ymir_ec_power,power_mw,267.586
+ymir_ec_power,power_mw,265.685
 ymir_ec_power,power_top_changed_cells,0
-ymir_ec_power,setup_slack_ns,0.073943
+ymir_ec_power,setup_slack_ns,0.022973
 ymir_ec_power,synth_cells,1443
 ymir_ec_power,timed_endpoints,3872
 ymir_ec_power,wire_length_um,182698
@@ -125,19 +125,19 @@ ymir_lane_eco,timed_endpoints,24000
 ymir_lane_eco,wire_length_um,205449
 ymir_lane_eco_power,bench_lane_msps,400.04
 ymir_lane_eco_power,bench_rx_latency_cycles,4
-ymir_lane_eco_power,cell_area_um2,5328.49
+ymir_lane_eco_power,cell_area_um2,5304.19
 ymir_lane_eco_power,core_area_um2,10800
 ymir_lane_eco_power,die_area_um2,11253.6
-ymir_lane_eco_power,eco_changed_pct,0.0744681
+ymir_lane_eco_power,eco_changed_pct,0.0590778
 ymir_lane_eco_power,excepted_endpoints,0
 ymir_lane_eco_power,exceptions,4
-ymir_lane_eco_power,hold_slack_ns,0.003485
+ymir_lane_eco_power,hold_slack_ns,0.005077
 ymir_lane_eco_power,period_ns,1.111
-ymir_lane_eco_power,power_mw,33.1872
-ymir_lane_eco_power,setup_slack_ns,0.030865
-ymir_lane_eco_power,synth_cells,28450
-ymir_lane_eco_power,timed_endpoints,24076
-ymir_lane_eco_power,wire_length_um,207022
+ymir_lane_eco_power,power_mw,32.9484
+ymir_lane_eco_power,setup_slack_ns,0.030291
+ymir_lane_eco_power,synth_cells,28506
+ymir_lane_eco_power,timed_endpoints,24080
+ymir_lane_eco_power,wire_length_um,200292
 ymir_lane_eco_search,bench_lane_msps,400.04
 ymir_lane_eco_search,bench_rx_latency_cycles,4
 ymir_lane_eco_search,cell_area_um2,5269.98
@@ -155,18 +155,18 @@ ymir_lane_eco_search,timed_endpoints,24000
 ymir_lane_eco_search,wire_length_um,205672
 ymir_lane_power,bench_lane_msps,400.04
 ymir_lane_power,bench_rx_latency_cycles,4
-ymir_lane_power,cell_area_um2,5326.92
+ymir_lane_power,cell_area_um2,5302.91
 ymir_lane_power,core_area_um2,10800
 ymir_lane_power,die_area_um2,11253.6
 ymir_lane_power,excepted_endpoints,0
 ymir_lane_power,exceptions,4
-ymir_lane_power,hold_slack_ns,0.007553
+ymir_lane_power,hold_slack_ns,0.008614
 ymir_lane_power,period_ns,1.111
-ymir_lane_power,power_mw,33.186
-ymir_lane_power,setup_slack_ns,0.030865
-ymir_lane_power,synth_cells,28450
-ymir_lane_power,timed_endpoints,24076
-ymir_lane_power,wire_length_um,206999
+ymir_lane_power,power_mw,32.9479
+ymir_lane_power,setup_slack_ns,0.030131
+ymir_lane_power,synth_cells,28506
+ymir_lane_power,timed_endpoints,24080
+ymir_lane_power,wire_length_um,200281
 ymir_lane_search,bench_lane_msps,400.04
 ymir_lane_search,bench_rx_latency_cycles,4
 ymir_lane_search,cell_area_um2,5268.99

@@ -20,12 +20,19 @@ The repository holds no tags. Each release is named by its commit.
 | 1.1 | 5453113 | the automatic search held to its specified window, a functional ECO of both 1.0 revisions; the 1.0 views written again from sign-off's extraction and without time stamps | one `make release` on a fresh clone of 5453113, all eight configurations of both releases ([Whole sign-off by make](runs/make_signoff.rst)) |
 | 1.0 | fc4b3f4 (sources, flow and scripts of fae66ce) | base and extended-temperature revisions, both levels | one `make release` on a fresh clone of fae66ce ([Whole sign-off by make](runs/make_signoff.rst)) |
 
-Release 1.2, the lane's power recovered by clock gating in both revisions, is
-in progress and not released. Both levels and both revisions are laid out and
-have whole sign-off runs. The lane draws 33.186 mW against its 33.1 mW target
-and the top 267.59 mW against 267 mW, so those goals, the later clock of the
-new lane and the open proofs stand in `signoff/pending`
-([Release 1.2 lane power recovery](runs/power_recovery.rst)).
+Release 1.2, the lane's power recovered by clock gating and threshold
+recovery in both revisions, is signed off run by run but not released. All
+four 1.2 configurations give SIGNOFF PASS on the layouts of commit 835d812:
+the lane draws 32.948 mW against its 33.1 mW target (36.83 mW in 1.1) and the
+top 265.68 mW against 267 mW, with a static drop of 1.763% against 1.8%
+([Release 1.2 lane power recovery](runs/power_recovery.rst)). Open in
+`signoff/pending`: the new lane's clock arrives 19 to 59 ps later than 1.1's
+against 10 ps, and the proofs of the 1.2 RTL against 1.1 do not close. The
+release run is split in two: `make release` (releases 1.0 and 1.1) and `make
+release-power` (release 1.2). A first run of the first part on commit
+2eaecdb gave SIGNOFF PASS in six of the eight 1.0 and 1.1 configurations and
+then stopped on a full disk ([Whole sign-off by make](runs/make_signoff.rst));
+both parts are still to be run.
 
 ## Targets of release 1.1
 
