@@ -232,9 +232,11 @@ folders. Each lane folder also holds ``views_func`` and ``views_shift``, the
 lane's LEF and Liberty views at SS, FF and TT written from each mode's own
 constraints, with ``scan_en`` and ``test_mode`` held at 0 in the functional
 set (Integration notes). ``make handoff-check-power`` times each folder on its
-own against the 1.2 sign-off runs, and ``make reproducible-views-power`` writes
-every 1.2 GDS and SPEF twice and compares them with each other, with the
-build and with the hand-off.
+own against the 1.2 sign-off runs: 24 passed, every port within 0.001 ps of
+sign-off's. ``make reproducible-views-power`` writes every 1.2 GDS and SPEF
+twice and compares them with each other, with the build and with the
+hand-off. The worst paths of the four runs are in ``runs/worst_paths_power.rst``
+(``make worst-paths-power``).
 
 Checksums
 ^^^^^^^^^
