@@ -235,7 +235,8 @@ set (Integration notes). ``make handoff-check-power`` times each folder on its
 own against the 1.2 sign-off runs: 24 passed, every port within 0.001 ps of
 sign-off's. ``make reproducible-views-power`` writes every 1.2 GDS and SPEF
 twice and compares them with each other, with the build and with the
-hand-off. The worst paths of the four runs are in ``runs/worst_paths_power.rst``
+hand-off: in the working build of commit 835d812's layouts, all 8 views of
+the second build, of the build and of the hand-off equal the first's. The worst paths of the four runs are in ``runs/worst_paths_power.rst``
 (``make worst-paths-power``).
 
 Checksums
