@@ -223,6 +223,9 @@ the formal fault run, and the lane pins over the functional views within 2 ps
 of flat timing but for the ``rst_n`` setup that note (c) of the record Lane
 pin timing through the views of each mode explains.
 
+``make ci`` on a fresh clone of commit 32c017e with an empty home folder gave
+14 passed, 0 failed in 14.5 minutes, ``ci-power`` included.
+
 Views
 ~~~~~
 
