@@ -345,6 +345,28 @@ power-assert-fault: $(POWER_SIM)/Vymir_ec_tb
 		|| { grep -m3 -E '%Error|MISMATCH|BENCH FAIL|watchdog expired' $(POWER_FAULT)/fault.log; \
 			echo "the bench failed, but not first on a held-value assertion"; exit 1; }
 
+# The mutants that survived sign-off's draws of the 1.2 lane, each planted in a copy of the 1.2
+# RTL: the bench must fail the workload run first on the RTL assertion named with it. The
+# sign-off's mutant runs compare outputs only, and these mutants change no output of the bench.
+POWER_MUTANTS := build/power_mutants
+POWER_MUTANT_LIST := tests/power/mutants.tsv
+
+.PHONY: power-mutant-faults
+power-mutant-faults: $(POWER_STAMP) $(POWER_MUTANT_LIST)
+	@rm -rf $(POWER_MUTANTS) && mkdir -p $(POWER_MUTANTS)
+	@grep -v '^#' $(POWER_MUTANT_LIST) | while IFS=$$'\t' read -r name file text mutant assertion; do \
+		dir=$(POWER_MUTANTS)/$$name; \
+		mkdir -p $$dir/rtl/sim && cp $(POWER)/rtl/*.sv $$dir/rtl/ && cp $(POWER)/rtl/sim/*.sv $$dir/rtl/sim/; \
+		python3 -c 'import sys; p, a, b = sys.argv[1:]; s = open(p).read(); \
+			n = s.count(a); open(p, "w").write(s.replace(a, b)); sys.exit(n != 1)' $$dir/rtl/$$file "$$text" "$$mutant" \
+			|| { echo "$$name: the text to mutate is not in $$file once"; exit 1; }; \
+		$(call search_bench,$$dir,$(addprefix $$dir/,$(RTL) $(SIM_MODELS)) $(SEARCH_BENCH)) || exit 1; \
+		! $$dir/Vymir_ec_tb +test=workload +period_ns=1.111 > $$dir/run.log 2>&1 \
+			|| { tail -5 $$dir/run.log; echo "$$name: the bench passed the mutant"; exit 1; }; \
+		first=$$(grep -m1 -E '%Error|MISMATCH|BENCH FAIL|watchdog expired' $$dir/run.log); echo "$$name: $$first"; \
+		echo "$$first" | grep -q "$$assertion" || { echo "$$name: the bench failed, but not first on $$assertion"; exit 1; }; \
+	done && echo "every surviving mutant fails the bench on its assertion"
+
 # Release 1.2 against 1.1 through the registers that may hold a value unlike 1.1's, by a miter
 # of both lanes from reset under the strobe and reset rules. The rest of the lane is paired
 # register by register by the equivalence checker (power-equiv).
@@ -900,7 +922,7 @@ POWER_SIGNOFF := build/signoff
 POWER_CHECKS := check-floorplan-power xcheck-power scan-shift-power flat-timing-power flat-timing-eco-power \
 	clock-slew-power clock-slew-eco-power vt-share-power eco-budget-power power-top-same power-clock-insertion-fault \
 	worst-paths-power power-breakdown power-breakdown-fault
-POWER_FUNCTION_CHECKS := power-sim power-assert-fault power-formal-fault mode-pin-views-power
+POWER_FUNCTION_CHECKS := power-sim power-assert-fault power-mutant-faults power-formal-fault mode-pin-views-power
 POWER_OPEN_CHECKS := power-clock-insertion power-equiv power-formal
 
 .PHONY: signoff-power release-power power-open-checks signoff-lane-power signoff-top-power signoff-lane-eco-power \

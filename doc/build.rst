@@ -631,6 +631,11 @@ check fails on it, and on the expected line.
      - the 1.2 segment sums loaded one cycle late
      - fail the run ``strobes`` first on a held-value assertion, while the
        clean copy passes it
+   * - ``power-mutant-faults``
+     - each mutant of ``tests/power/mutants.tsv``, the survivors of sign-off's
+       draws on the 1.2 lane, in a copy of the 1.2 RTL
+     - fail the run ``workload`` first on the RTL assertion that the list
+       names for it; an entry that names another assertion fails the target
    * - ``power-breakdown-fault``
      - a per-instance table with a line it cannot read, and one with an
        instance 0.1 mW off sign-off's figures

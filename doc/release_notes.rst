@@ -365,14 +365,17 @@ Open items
   pass: the first is INCONCLUSIVE, the second holds for 24 steps from reset
   without closing its induction. The 1.2 netlists are proved against the 1.2
   RTL by sign-off's equiv check, and the bench passes on both.
-- Two mutants survive in both lanes' runs: the allocator's sweep gate with its
-  enable held at 1, which leaves every register's value as it was and shows
-  only in power, and the history write enable with its strobe term held at
-  1, which also writes the macro in the cycles between strobes while the
-  symbol pointer stands at 7, at the same address, where the bench then reads
-  the same words. The locked bench cannot be extended to see either; each
-  needs a check of its own (for the second, an RTL assertion that a reference
-  word is written once a symbol), which is not written yet.
+- Sign-off's mutant runs compare the bench's outputs only, and four mutants
+  survive its draws: in the lanes, the allocator's sweep gate with its enable
+  held at 1 and the history write enable with its strobe term held at 1; in
+  the tops' draws, the ``!strobe`` term of the lane's backlog decrement held
+  at 1 and the register port's ``done_taken`` term held at 1. ``make
+  power-mutant-faults`` plants the three lane mutants in copies of the 1.2 RTL,
+  and the project's bench fails each first on an RTL assertion (two of them,
+  ``sweep_gate_closed`` and ``lag_follows_backlog``, were added after the
+  sign-off runs; the netlist is byte for byte the same). The register port's
+  survivor lies in release 1.0's top RTL, which release 1.2 does not change,
+  and has no check of its own.
 - A mutant that drops the reset term from the correlator's sequence gate
   enable is invisible to the locked bench, whose registers start at 0, and to
   the four-state run (caught in the earlier runs' draws, not drawn in this

@@ -30,7 +30,18 @@ diff -ruN a/rtl/ymir_allocator.sv b/rtl/ymir_allocator.sv
      if (!rst_n) begin
        tick <= '0;
      end else if (sweep_end) begin
-@@ -89,7 +102,7 @@
+@@ -58,6 +71,10 @@
+ 
+   assign sweep_apply = tick == TICK_BITS'(APPLY_TICK);
+ 
++  // the sweep gate is closed in every cycle outside a sweep end and its tick
++  sweep_gate_closed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++    !sweep_end && tick == '0 |-> !u_sweep_gate.enable);
++
+   // ratings: the larger of the residual and half the coefficient energy
+   logic [ENERGY_BITS-1:0] work [SEGMENTS];
+   logic [ENERGY_BITS-1:0] snapshot [SEGMENTS];
+@@ -89,7 +106,7 @@
      end
    end
  
@@ -39,7 +50,7 @@ diff -ruN a/rtl/ymir_allocator.sv b/rtl/ymir_allocator.sv
      if (!rst_n) begin
        for (int s = 0; s < SEGMENTS; s++) begin
          rank[s] <= '0;
-@@ -141,7 +154,7 @@
+@@ -141,7 +158,7 @@
      end
    end
  
@@ -48,7 +59,7 @@ diff -ruN a/rtl/ymir_allocator.sv b/rtl/ymir_allocator.sv
      if (selecting) begin
        walk_sum <= {1'b0, chosen_rating} + {1'b0, hysteresis_q};
      end
-@@ -183,7 +196,7 @@
+@@ -183,7 +200,7 @@
    logic [5:0]          target_idx [SEGMENTS];
    logic [SEGMENTS-1:0] allocator_move;
  
@@ -57,7 +68,7 @@ diff -ruN a/rtl/ymir_allocator.sv b/rtl/ymir_allocator.sv
      if (!rst_n) begin
        pending <= '0;
      end else if (sweep_apply) begin
-@@ -193,7 +206,7 @@
+@@ -193,7 +210,7 @@
      end
    end
  
@@ -66,7 +77,7 @@ diff -ruN a/rtl/ymir_allocator.sv b/rtl/ymir_allocator.sv
      for (int s = 0; s < SEGMENTS; s++) begin
        if (wins && walk_choice[s]) begin
          target_ref[s] <= entry_ref;
-@@ -203,7 +216,7 @@
+@@ -203,7 +220,7 @@
    end
  
    // the snapshot holds ce / 2 until the total, then the rating that a move gives
@@ -75,7 +86,7 @@ diff -ruN a/rtl/ymir_allocator.sv b/rtl/ymir_allocator.sv
      for (int s = 0; s < SEGMENTS; s++) begin
        if (capture) begin
          snapshot[s] <= ENERGY_BITS'(ce[COEF_ENERGY_BITS*s + 1 +: COEF_ENERGY_BITS - 1]);
-@@ -217,7 +230,16 @@
+@@ -217,7 +234,16 @@
    end
  
    // the residual until the total, then the rating
@@ -93,7 +104,7 @@ diff -ruN a/rtl/ymir_allocator.sv b/rtl/ymir_allocator.sv
      for (int s = 0; s < SEGMENTS; s++) begin
        if (!rst_n || sweep_apply) begin
          work[s] <= '0;
-@@ -229,7 +251,7 @@
+@@ -229,7 +255,7 @@
      end
    end
  
@@ -102,7 +113,7 @@ diff -ruN a/rtl/ymir_allocator.sv b/rtl/ymir_allocator.sv
      for (int s = 0; s < SEGMENTS; s++) begin
        if (!rst_n) begin
          rating_q[s] <= '0;
-@@ -249,7 +271,18 @@
+@@ -249,7 +275,18 @@
    // a register move in the cycle of an allocator move of the same segment
    cover property (@(posedge clk) disable iff (rst_n !== 1'b1) |(place_write & allocator_move));
  
@@ -122,7 +133,7 @@ diff -ruN a/rtl/ymir_allocator.sv b/rtl/ymir_allocator.sv
      for (int s = 0; s < SEGMENTS; s++) begin
        if (!rst_n) begin
          place_ref_q[s] <= 2'(s % REFERENCES);
-@@ -265,10 +298,9 @@
+@@ -265,10 +302,9 @@
    end
  
    // inactive for the 56 strobes after a move
@@ -558,7 +569,7 @@ diff -ruN a/rtl/ymir_lane.sv b/rtl/ymir_lane.sv
 diff -ruN a/rtl/ymir_lms.sv b/rtl/ymir_lms.sv
 --- a/rtl/ymir_lms.sv
 +++ b/rtl/ymir_lms.sv
-@@ -52,14 +52,31 @@
+@@ -52,28 +52,60 @@
      end
    end
  
@@ -592,7 +603,15 @@ diff -ruN a/rtl/ymir_lms.sv b/rtl/ymir_lms.sv
        in_reach <= backlog_next != '0 && backlog_next <= BACKLOG_BITS'(MAX_LAG + 1);
        lag <= 4'(backlog_next - BACKLOG_BITS'(1));
      end
-@@ -70,10 +87,20 @@
+   end
+ 
++  // lag and reach always follow the backlog that the gated register holds
++  lag_follows_backlog: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++    $past(rst_n) |-> lag == 4'(backlog - BACKLOG_BITS'(1))
++      && in_reach == (backlog != '0 && backlog <= BACKLOG_BITS'(MAX_LAG + 1)));
++
+   assign err_apply = error_valid && in_reach;
+   assign err_drop = error_valid && !in_reach;
    assign err_lag = lag;
    assign err_value = error_data;
  
@@ -614,7 +633,7 @@ diff -ruN a/rtl/ymir_lms.sv b/rtl/ymir_lms.sv
      if (!rst_n) begin
        turn <= SEGMENTS'(1);
      end else if (err_apply) begin
-@@ -176,7 +203,7 @@
+@@ -176,7 +208,7 @@
      end
    end
  
@@ -623,7 +642,7 @@ diff -ruN a/rtl/ymir_lms.sv b/rtl/ymir_lms.sv
      if (|updates) begin
        for (int j = 0; j < TAPS; j++) begin
          energy_c12[j] <= updated[j*COEF_BITS+USED_SHIFT +: COEF_USED_BITS];
-@@ -193,9 +220,17 @@
+@@ -193,9 +225,17 @@
    end
  
    for (genvar s = 0; s < SEGMENTS; s++) begin : gen_energy

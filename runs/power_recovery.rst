@@ -458,10 +458,19 @@ What stays open
   sweep gate with its enable held at 1, which leaves every register's value
   as it was and shows only in power, and the history write enable with its
   strobe term held at 1, which also writes the macro between strobes while
-  the symbol pointer stands at 7, at the same address. The tops keep the
-  register port's ``done_taken`` term held at 1 and, in the lane, the
-  ``!strobe`` term of the backlog's decrement held at 1: the backlog's gate is
-  closed in the cycles where that term matters, but the lag and reach
-  registers, which take every edge, follow the wrong next value for that
-  cycle, and the bench does not read them then. The locked bench cannot be
-  extended; each survivor needs a check of its own, which is not written yet.
+  the symbol pointer stands at 7, at the same address. The tops' draws keep
+  the ``!strobe`` term of the lane's backlog decrement held at 1 (the
+  backlog's gate is closed in the cycles where that term matters, but the lag
+  and reach registers, which take every edge, follow the wrong next value for
+  that cycle) and the register port's ``done_taken`` term held at 1. The
+  sign-off's mutant runs compare the bench's outputs only. ``make
+  power-mutant-faults`` plants each of the three lane survivors in a copy of
+  the 1.2 RTL, and the project's bench fails the workload run first on an RTL
+  assertion: the history's ``write_enable |-> strobe``, and two assertions
+  added after the seventh run, ``sweep_gate_closed`` (the sweep gate is closed
+  outside a sweep end and its tick) and ``lag_follows_backlog`` (lag and reach
+  follow the held backlog). The two assertions left the synthesized netlist
+  byte for byte as it was, so the layouts and runs above stand; the release
+  run judges the RTL with them. The register port's survivor lies in release
+  1.0's top RTL, which release 1.2 does not change, and has no check of its
+  own.
