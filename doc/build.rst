@@ -579,8 +579,9 @@ record Release 1.2 lane power recovery gives the measures and their figures.
    * - ``power-formal``, ``power-formal-fault``
      - a miter of the 1.1 and 1.2 lanes from reset under the strobe and reset
        rules, and the same on a copy with the sums loaded a cycle late
-     - the held-value groups at the lane's outputs; the induction does not
-       close and stays open, and the fault copy is refuted
+     - the held-value groups at the lane's outputs; it ends with a
+       counterexample at step 9 and stays open, and the fault copy is
+       refuted
    * - ``flat-timing-power``, ``flat-timing-eco-power``
      - the flat run of ``flat-timing`` on both 1.2 revisions
      - the tops over the 1.2 lanes' views against both levels flat

@@ -252,7 +252,7 @@ power recovery). A review of the plan for it found the cases below.
      - A register-paired equivalence refutes every gated register whose held value differs from 1.1's.
      - medium
      - The paired proof takes the registers that hold their 1.1 value; the held-value groups are proved at the lane's ports by a miter from reset under the strobe rules, with assertions in the RTL that a held value is never read.
-     - ``make power-equiv`` (INCONCLUSIVE, open), ``make power-formal`` (24 steps, induction open), ``make power-formal-fault`` (a late enable refuted), ``make power-assert-fault``, ``make power-sim``, and sign-off's equiv of the 1.2 netlist against the 1.2 RTL.
+     - ``make power-equiv`` (INCONCLUSIVE, open), ``make power-formal`` (a counterexample at step 9 with the reset falling again after a strobe, open), ``make power-formal-fault`` (a late enable refuted), ``make power-mutant-faults``, ``make power-assert-fault``, ``make power-sim``, and sign-off's equiv of the 1.2 netlist against the 1.2 RTL.
    * - P4
      - The first candidate misread the multiplier: ``product_odd`` loads on 8 of 9 edges; and every clock gate is already ``ICGx1``.
      - medium

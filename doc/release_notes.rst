@@ -362,8 +362,13 @@ Open items
   at the lane pins (+23.0 ps against +121.1 ps in release 1.1).
 - The register-paired equivalence of the 1.2 RTL against 1.1 (``make
   power-equiv``) and the sequential miter (``make power-formal``) do not
-  pass: the first is INCONCLUSIVE, the second holds for 24 steps from reset
-  without closing its induction. The 1.2 netlists are proved against the 1.2
+  pass. The first is INCONCLUSIVE: it counts the new gates as registers
+  without a partner. The second, recorded earlier as holding for 24 steps,
+  ends with a counterexample at step 9 on this RTL and on that of commit
+  2eaecdb: the reset pin falls again between a strobe and the read of its
+  products, and the hold view compares 1.2 products not yet loaded with
+  1.1's. No lane output differs in that trace; whether the miter's reset
+  rules or its hold view are at fault is not settled. The 1.2 netlists are proved against the 1.2
   RTL by sign-off's equiv check, and the bench passes on both.
 - Sign-off's mutant runs compare the bench's outputs only, and four mutants
   survive its draws: in the lanes, the allocator's sweep gate with its enable

@@ -428,9 +428,15 @@ What stays open
   equivalence (``make power-equiv``) ends INCONCLUSIVE: the equivalence checker
   counts the new gates as registers without a partner, and the allocator's
   sweep gate covers 1.1's load condition of its snapshot only on reachable
-  states. The sequential miter (``make power-formal``) holds for 24 steps from
-  reset, but its induction did not close in 30 minutes. Its fault run, sums a
-  cycle late, is refuted (``make power-formal-fault``). The 1.2 netlists are
+  states. The sequential miter (``make power-formal``) was recorded as holding
+  for 24 steps from reset with its induction open; run again on the final
+  RTL and on that of commit 2eaecdb (M6), it ends with a counterexample at
+  step 9. There the reset pin falls again between a strobe and the read of
+  its products, and the hold view compares 1.2 products that their gates had
+  not yet loaded with 1.1's; no lane output differs in the trace. Whether the
+  miter must keep the reset rules there, or the hold view must leave out
+  cycles in reset, is not settled, so the proof stands failed. Its fault run,
+  sums a cycle late, is refuted (``make power-formal-fault``). The 1.2 netlists are
   proved against the 1.2 RTL by sign-off's equiv check, and the locked bench
   passes on the 1.2 RTL and netlists.
 - The clock reaches the registers later than in release 1.1
