@@ -223,8 +223,9 @@ the formal fault run, and the lane pins over the functional views within 2 ps
 of flat timing but for the ``rst_n`` setup that note (c) of the record Lane
 pin timing through the views of each mode explains.
 
-``make ci`` on a fresh clone of commit 32c017e with an empty home folder gave
-14 passed, 0 failed in 14.5 minutes, ``ci-power`` included.
+``make ci`` on fresh clones with an empty home folder gave 14 passed, 0
+failed, ``ci-power`` included: on commit 32c017e in 14.5 minutes, and on
+commit a062f84, with the added assertions, in 14.1 minutes.
 
 Views
 ~~~~~
