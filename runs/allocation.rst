@@ -194,8 +194,9 @@ HYSTERESIS at K = 7
 
 HYSTERESIS must therefore lie between the noise excess and the energy by
 which the weakest cluster beats the segment that is to take it. At 8192 one
-``spread`` lane never took its weakest cluster, and a cluster of energy below
-HYSTERESIS is never placed by the allocator.
+``spread`` lane never took its weakest cluster. The walk compares measured
+energies, noise included, so a window of a cluster weaker than HYSTERESIS can
+still take a segment that stands on noise (Random channels below).
 
 Bench run allocation
 --------------------
@@ -380,6 +381,99 @@ runs of release 1.0 at K = 4 to 6 above keep their figures for release 1.0.
 In the RTL the bench run ``short_windows`` runs the search at K = 4, 5 and 6
 (run record Release 1.1 function).
 
+Random channels
+---------------
+
+In the three channel types a lane's weakest cluster lies anywhere from about
+6,400 to 40,000, and ``search-7`` settled its 160 lanes within four sweep
+ends. These runs put more lanes on the ``spread`` type and then a cluster at
+the bottom of the range in every lane, without and with weaker clusters
+beside it, to see whether four sweep ends hold there.
+
+``search-7-spread`` is ``search-7`` on the ``spread`` type with 32 seeds.
+``scripts/allocation_random_channels.py`` gives each lane SEGMENTS clusters
+with energies spread evenly from 6,400 to 63,000 (6,400, 20,550, 34,700,
+48,850 and 63,000), at random references and offset indices 0 to 56, never
+two on one reference within one index, and with ``--extra`` further clusters
+of the given energies. A cluster of energy E has eight taps of random sign
+with magnitudes drawn uniformly from 0.3 to 1.3 and scaled so that their
+squares sum to E / 7280 in ``rx_sample`` LSBs per symbol unit. Each lane runs
+the closed loop of ``model/allocation_runs.py`` at STEP 2 and HYSTERESIS 4096.
+The model is that of release 1.0, which searches as release 1.1 at K = 7 and
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - K
+     - Further clusters
+     - Lanes
+     - Lanes settled at sweep end 1, 2, 3, ...
+     - Stray moves before settling
+     - Moves after settling
+   * - ``search-7-spread``
+     - 7
+     - none
+     - 256
+     - 8, 142, 88, 16, 2
+     - 524
+     - 0
+   * - ``random-7``
+     - 7
+     - none
+     - 128
+     - 0, 9, 79, 38, 2
+     - 368
+     - 0
+   * - ``random-7-weak``
+     - 7
+     - 1,000 and 2,000
+     - 256
+     - 2, 12, 139, 82, 13, 5, 1, 0, 1, 0, 1
+     - 763
+     - 0
+   * - ``random-8-weak``
+     - 8
+     - 1,000 and 2,000
+     - 192
+     - 27, 58, 95, 10, 1, 1
+     - 266
+     - 0
+
+.. code-block:: text
+
+   K 7, STEP 2, HYSTERESIS 4096, seed 2, 256 lanes, 12 sweeps, energies 6400 20550 34700 48850 63000 1000 2000
+   settled at sweep end 9: 1 lanes
+   settled at sweep end 11: 1 lanes
+   not settled in 12 sweeps: 0 lanes
+   moves after settling: 0
+     lane 17: settled at sweep end 11, 4 stray moves
+     lane 211: settled at sweep end 9, 3 stray moves
+
+Four sweep ends are therefore no bound, even on the bench runs' own channel
+type. With nothing but the five clusters on the channel, two of 256
+``spread`` lanes and two of 128 ``random-7`` lanes settled only at the fifth
+sweep end. A segment that has moved onto noise, or onto a weak cluster, is
+rated by the energy measured there, noise and the residual of uncovered
+clusters included, and the 6,400 cluster must beat that rating by HYSTERESIS
+to take it. With the two weak clusters beside it, lanes 17 and 211 of
+``random-7-weak`` lacked their 6,400 cluster until the eleventh and the ninth
+sweep end. At K = 8 a window carries less noise, and the last lane settled
+at the sixth. No lane moved after settling. The interface specification
+(Automatic allocation) now gives no settling time, states these runs'
+channels, and states the dead band that HYSTERESIS sets.
+
+The runs were made on the working tree of this record's commit, with 7 to 14
+processes:
+
+.. code-block:: text
+
+   python3 model/allocation_runs.py search --k 7 --seeds $(seq 1 32) --channels spread --sweeps 8   (211 s)
+   python3 scripts/allocation_random_channels.py --lanes 128 --seed 1 --sweeps 8                     (134 s)
+   python3 scripts/allocation_random_channels.py --lanes 256 --seed 2 --sweeps 12 --extra 1000 2000  (208 s)
+   python3 scripts/allocation_random_channels.py --k 8 --lanes 192 --seed 3 --sweeps 8 --extra 1000 2000  (357 s)
+
 Not covered
 -----------
 
@@ -390,9 +484,9 @@ Not covered
 - K = 10 to 12 had two seeds, one at K = 12, and five sweeps or fewer,
   because a sweep takes 125,000 to 482,000 symbols. Their excess stayed below
   zero.
-- Channels outside the three types were not run: clusters weaker than
-  HYSTERESIS (the run ``manual`` has peaks from 60, about 3,600), more clusters
-  than segments by more than one, or stronger receive noise than 2 LSB.
+- Beyond the three types, only the channels of Random channels were run.
+  More clusters than segments by more than two, and stronger receive noise
+  than 2 LSB, were not run.
 - SEGMENTS was 5 throughout, and the errors came back at one lag.
 - The sign-off command's bench, coverage and mutant checks were not run with
   the twelfth bench run.
