@@ -111,7 +111,8 @@ Bench and function checks
    * - ``allocation-runs``
      - closed-loop model runs of automatic allocation at K = 7, the lowest
        INTEG_LOG2 specified for it (seeds 1 to 4, 8 sweeps)
-     - every lane settles within four sweeps and does not move again
+     - every lane of the four seeds settles within four sweep ends and does
+       not move again
 
 Every run of ``make sim`` checks the error to coefficient latency of each
 lane. A checker bound into the lane's update unit pairs each error at the
@@ -418,7 +419,8 @@ check stop before any timing session while a 1.1 sign-off run is missing.
    * - ``search-allocation-runs``
      - the allocation record's model runs repeated at K = 4, 5 and 6 with
        the patched model
-     - every lane settles within four sweeps, as at K = 7
+     - every lane of the four seeds settles within four sweep ends, as at
+       K = 7
    * - ``search-mutants``
      - plants seven mutants of the changed logic and of the allocator's
        placement, one at a time in a copy of the patched sources

@@ -122,12 +122,14 @@ Clocks
 ------
 
 ``clk`` (900 MHz) enters on the south edge and is balanced to the top's
-registers and the lanes' ``clk`` pins. ``clk_reg`` (100 MHz) is asynchronous to
-it. In shift mode both run at 10 ns. The figures below are from the own clock
-check at SS (``make clock-slew`` and ``make clock-slew-eco``) in the release
-run of commit fae66ce, on the layouts that ``make handoff`` delivers: the top
-laid out at commit 1f9cc18 on the lane of commit 0d9924c, and the ECO revision
-of both. Insertion delay is the range of late arrivals, and skew its spread.
+registers and the lanes' ``clk`` pins. ``clk_reg`` is asynchronous to it and
+runs at 100 MHz at most. It may run slower or stop, except while ``rst_reg_n``
+is low. In shift mode both clocks run at 10 ns. The figures below are from the
+own clock check at SS (``make clock-slew`` and ``make clock-slew-eco``) in the
+release run of commit fae66ce, on the layouts that ``make handoff`` delivers:
+the top laid out at commit 1f9cc18 on the lane of commit 0d9924c, and the ECO
+revision of both. Insertion delay is the range of late arrivals, and skew its
+spread.
 
 .. list-table::
    :header-rows: 1
@@ -178,14 +180,16 @@ Equalizer
 The equalizer in the notch must keep the rules of the interface
 specification (section Rules for the equalizer): the polarity of
 ``err_data``, errors in output order within eight symbols, the spacing rule,
-and the discarding of owed errors while ``rst_n`` is low. The lane cannot
-detect a breach of them.
+and the discarding of owed errors while ``rst_n`` is low. ``rst_n`` must stay
+low for at least two ``clk`` cycles, so that an equalizer that samples it on
+``clk`` sees every core reset (Interface specification, Core reset alone).
+The lane cannot detect a breach of these rules.
 
 Test
 ----
 
 ``test_mode`` bypasses the reset synchronizers and ``scan_en`` selects the
-scan inputs. There are 17 chains: chain c passes through lane c / 2 and
-holds 2,937 to 2,961 flops, and chain 16 holds the 82 flops of the
-``clk_reg`` domain. SDFH scan flops have only an inverting output, so a chain
-of odd length inverts.
+scan inputs. Both are low in functional operation. There are 17 chains: chain
+c passes through lane c / 2 and holds 2,937 to 2,961 flops, and chain 16 holds
+the 82 flops of the ``clk_reg`` domain. SDFH scan flops have only an inverting
+output, so a chain of odd length inverts.

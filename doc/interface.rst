@@ -34,7 +34,7 @@ Top-level ports
      - 1
      -
      - south
-     - register port clock, 100 MHz, asynchronous to ``clk``
+     - register port clock, at most 100 MHz, asynchronous to ``clk``. It may run slower or stop, except while ``rst_reg_n`` is low.
    * - ``rst_reg_n``
      - in
      - 1
@@ -181,7 +181,9 @@ errors with samples by counting:
   new sample. The equalizer therefore discards every error that it still owes
   (up to eight a lane) while ``rst_n`` is low. Waiting for them to drain is no
   substitute, because their deadline counts output strobes, and the strobes
-  stop during the reset.
+  stop during the reset. ``rst_n`` must stay low for at least two ``clk``
+  cycles, so that an equalizer that samples it on ``clk`` sees every core
+  reset.
 
 A strobe is a cycle with ``ref_valid[p]`` high. It carries the four reference
 symbols of port p and, for each lane of the port, the receive sample with
@@ -292,7 +294,7 @@ Lane l is at 0x100 + 0x100 l.
      - rw
      - 27:0
      - 4096
-     - margin by which an uncovered cluster must beat a covered one; see Automatic allocation
+     - margin by which a ranked entry's energy must exceed the smallest rating to take a segment; see Automatic allocation
    * - 0x02
      - DROPPED
      - ro
@@ -369,13 +371,51 @@ Automatic allocation (MANUAL = 0) is specified for correlator windows of 2^7
 to 2^12 errors, with HYSTERESIS at 4096, its reset value. In release 1.0 a
 window integrates over 2^K errors, so INTEG_LOG2 must be 7 to 12. In release
 1.1 a window that ends its fill in automatic mode integrates over at least
-2^7, so every INTEG_LOG2 may be used and 4 to 6 act as 7. In this range the
-segments of a lane settle on its strongest clusters within four sweeps from
-the reset placement and do not move after that. This holds for channels like
-those of the bench runs, with echo and NEXT clusters of about 6,400 to 63,000
-in RANK_ENERGY units and up to 2 LSB of noise on ``rx_sample``, as the model
-runs ``search-7`` to ``search-12`` and ``hold-8-9`` show (run record
-Automatic allocation against INTEG_LOG2).
+2^7, so every INTEG_LOG2 may be used and 4 to 6 act as 7.
+
+No settling time is specified. The closed-loop model runs of the run record
+Automatic allocation against INTEG_LOG2 show what to expect in this range.
+They start from the reset placement in automatic mode at HYSTERESIS 4096,
+with SEGMENTS = 5, STEP 2 or 3, strobes 2, 2, 2 and 3 cycles apart, THP
+symbols uniform from -32 to 31, up to 2 LSB of noise on ``rx_sample``, and
+each error returned four strobes after its sample. A lane has settled at the
+first sweep end from which its strongest clusters, as many as it has
+segments, stay covered. No lane moved after it had settled. Cluster energies
+are in RANK_ENERGY units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters on each lane's channel
+     - K
+     - Lanes
+     - Sweep end at which the lanes settled
+   * - Three to five of about 6,400 to 63,000, and in one channel type a sixth of about 14,000 that is left over (the three channel types of the bench runs, ``search-7`` to ``search-12``)
+     - 7 to 12
+     - 420
+     - 1 to 4
+   * - Five at random places, of about 6,400 to 40,000 (``search-7-spread``)
+     - 7
+     - 256
+     - 1 to 5, two lanes at 5
+   * - Five at random places, spread evenly from 6,400 to 63,000, and nothing else (``random-7``)
+     - 7
+     - 128
+     - 2 to 5, two lanes at 5
+   * - The same five, and two more of 1,000 and 2,000 (``random-7-weak``)
+     - 7
+     - 256
+     - 1 to 11, 21 lanes after 4
+   * - The same (``random-8-weak``)
+     - 8
+     - 192
+     - 1 to 6, two lanes after 4
+
+On channels of SEGMENTS clusters from 6,400 to 63,000 and nothing else, a few
+lanes settle only at the fifth sweep end. Clusters weaker than HYSTERESIS on
+the same channel slow the search, as the dead band below allows, and in
+``random-7-weak`` two lanes were without their 6,400 cluster until the ninth
+and the eleventh sweep end.
 
 Below K = 7 the noise of a correlator window is too large for the search. In
 the model runs ``search-4-5`` and ``search-6`` of release 1.0 no lane settled
@@ -394,17 +434,22 @@ rules of the specification (Window length and Short windows):
   when MANUAL reads 0 at the sweep end. The next whole sweep decides.
 
 At K = 4 to 6 in automatic mode a lane of release 1.1 therefore searches as at
-K = 7, and in the model runs ``search-4-6`` every lane settled within four
-sweeps (run record Automatic allocation against INTEG_LOG2, Release 1.1). A
+K = 7, and the model runs ``search-4-6`` gave the figures of K = 7 on the same
+channels (run record Automatic allocation against INTEG_LOG2, Release 1.1). A
 lane switched in mid-sweep from manual mode at K = 4 to 6 to automatic mode
 makes its first moves at the end of the first sweep that it runs whole in
 automatic mode, so up to two sweeps after the switch.
 
-HYSTERESIS must cover the noise excess of a settled lane, which is the energy
-of the strongest ranked entry less the smallest rating at a sweep end. It must
-also stay below the energy by which the weakest cluster to be found beats the
-rating of the segment that is to take it, and a cluster weaker than
-HYSTERESIS is never placed. The noise excess reached 445 at INTEG_LOG2 = 7
+HYSTERESIS sets a dead band. A ranked entry whose measured energy, noise
+included, exceeds the smallest rating by more than HYSTERESIS takes that
+segment, so a cluster weaker than HYSTERESIS can be placed. A segment keeps
+its place against every cluster that does not beat its rating by HYSTERESIS,
+so a lane can stay without such a cluster until a PLACEMENT write or a reset.
+A segment that stands on noise or on a weak cluster is rated by the energy
+measured there, which includes the noise of a window and, while clusters are
+uncovered, their residual. HYSTERESIS must cover the noise excess of a settled
+lane, which is the energy of the strongest ranked entry less the smallest
+rating at a sweep end. The noise excess reached 445 at INTEG_LOG2 = 7
 (``hold-4-7``) and 55 at 8, so 4096 leaves a factor of nine. At 256 segments
 moved on noise (``hold-7-h256``), and at 8192 one lane of 40 never took its
 weakest cluster (``search-7-h8192``).
@@ -476,19 +521,21 @@ numbered 0, with the pin changing between clock edges.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low, and until the lanes leave reset, strobes and errors
-are ignored and ``out_valid`` is low from the first ``clk`` edge after
-``rst_n`` falls. The reset clears the history pointers and word count, the
-windows, coefficients, coefficient energies, estimate queue (to four zeros),
-sample and error counts, correlator, ranked table, ratings, allocator, the
-lane registers (to the reset values above) and the global SCRATCH register.
-The macros keep their contents, but nothing older than the reset is read.
+``rst_n`` must stay low for at least two ``clk`` cycles. While it is low, and
+until the lanes leave reset, strobes and errors are ignored and ``out_valid``
+is low from the first ``clk`` edge after ``rst_n`` falls. The reset clears the
+history pointers and word count, the windows, coefficients, coefficient
+energies, estimate queue (to four zeros), sample and error counts, correlator,
+ranked table, ratings, allocator, the lane registers (to the reset values
+above) and the global SCRATCH register. The macros keep their contents, but
+nothing older than the reset is read.
 
-The first strobe at the pins that is accepted is one in cycle 2. Strobes and
-errors in cycles 0 and 1 are ignored. The first accepted strobe is symbol 0.
-This holds because the top's valid registers are reset by the synchronized
-core reset, which has released by cycle 2, and the lanes' input registers have
-no reset and are only ignored while the lanes are in reset (up to cycle 3).
+The first strobe at the pins that is accepted is one in cycle 2. Strobes,
+errors and mismatches in cycles 0 and 1 are ignored. The first accepted strobe
+is symbol 0. This holds because the top's valid registers are reset by the
+synchronized core reset, which has released by cycle 2, and the lanes' input
+registers have no reset and are only ignored while the lanes are in reset (up
+to cycle 3).
 
 The core side of the register port starts no lane access before cycle 4, the
 lanes' first cycle out of reset, so a request held through the reset reaches a
@@ -507,16 +554,17 @@ Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``reg_ack`` is low from the first ``clk_reg`` edge after ``rst_reg_n`` falls
-until the reset ends, and no request is accepted meanwhile. The
-reset abandons the transfer on the ``clk_reg`` side. The core side, reset
-through its own synchronizer, drops its done level. A write that the core side
-had already started completes. Core traffic and every core register are
-undisturbed.
+until the reset ends, and no request is accepted meanwhile. The reset abandons
+the transfer on the ``clk_reg`` side. The core side, reset through its own
+synchronizer, drops its done level. A write that the core side had already
+started completes. Core traffic and every core register are undisturbed.
 
 A request raised in any ``clk_reg`` cycle after ``rst_reg_n`` rises, the first
 included, is carried out and acknowledged. The master must lower ``reg_req``
 while ``rst_reg_n`` is low. Both clocks must run while ``rst_reg_n`` is low,
 because the core side takes the reset through a synchronizer on ``clk``.
+``rst_reg_n`` must stay low for at least one ``clk_reg`` cycle, so that a
+rising edge of ``clk_reg`` falls while it is low.
 
 Both resets
 ~~~~~~~~~~~
@@ -527,8 +575,9 @@ out of reset.
 Test mode
 ~~~~~~~~~
 
-With ``test_mode`` high, ``rst_n`` and ``rst_reg_n`` reset their logic
-directly, without the synchronizers or the distribution registers.
+``test_mode`` and ``scan_en`` are low in functional operation. With
+``test_mode`` high, ``rst_n`` and ``rst_reg_n`` reset their logic directly,
+without the synchronizers or the distribution registers.
 
 Requests that meet
 ------------------

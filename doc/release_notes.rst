@@ -438,7 +438,8 @@ Verification
 - The 1.0 runs that end every fill in manual mode pass unchanged on the 1.1
   RTL with their released vectors (``make search-manual``).
 - The model runs of the allocation record, repeated at K = 4, 5 and 6 in
-  automatic mode, settle all 240 lanes within four sweeps, as at K = 7
+  automatic mode, settle all 240 lanes of seeds 1 to 4 within four sweeps, as
+  at K = 7
   (``make search-allocation-runs``, ``runs/search_function.rst``).
 - Seven mutants of the changed logic and of the allocator's placement are
   each caught by a bench run (``make search-mutants``). Two of them had
@@ -1170,6 +1171,10 @@ Known weaknesses
   done is seen copies the value already held. ``make formal`` proves an
   assertion of this, bound into the register port, for every master that
   keeps the four-phase handshake with ``clk_reg`` at 8 to 10 ``clk`` cycles.
+  The interface allows ``clk_reg`` to run slower, or to stop outside a
+  register-port reset, but the bench runs it at 100 MHz only and the proof
+  at 8 to 10 ``clk`` cycles a period, so neither covers a slower or stopped
+  ``clk_reg``.
   A history write while the last strobe of a word is awaited is rewritten at
   that strobe before any read, and an inverted clock on the correlator's gate
   moves the ranked table half a cycle early, within the free cycle of a
@@ -1185,9 +1190,13 @@ Known weaknesses
   INTEG_LOG2), no lane settled from the reset placement within 12 sweeps at
   K = 4, and 27 of 80 did at K = 5. At K = 6 every lane settled, but one took
   16 sweeps and the noise excess of a settled lane reached 4,050 against a
-  HYSTERESIS of 4096. From K = 7 every lane settled within four sweeps and
-  did not move again. These are model runs with four to eight channel seeds,
-  and one or two at K = 10 to 12. The RTL runs the search only at K = 7, in
+  HYSTERESIS of 4096. From K = 7 every lane of these runs settled within four
+  sweeps and did not move again. These are model runs with four to eight
+  channel seeds, and one or two at K = 10 to 12. With 32 seeds, and on
+  channels with a cluster at the bottom of the range, a few lanes settled only
+  at the fifth sweep end, or later with weaker clusters beside it, so no
+  settling time is specified (Interface specification, Automatic
+  allocation). The RTL runs the search only at K = 7, in
   the bench runs ``sweeps`` and ``allocation``. The runs ``workload``,
   ``resets`` and ``sweep_ends`` still use automatic mode at K = 4, where they
   check the allocator's rules but not its search.

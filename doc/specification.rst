@@ -25,7 +25,7 @@ Names
    * - Levels
      - ``ymir_ec`` (top), ``ymir_lane`` (partition, instances ``u_lane0`` to ``u_lane7``)
    * - Clocks
-     - ``clk`` (core, 900 MHz, 1111 ps), ``clk_reg`` (register port, 100 MHz, asynchronous to ``clk``)
+     - ``clk`` (core, 900 MHz, 1111 ps), ``clk_reg`` (register port, at most 100 MHz, asynchronous to ``clk``)
    * - Resets
      - ``rst_n`` (core), ``rst_reg_n`` (register port), asynchronous and active low at the pins
    * - Modes
@@ -438,8 +438,9 @@ move wins over an allocator move in cycle u_e + 32, the segment's kept rating
 is still the energy of the entry that the allocator chose.
 
 These rules hold at every INTEG_LOG2. The values of INTEG_LOG2 and HYSTERESIS
-at which the search is specified to settle are given in the interface
-specification, Automatic allocation.
+for which automatic allocation is specified, and what the search does and does
+not promise there, are given in the interface specification, Automatic
+allocation.
 
 A register write to a placement moves the segment in the cycle in which the
 lane performs the write. If it meets a move of the allocator on the same

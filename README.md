@@ -45,7 +45,7 @@ release notes (Release 1.0, Targets).
 |---|---|---|---|
 | Automatic windows | at least 2^7 errors; no move after a short window | bench run `short_windows` against the model; fails on the 1.0 RTL | `make search-sim`, `make search-fault`, 1.1 sign-off bench |
 | Manual allocation | as in 1.0 | the six 1.0 manual-mode runs pass on the 1.1 RTL with their released vectors | `make search-manual` |
-| Model runs, K = 4 to 6 | every lane settles as at K = 7 | 240 of 240 lanes within 4 sweeps | `make search-allocation-runs` |
+| Model runs, K = 4 to 6 | every lane settles as at K = 7 | 240 of 240 lanes of seeds 1 to 4 within 4 sweep ends, as at K = 7 | `make search-allocation-runs` |
 | Change | at most 0.5% of the lane's instances | 8 cells added in each lane (0.021%), none removed, resized or moved; the tops unchanged | lane and top 1.1 runs (frozen, goals), `make eco-budget-search`, `make search-top-same` |
 | Extended-temperature revision from the 1.0 base | 3% of instances, 8% hold-buffer area | 25 instances (0.06%), 1.03% | `make eco-budget-search` |
 | Equivalence | ECO'd lanes equal to the patched RTL | both EQUIVALENT; the 1.0 lane NOT-EQUIVALENT | `make search-equiv`, `make search-equiv-fault`, sign-off equiv |
