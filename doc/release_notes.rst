@@ -224,8 +224,9 @@ of flat timing but for the ``rst_n`` setup that note (c) of the record Lane
 pin timing through the views of each mode explains.
 
 ``make ci`` on fresh clones with an empty home folder gave 14 passed, 0
-failed, ``ci-power`` included: on commit 32c017e in 14.5 minutes, and on
-commit a062f84, with the added assertions, in 14.1 minutes.
+failed, ``ci-power`` included: on commit 32c017e in 14.5 minutes, on commit
+a062f84, with the added assertions, in 14.1 minutes, and on commit 1b3ba33,
+with the corrected documents, in 13.4 minutes.
 
 Views
 ~~~~~
